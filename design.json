@@ -1,0 +1,41 @@
+{
+  "top": "perlite",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/sram_way_key.v",
+    "rtl/sram_way_rest.v",
+    "rtl/sram_desc.v",
+    "rtl/key_ingress.v",
+    "rtl/key_store.v",
+    "rtl/sorted_list.v",
+    "rtl/scheduler.v",
+    "rtl/lane_front.v",
+    "rtl/lane_back.v",
+    "rtl/result_egress.v",
+    "rtl/axi_front.v",
+    "rtl/csr.v",
+    "rtl/perlite.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.04, "target_ns": 1.04},
+    {"port": "s_axi_aclk", "period_ns": 2.08, "target_ns": 2.08}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "perlite_tb",
+    "files": ["tb/perlite_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/perlite_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/perlite_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_key", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

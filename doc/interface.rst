@@ -1,0 +1,158 @@
+Perlite-ACL interface
+=====================
+
+This document states what is seen at the ports and registers of ``perlite``. The lookup function, the scheduling rules and the
+reset behaviour are defined in :doc:`spec`.
+
+Ports
+-----
+
+Key port
+~~~~~~~~
+
+=============== ===== ====== =================================================================
+Port            Dir   Width  Meaning
+=============== ===== ====== =================================================================
+``key_valid``   in    1      a key is offered
+``key_ready``   out   1      the block accepts a key; low while ``rst_n`` is low
+``key_data``    in    160    the key
+``key_tag``     in    16     returned unchanged with the key's result
+=============== ===== ====== =================================================================
+
+A key is accepted at a ``clk`` edge where ``key_valid`` and ``key_ready`` are both high. ``key_data`` and ``key_tag`` are sampled
+at that edge. ``key_ready`` may fall while ``key_valid`` is high. It falls when all contexts and the two-entry ingress buffer are
+in use, and while a commit is in progress.
+
+Result port
+~~~~~~~~~~~
+
+=============== ===== ====== =================================================================
+Port            Dir   Width  Meaning
+=============== ===== ====== =================================================================
+``res_valid``   out   1      a result is offered
+``res_ready``   in    1      the action stage takes the result
+``res_tag``     out   16     the key's tag
+``res_hit``     out   1      a rule matched
+``res_rule``    out   15     rule ID of the best match, 0 on a miss
+``res_prio``    out   16     priority of the best match, 0 on a miss
+=============== ===== ====== =================================================================
+
+A result is delivered at a ``clk`` edge where ``res_valid`` and ``res_ready`` are both high. While ``res_valid`` is high and
+``res_ready`` is low, the result outputs hold. Results leave in retirement order, which need not be the order of the keys, and
+are matched to keys by tag. Tags are not checked for uniqueness.
+
+AXI4-Lite port
+~~~~~~~~~~~~~~
+
+The port is an AXI4-Lite slave on ``s_axi_aclk`` with 16 address bits and 32 data bits. ``s_axi_awprot`` and ``s_axi_arprot`` are
+ignored. It holds one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are high while no write address or
+write data is held, and ``s_axi_arready`` while no read is held. A write is executed once both its address and data have been
+accepted, in either order. When a complete write and a read are both waiting for the core, the write is sent first. A read that
+is sent after a write therefore returns the value that the write left.
+
+============ ========= =========================================================================
+Response     Code      Cause
+============ ========= =========================================================================
+OKAY         ``2'b00`` the access was executed
+SLVERR       ``2'b10`` a table command for a lane whose commit has not finished; a command
+                       write with ``s_axi_wstrb`` other than ``4'hf``; an undefined opcode; a
+                       transfer cut by a core reset
+DECERR       ``2'b11`` an address outside the register map; the access has no effect and a read
+                       returns 0
+============ ========= =========================================================================
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ====== ===============================================================
+Port               Dir   Width  Meaning
+================== ===== ====== ===============================================================
+``clk``            in    1      core clock
+``rst_n``          in    1      core reset, synchronous to ``clk``, active low
+``s_axi_aclk``     in    1      AXI clock, half the rate of ``clk``, rising edges aligned
+``s_axi_aresetn``  in    1      AXI reset, synchronous to ``s_axi_aclk``, active low
+``scan_en``        in    1      scan shift enable, 0 in functional mode
+``scan_in``        in    8      scan chain inputs
+``scan_out``       out   8      scan chain outputs, tied low in the RTL
+================== ===== ====== ===============================================================
+
+Registers
+---------
+
+Every register is 32 bits at a word-aligned address. Byte strobes apply to the staging registers. Writes to read-only registers
+are ignored and answered with OKAY. Reads of the command register return 0. All registers reset with the core reset.
+
+============ ============== ===== ==================================================================
+Address      Name           Type  Contents
+============ ============== ===== ==================================================================
+``0x0000``   ``ID``         RO    ``0x5041_0100`` plus ``LANES`` in bits 7:0
+``0x0004``   ``STATUS``     RO    bits 3:0 commit busy per lane, bits 7:4 active copy per lane
+``0x0008``   ``COMMAND``    WO    starts a table command, fields below
+``0x000c``   ``LIST_COUNT`` RO    valid subtables in each lane's list, 6 bits per lane at bits
+                                  ``8*lane + 5 : 8*lane``
+``0x0040``   ``RULE_KEY0``  RW    masked key bits 31:0 of the staged rule
+...          ...            RW    ``RULE_KEYn`` at ``0x0040 + 4*n`` holds bits ``32*n + 31 : 32*n``
+``0x0050``   ``RULE_KEY4``  RW    masked key bits 159:128
+``0x0054``   ``RULE_META``  RW    bits 15:0 priority, bits 30:16 rule ID, bit 31 valid
+``0x0080``   ``DESC0``      RW    descriptor bits 31:0 of the staged descriptor
+...          ...            RW    ``DESCn`` at ``0x0080 + 4*n`` holds bits ``32*n + 31 : 32*n``
+``0x009c``   ``DESC7``      RW    descriptor bits 255:224
+``0x0100``   ``KEYS``       RO    keys accepted at the key port
+``0x0104``   ``HITS``       RO    results retired with a match
+``0x0108``   ``MISSES``     RO    results retired without a match
+``0x0110``   ``PROBES0``    RO    probes issued by lane 0; lane ``n`` at ``0x0110 + 8*n``
+``0x0114``   ``WASTED0``    RO    wasted probes of lane 0; lane ``n`` at ``0x0114 + 8*n``
+============ ============== ===== ==================================================================
+
+Counters are 32 bits, wrap, and are cleared only by the core reset. A table write is not a probe. With ``LANES`` below 4, the
+registers of the missing lanes answer DECERR.
+
+Command register
+~~~~~~~~~~~~~~~~
+
+=========== ============ ==========================================================================
+Bits        Field        Meaning
+=========== ============ ==========================================================================
+1:0         ``opcode``   0 write rule, 1 write descriptor, 2 commit, 3 undefined (SLVERR)
+3:2         ``lane``     lane number
+4           ``way``      way of a rule write
+15:8        ``bucket``   bucket of a rule write
+20:16       ``subtable`` subtable number of a descriptor write
+=========== ============ ==========================================================================
+
+A rule write stores ``RULE_KEY0`` to ``RULE_KEY3`` into the way's key memory and ``{RULE_META, RULE_KEY4}`` into its rest memory,
+at the given bucket. A descriptor write stores ``DESC0`` to ``DESC7`` at the given subtable of the lane's inactive copy. A commit
+starts the commit of the lane. The response of a rule or descriptor write comes after the memory write, and that of a commit once
+the commit has started. Other fields are ignored.
+
+Where requests meet
+-------------------
+
+=================================================== ================================================================
+Requests                                            Outcome
+=================================================== ================================================================
+a table write and a probe for one lane in one cycle the write takes the slot and the probe waits a cycle
+a rule write and a probe of the same bucket         a probe issued before the write's slot sees the old rule, one
+                                                    issued after sees the new; keys accepted after the write
+                                                    response see the new rule
+a descriptor write and lookups                      no effect on lookups until a commit, since the inactive copy is
+                                                    written
+a descriptor write or commit while the lane's       SLVERR and no effect
+commit is in progress
+a commit under result back-pressure                 response at once, busy until every context is free; key
+                                                    admission stops and resumes when the commit finishes
+commits of two lanes in progress together           both wait for the same free contexts and finish independently
+keys around a commit                                a key accepted before the commit's response uses the old or the
+                                                    new copy, a key accepted after it uses the new copy
+an AXI read and write waiting together              the write is sent to the core first
+an AXI write with address before data, or after     executed when both have been accepted
+a read of a counter while it counts                 the value at the ``clk`` edge at which the core executed the read
+a key in the first cycle after the core reset       accepted, and a miss until the next commit
+an AXI transfer in the first cycle after either     accepted and executed
+reset
+a core reset during an AXI command                  SLVERR unless the core acknowledged before the reset; an addressed
+                                                    SRAM entry holds the old or the new word
+an AXI reset during an AXI command                  no response; a started table write or commit completes
+a transfer whose handshake falls on the first       dropped, no response, no effect
+``aclk`` edge with ``s_axi_aresetn`` low
+=================================================== ================================================================

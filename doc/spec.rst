@@ -1,0 +1,253 @@
+Perlite-ACL specification
+=========================
+
+Perlite-ACL is a priority tuple-space search classifier for the virtual-switch ACL offload of a DPU. It takes a 160-bit key from
+the packet parser, searches up to 32 subtables in each of four probe lanes, and returns the best matching rule to the action
+stage. Each subtable has one wildcard mask. A probe reads the subtable's descriptor, masks and hashes the key to a bucket, reads
+the two ways of that bucket and compares them with the masked key. The block is one flat level, ``perlite``, in ASAP7. It is
+signed off at a core clock period of 1,040 ps and then brought to 1,000 ps by a timing ECO on the routed database.
+
+The ports and registers are listed in :doc:`interface`. Integration figures are in :doc:`integration`.
+
+Parameters
+----------
+
+========================== =========================================================
+Parameter                  Value
+========================== =========================================================
+``LANES``                  4 (3 or 4 accepted, chosen from the first synthesis)
+Contexts                   8
+Subtables per lane         32, with two descriptor copies
+Buckets per lane           256, two ways each, so 512 rules per lane
+Key, tag                   160 and 16 bits
+Rule ID, priority          15 and 16 bits
+Probes in flight           at most 2 for each context in each lane
+========================== =========================================================
+
+Lookup function
+---------------
+
+Tables
+~~~~~~
+
+Each lane holds a descriptor store and two ways of rules. The descriptor store has two copies of 32 descriptors. One copy is
+active and serves lookups, and software writes the other. A commit makes the written copy active.
+
+A descriptor is 256 bits:
+
+============ ========== =====================================================================
+Bits         Field      Meaning
+============ ========== =====================================================================
+159:0        mask       bits of the key that the subtable matches on
+191:160      seed       hash seed
+199:192      base       first bucket of the subtable
+203:200      size       log2 of the subtable's bucket count (0 to 8; larger values act as 8)
+219:204      max_prio   highest priority of any rule in the subtable
+220          valid      the subtable takes part in lookups after a commit
+255:221      reserved   stored, not used
+============ ========== =====================================================================
+
+A rule occupies one way of one bucket. The way's key memory holds bits 127:0 of the masked key. The way's rest memory holds:
+
+============ ========== =====================================================================
+Bits         Field      Meaning
+============ ========== =====================================================================
+31:0         key_high   masked key bits 159:128
+47:32        priority   rule priority, higher wins
+62:48        rule       rule ID
+63           valid      the entry holds a rule
+============ ========== =====================================================================
+
+Software must store a rule in the bucket range of the subtable whose mask it was built with, with its key already masked.
+The hardware does not check either.
+
+Hash and bucket index
+~~~~~~~~~~~~~~~~~~~~~
+
+For a key ``k`` and a descriptor ``d``, the bucket index is computed as follows, with ``^`` for exclusive OR and all values
+unsigned:
+
+#. ``m = k & d.mask`` (160 bits).
+#. ``f = m[31:0] ^ m[63:32] ^ m[95:64] ^ m[127:96] ^ m[159:128]`` (32 bits).
+#. ``r = rotate_left(f, d.seed[4:0]) ^ d.seed`` (32 bits).
+#. ``h = r[7:0] ^ r[15:8] ^ r[23:16] ^ r[31:24]`` (8 bits).
+#. ``s = min(d.size, 8)``, and ``index = (d.base + (h & (2^s - 1))) mod 256``.
+
+A rotation by zero leaves ``f`` unchanged. Software normally aligns ``base`` to ``2^s`` so that subtables own disjoint bucket
+ranges, but the addition is performed as stated for any ``base``.
+
+Match and rank
+~~~~~~~~~~~~~~
+
+A way matches when its entry is valid and its stored 160 masked key bits equal ``m``. A match ``a`` outranks a match ``b`` when
+``a.priority > b.priority``, or when the priorities are equal and ``a.rule < b.rule``. Any match outranks no match. The result of
+a key is the match that outranks all other matches over every valid subtable of every lane in the active copies. With no match,
+the result is a miss, reported with ``res_hit`` low and zero rule ID and priority. If both ways of a bucket hold the same rule
+ID and priority, either may be taken, since the reported result is the same.
+
+Scheduling
+----------
+
+Contexts
+~~~~~~~~
+
+A key is held in one of eight contexts from the cycle it is allocated until all of its probes have returned. A context is free,
+live, or retired. A live context issues probes and collects results. A retired context has sent its result and only waits for
+probes still in flight. A context becomes free again once every probe it issued has returned, so a late result never reaches a
+later key. Contexts are allocated oldest key first, and their age order is the order of allocation.
+
+Each lane keeps a sorted list of the valid subtables of its active copy, in descending order of ``max_prio``, with equal
+``max_prio`` in ascending subtable number. The list is rebuilt by a commit and emptied by a core reset. For each context and
+lane the scheduler keeps the number of probes issued and the number completed. Probes of one lane are issued in list order,
+and within a lane results return in issue order, so the first subtable not yet completed is the list entry at the completed
+count.
+
+Eligibility
+~~~~~~~~~~~
+
+The best match of a context is the highest-ranked match among its completed probes. A lane is finished for a context when the
+context has completed every subtable of the lane's list, or when its best match has a priority strictly above the ``max_prio``
+of the lane's first subtable not yet completed. A lane wants a probe when the context has issued fewer probes than the list
+length and the next subtable's ``max_prio`` is not below the best match's priority (any subtable is wanted while there is no
+match).
+
+A probe of context ``c`` in lane ``l`` is eligible when all of these hold:
+
+- ``c`` is live;
+- lane ``l`` wants a probe for ``c``;
+- ``c`` has fewer than two probes in flight in lane ``l``;
+- for the third and later probes of ``c`` in lane ``l``, every lane is settled for ``c``. A lane is settled when ``c`` has
+  completed at least two probes there, or has no probe in flight there and the lane does not want a probe.
+
+A probe is in flight from its issue until its own stop decision (stages I0 to S7 below). The window of two lets every lane issue
+a key's first two probes back to back, before any result is known. The settle rule keeps a lane that is one or more cycles ahead
+of another from issuing a third probe that the other lane's pending result would have ruled out, which would otherwise cost a
+slot for every key and let the lanes drift further apart.
+
+Issue
+~~~~~
+
+Each lane issues at most one command per cycle. A pending table write for the lane is issued first. Otherwise the oldest live
+context with an eligible probe issues the probe to the next subtable of its list.
+
+Retirement
+~~~~~~~~~~
+
+A live context may retire when every lane is finished for it. The condition is evaluated for every live context in every cycle,
+so a key with nothing to probe (empty lists after a reset, or a copy with no valid descriptor) retires as a miss without any
+probe. At most one context retires per cycle, the oldest first, and only while the result queue has room. Its result enters
+the result queue, and results leave the result port in retirement order. A result whose context has retired when it reaches the
+merge stage is a wasted probe and is counted.
+
+Pipeline
+~~~~~~~~
+
+====== ===================================================================================== ======
+Stage  Work                                                                                  Where
+====== ===================================================================================== ======
+I0     arbitration per lane, winner's context and list slot registered                       hub
+D1     descriptor read at ``{active copy, subtable}``, key store read registered              hub
+H2     mask, hash and bucket index, masked key registered                                    hub
+B3     bucket index to both ways' address pins, masked key registered at the arm            arm
+C4     both ways compared, best way's hit, priority and rule registered                      arm
+R5     lane result registered at the hub                                                     hub
+U6     lane results merged into each context's best match                                    hub
+S7     finished and settled flags, retire condition registered                               hub
+====== ===================================================================================== ======
+
+A probe issued in cycle ``t`` reaches its stop decision at the end of cycle ``t + 7``. The requirement bounds this at nine cycles,
+and the spare cycle is kept for one more register on a long wire if placement needs it.
+
+Throughput
+~~~~~~~~~~
+
+When no key needs more than two probes in any lane, each lane issues every cycle and one key retires every two cycles. A
+context lives about twelve cycles from allocation to release, and eight contexts cover sixteen. The rate is measured in the
+workload run as the cycles between the first and the last result divided by the number of results less one, over a window with
+no table writes and the result port always ready.
+
+Table updates
+-------------
+
+Software assembles a rule or a descriptor in staging registers and then writes the command register (:doc:`interface`). One
+command is executed at a time.
+
+A rule write or a descriptor write takes the lane's next issue slot ahead of any probe, so it waits at most one cycle and costs
+the lane one probe slot. It travels down the lane's probe pipeline with the staging data, so no second wide bus crosses to the
+arms. A descriptor write stores the descriptor at the D1 stage into the lane's inactive copy. A rule write stores both memories
+of the chosen way at the B3 stage. The command's write response is sent after the memory write, so a key accepted after the
+response sees the new rule. A probe issued before the write's slot sees the old rule, and one issued after it sees the new one.
+
+A commit for a lane stops key allocation, waits until every context is free, makes the lane's inactive copy active, rebuilds the
+lane's sorted list from the 32 descriptors of the new copy in 32 cycles plus a few of pipeline, and then lets allocation go on.
+The commit's write response is sent as soon as the commit has started, so that a lane that waits for back-pressured results does
+not hold the AXI bus. Until the commit has finished, every further table command for that lane (rule write, descriptor write or
+commit) completes with SLVERR and has no effect, and the lane's busy bit in the status register is set. Commands for other lanes
+go on as usual. Without this rule a descriptor write issued after the commit's response would land in the copy that is about to
+become active.
+
+A key is looked up in the copies that are active when its context is allocated. A key that the port accepted before the commit's
+write response may therefore be looked up in the old or the new copy, and a key accepted after that response is looked up in the
+new copy.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+``clk`` is the core clock. ``s_axi_aclk`` (SDC clock ``aclk``) runs at half its rate from the same source, so every rising edge
+of ``aclk`` coincides with a rising edge of ``clk``. Every signal between the two domains is timed as a synchronous path of one
+``clk`` period, so no synchronizers are used. A request that crosses is held as a level until the other side acknowledges it,
+because a one-cycle ``clk`` pulse can fall between two ``aclk`` edges and a one-cycle ``aclk`` pulse is seen on two ``clk``
+edges. AXI4-Lite inputs are captured and its outputs launched by ``aclk`` registers only.
+
+The crossing from the AXI front end to the core carries one command at a time as a toggle (``aclk`` side) and its
+acknowledge toggle (``clk`` side). The command's address, data and strobes are held in ``aclk`` registers while the toggles
+differ. The core answers with the read data and the response code, held until the next command.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is synchronous to ``clk`` and active low. It clears the contexts, the pipelines, the key ingress buffer, the result
+queue, the sorted lists (so every key misses until the next commit), the active-copy bits (copy 0 becomes active), the staging
+registers, the commit state and the counters. It does not clear SRAM contents. Keys and results in flight are lost, and no result
+is sent for them.
+
+``key_ready`` is gated by ``rst_n`` at the port, so no key is accepted at a clock edge where ``rst_n`` is low. In the first cycle
+with ``rst_n`` high, ``key_ready`` is high and a key can be accepted. ``res_valid`` is a plain register and is low from the first
+edge with ``rst_n`` low. A result that is taken at that edge is delivered.
+
+The core latches its reset for the crossing. A hold flag is set at every edge with ``rst_n`` low and is cleared only after the
+AXI front end has shown, on an ``aclk`` edge, that it has seen the flag. While the flag is set, the core holds its acknowledge
+toggle clear, and while the AXI front end sees it, the front end holds its request toggle clear. A reset of a single ``clk``
+cycle that falls between two ``aclk`` edges is therefore still seen by the AXI side, and no command is executed twice.
+
+The AXI front end stops accepting transfers at its first ``aclk`` edge after the hold flag is set. A transfer that it accepted
+before then, and that the core had not acknowledged before the reset, completes with SLVERR. Such an SLVERR means that the
+command may or may not have taken effect. A register write is undone by the reset in any case. An SRAM entry addressed by a
+rule or descriptor write holds the old or the new word, and software must write it again.
+
+AXI reset
+~~~~~~~~~
+
+``s_axi_aresetn`` is synchronous to ``aclk`` and active low. It clears only the AXI front end. The ready and valid registers of
+the five channels are cleared at the first ``aclk`` edge with ``s_axi_aresetn`` low. The rest of the front end is cleared one
+``aclk`` cycle later, and no command is sent to the core from the first such edge on. A transfer whose handshake falls on that
+first edge is therefore dropped without a response. The core sees the AXI reset as a level, and while it is seen the core holds
+its acknowledge toggle clear. A command that the core has already started (a table write in the lane pipeline, or a commit)
+completes, and its response is lost. One that has not started is dropped.
+
+After either reset ends, each port can transfer in its first cycle. After a scan shift both resets must be applied, because
+chain 7 leaves the AXI front end in an arbitrary state.
+
+Scan and clock gating
+---------------------
+
+The design has full scan with eight chains of the kit's ``SDFH`` flops, swapped in and stitched after placement. Chains 0 to 6
+hold the ``clk`` flops, balanced and ordered by location, and chain 7 holds the ``aclk`` flops, so no chain mixes clocks. In shift
+mode both clocks run at 10 ns and ``scan_en`` is 1. The RTL declares ``scan_in`` and ``scan_out`` with ``scan_out`` tied low.
+
+Clock gates are the kit's ``ICGx1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en`` so that every gate
+passes its clock in shift mode. They gate the key store entries, the staging registers and the sorted lists. Every reset is
+synchronous, and SRAM contents are lost in a shift.
