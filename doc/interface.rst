@@ -44,8 +44,8 @@ are matched to keys by tag. Tags are not checked for uniqueness.
 AXI4-Lite port
 ~~~~~~~~~~~~~~
 
-The port is an AXI4-Lite slave on ``s_axi_aclk`` with 16 address bits and 32 data bits. ``s_axi_awprot`` and ``s_axi_arprot`` are
-ignored. It holds one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are high while no write address or
+The port is an AXI4-Lite slave on ``s_axi_aclk`` with 16 address bits and 32 data bits. ``s_axi_awprot``, ``s_axi_arprot`` and
+the two low address bits are ignored. It holds one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are high while no write address or
 write data is held, and ``s_axi_arready`` while no read is held. A write is executed once both its address and data have been
 accepted, in either order. When a complete write and a read are both waiting for the core, the write is sent first. A read that
 is sent after a write therefore returns the value that the write left.
@@ -56,7 +56,8 @@ Response     Code      Cause
 OKAY         ``2'b00`` the access was executed
 SLVERR       ``2'b10`` a table command for a lane whose commit has not finished; a command
                        write with ``s_axi_wstrb`` other than ``4'hf``; an undefined opcode; a
-                       transfer cut by a core reset
+                       table command for a lane at or above ``LANES``; a transfer cut by a
+                       core reset
 DECERR       ``2'b11`` an address outside the register map; the access has no effect and a read
                        returns 0
 ============ ========= =========================================================================

@@ -223,9 +223,11 @@ AXI front end has shown, on an ``aclk`` edge, that it has seen the flag. While t
 toggle clear, and while the AXI front end sees it, the front end holds its request toggle clear. A reset of a single ``clk``
 cycle that falls between two ``aclk`` edges is therefore still seen by the AXI side, and no command is executed twice.
 
-The AXI front end stops accepting transfers at its first ``aclk`` edge after the hold flag is set. A transfer that it accepted
-before then, and that the core had not acknowledged before the reset, completes with SLVERR. Such an SLVERR means that the
-command may or may not have taken effect. A register write is undone by the reset in any case. An SRAM entry addressed by a
+The AXI front end drops its ready outputs at its first ``aclk`` edge after the hold flag is set, and raises them again within
+eight ``clk`` cycles after the reset ends. A transfer accepted at ``aclk`` edge ``a`` completes with SLVERR when ``rst_n`` is low at
+the ``clk`` edge ``a`` or at the ``clk`` edge after it, or when a core reset comes before the core has answered it. Otherwise it is
+executed. The hold flag clears only after ``rst_n`` has been high for two ``clk`` edges, so that a transfer accepted in the middle of
+a reset of one cycle is not executed. Such an SLVERR means that the command may or may not have taken effect. A register write is undone by the reset in any case. An SRAM entry addressed by a
 rule or descriptor write holds the old or the new word, and software must write it again.
 
 AXI reset

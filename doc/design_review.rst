@@ -1,0 +1,111 @@
+Perlite-ACL design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second
+reading of the plan added the cases S1 to S6. Every case below held for the plan as written and has a fix in :doc:`spec`.
+The last column names the bench run (``+test=NAME``), flow run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A probe left the speculation window when its result returned, so a third probe issued before the second result was
+       merged. Keys that need two probes took three slots per lane and the rate fell to one key per three cycles.
+     - high
+     - A probe is in flight from issue until its own stop decision.
+     - ``workload``: three or more subtables per lane, keys hit the first or second, ``cycles_per_key`` at most 2.0,
+       wasted-probe counters zero, two probes per key per lane
+   * - R2
+     - The way macros did not fit the arms with their pins facing each other.
+     - high
+     - Superseded by S1: unturned macros in columns, two key columns and one column of two stacked rest macros per lane.
+     - floorplan check in CI, ``signoff run --early`` on the placed database, global-route overflow in ``runs/``
+   * - R3
+     - A reset of one domain cleared only one end of a crossing toggle, so the other end saw a new request and repeated the
+       last command.
+     - high
+     - Both ends of every crossing handshake are held clear while either reset is seen.
+     - ``resets``: AXI reset alone after a commit and after a rule write, core reset alone in the cycle after an acknowledge
+   * - R4
+     - A key with no eligible probe never reached the stop decision, so its context never retired and the block locked up.
+     - high
+     - The retire condition is evaluated for every live context in every cycle.
+     - ``empty``: keys in the first cycle after a core reset and after committing a copy with no valid descriptor
+   * - R5
+     - Setup uncertainty was rounded down to 31 ps, ``aclk`` had none, and a ``clk`` register at an AXI output had no time
+       left inside the block.
+     - medium
+     - 31.2 ps and 62.4 ps, kept in the ECO. AXI ports touch ``aclk`` registers only.
+     - ``signoff run --early`` (sdc, port budgets) in both modes
+   * - R6
+     - The SRAM clock offset was stated only at the slow corner, and at the fast corner the SRAM inputs would miss hold.
+     - medium
+     - At least 55 ps at the fast corner after derates.
+     - clock-tree stage: fast-corner hold report to every SRAM input and a count of hold buffers there
+   * - R7
+     - An oldest-first arbiter never gave a table write a slot under full load.
+     - medium
+     - A table write takes the lane's next slot ahead of any probe.
+     - ``update``: rule and descriptor writes under full traffic, each within its bound, lookups checked
+   * - R8
+     - A registered ready accepted a transfer at the first reset edge, and the AXI side learned of a core reset one cycle
+       late.
+     - medium
+     - ``key_ready`` is gated by ``rst_n`` at the port. Transfers accepted before the AXI side sees the core reset and not
+       acknowledged complete with SLVERR.
+     - ``resets``: each reset with valid held high on every port
+   * - R9
+     - After a scan shift only the core was reset, and shifted AXI state sent unrequested responses.
+     - medium
+     - Both resets after every shift.
+     - scan shift simulation with random chain contents followed by both resets
+   * - R10
+     - The unit flop estimates were miscounted.
+     - low
+     - The outline is sized from the first synthesis.
+     - first synthesis counts in ``runs/``
+   * - S1
+     - The plan turned the way and descriptor macros by 90 degrees, which the bit cells of a FinFET process do not allow.
+       Placement, DRC and LVS pass on the abstracts, so nothing in the flow would show it.
+     - high
+     - Only R0, MX, MY and R180. Each lane has two 84 um key columns and a column of its two 42 um rest macros.
+     - floorplan check in CI (orientations)
+   * - S2
+     - A table write in one lane delayed that lane by a cycle. The other lanes' windows reopened one cycle before the lagging
+       lane's result was merged, so they issued useless third probes, and the lanes drifted further apart.
+     - high
+     - A third or later probe in any lane waits until every lane has completed its first two probes for that context or
+       needs no more.
+     - ``skew``: a table write under full two-probe traffic, two probes per key per lane, rate recovers
+   * - S3
+     - A core reset of one ``clk`` cycle fell between two ``aclk`` edges, so the AXI side kept its request toggle and the core
+       executed the last command again.
+     - high
+     - The core latches its reset in a hold flag that clears only after the AXI side has seen it.
+     - ``resets``: one-cycle core reset at both phases of ``aclk``
+   * - S4
+     - A descriptor write issued after a commit's response, while the commit waited for contexts to drain, landed in the copy
+       that was about to become active.
+     - high
+     - Table commands for a lane whose commit has not finished complete with SLVERR and have no effect. STATUS shows the busy
+       lane.
+     - ``axi``: descriptor write and commit while the lane's commit is busy
+   * - S5
+     - A core reset between a table write's acknowledge and its response, or between issue and the SRAM write, left the
+       response and the SRAM contents in disagreement.
+     - medium
+     - A table write is acknowledged after its SRAM write. An SLVERR caused by a core reset leaves the entry old or new.
+     - ``resets``: core reset during a table command, then lookups accept old or new
+   * - S6
+     - The AXI port accepted a transfer at the first edge of its own reset, while the logic behind it was reset at the same
+       edge.
+     - medium
+     - The ready and valid registers clear at the first edge, the rest of the front end one cycle later, and no command is
+       sent from the first edge on.
+     - ``axi``: a handshake on the first ``aclk`` edge with ``s_axi_aresetn`` low is dropped

@@ -1,0 +1,1243 @@
+#!/usr/bin/env python3
+"""Writes the testbench programs and key expectations to tests/cases/ (see tests/cases/README.rst)."""
+
+import argparse
+import itertools
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from perlite_model import (  # noqa: E402
+    ADDRESS_COMMAND, ADDRESS_ID, ADDRESS_KEYS, ADDRESS_LIST_COUNT, ADDRESS_STATUS, BUCKETS, DECERR,
+    KEY_MASK, LANES, MISS, OKAY, OPCODE_COMMIT, OPCODE_DESCRIPTOR, OPCODE_RULE, SLVERR, STAGING_ADDRESSES,
+    SUBTABLES, WAYS, Descriptor, Perlite, Rule, bucket_index, command_word, descriptor_staging, lookup,
+    rule_staging, sort_list)
+
+# program operations
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_WAIT_WRITE = 0x02
+OP_WAIT_WRITE_ACCEPTED = 0x03
+OP_READ = 0x04
+OP_WAIT_READ = 0x05
+OP_KEYS = 0x06
+OP_WAIT_KEYS = 0x07
+OP_WAIT_IDLE = 0x08
+OP_RESULT_READY = 0x09
+OP_WAIT_CYCLES = 0x0A
+OP_CORE_RESET = 0x0B
+OP_AXI_RESET = 0x0C
+OP_CHECK_COUNTERS = 0x0D
+OP_MEASURE_START = 0x0E
+OP_MEASURE_STOP = 0x0F
+OP_WAIT_KEY_STALL = 0x10
+OP_FLOOD_START = 0x11
+OP_FLOOD_STOP = 0x12
+OP_FLOOD_READBACK = 0x13
+OP_WAIT_STATUS_IDLE = 0x14
+OP_WATCHDOG = 0x15
+OP_HEADER = 0xA5
+
+MAGIC = 0x5045_524C
+NONE = 0xFFFF
+
+# outcomes of an AXI transfer, as a mask of the allowed ones
+OUT_OKAY = 1
+OUT_SLVERR = 2
+OUT_DECERR = 4
+OUT_LOST = 8
+OUT_DROPPED = 16
+RESPONSE_OUTCOME = {OKAY: OUT_OKAY, SLVERR: OUT_SLVERR, DECERR: OUT_DECERR}
+
+# read checks
+CHECK_NONE = 0
+CHECK_EXACT = 1
+CHECK_EITHER = 2
+CHECK_TRACKER = 3
+CHECK_KEYS_RANGE = 4
+
+# result port modes
+READY_ALWAYS = 0
+READY_RANDOM = 1
+READY_BURSTS = 2
+READY_LOW = 3
+
+# reset alignment against aclk
+ALIGN_ANY = 0
+ALIGN_ACLK = 1
+ALIGN_BETWEEN = 2
+ALIGN_ON_HANDSHAKE = 3
+ALIGN_BEFORE_HANDSHAKE = 4
+
+FIELDS = [(0, 32), (32, 32), (64, 16), (80, 16), (96, 8), (104, 16), (120, 40)]
+
+
+class Definition:
+    """One subtable: a descriptor and the rules stored in its bucket range."""
+
+    def __init__(self, lane, descriptor):
+        self.lane = lane
+        self.descriptor = descriptor
+        self.rules = []
+
+    def finish(self, slack=0):
+        top = max([rule.prio for _, _, rule in self.rules if rule.valid], default=0)
+        self.descriptor.max_prio = min(0xFFFF, top + slack)
+
+
+class Batch:
+    def __init__(self, placeholder, lists, uncertain):
+        self.placeholder = placeholder
+        self.lane_sequences = [[(list(entries), None)] for entries in lists]
+        self.entry_sequences = {}
+        for entry, (command, old, new) in uncertain.items():
+            self.entry_sequences[entry] = [(old, None), (new, command)]
+        self.reset_command = None
+        self.commands = 0
+
+
+class Scenario:
+    def __init__(self, name, seed, watchdog=400_000):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.model = Perlite()
+        self.ops = []
+        self.keys = []
+        self.next_command = 0
+        self.staging_known = [True] * len(STAGING_ADDRESSES)
+        self.flooding = False
+        self.batch = None
+        self.uncertain = {}
+        self.occupied = [[[None] * BUCKETS for _ in range(WAYS)] for _ in range(LANES)]
+        self.range_used = [[False] * BUCKETS for _ in range(LANES)]
+        self.copies = [[{} for _ in range(2)] for _ in range(LANES)]
+        self.emit(OP_WATCHDOG, a=watchdog)
+
+    # encoding
+    def emit(self, code, flags=0, ident=NONE, a=0, b=0, c=0):
+        self.ops.append((code << 120) | (flags << 112) | (ident << 96) | (a << 64) | (b << 32) | c)
+        return len(self.ops) - 1
+
+    def bits(self, width):
+        return self.rng.getrandbits(width)
+
+    # plain register access
+    def write(self, address, data, strobe=0xF, outcome=None, order=0, gap=0, nonblocking=False, latency=None,
+              ident=NONE, response_stall=False):
+        if outcome is None:
+            outcome = RESPONSE_OUTCOME[self.model.write(address, data, strobe)]
+            if address in STAGING_ADDRESSES:
+                self.staging_known[STAGING_ADDRESSES.index(address)] = True
+        word = strobe | (outcome << 4) | (order << 9) | (gap << 12) | (int(nonblocking) << 20)
+        if latency is not None:
+            kind, check = latency
+            word |= (1 << 22 if check else 1 << 21) | (kind << 23)
+        word |= int(response_stall) << 24
+        self.emit(OP_WRITE, ident=ident, a=address, b=data, c=word)
+
+    def read(self, address, check=CHECK_EXACT, expected=None, alternative=0, outcome=None, nonblocking=False,
+             response_stall=False):
+        data, response = self.model.read(address)
+        if expected is None:
+            expected = data if data is not None else 0
+        if outcome is None:
+            outcome = RESPONSE_OUTCOME[response]
+        flags = check | (int(nonblocking) << 3) | (int(response_stall) << 4)
+        self.emit(OP_READ, flags=flags, ident=outcome, a=address, b=expected & 0xFFFF_FFFF, c=alternative)
+
+    def wait_cycles(self, cycles):
+        self.emit(OP_WAIT_CYCLES, a=cycles)
+
+    def result_ready(self, mode, parameter=0):
+        self.emit(OP_RESULT_READY, a=mode, b=parameter)
+
+    # staging and table commands
+    def stage(self, first, values, force=False):
+        for offset, value in enumerate(values):
+            index = first + offset
+            if force or not self.staging_known[index] or self.model.staging[index] != value:
+                self.write(STAGING_ADDRESSES[index], value)
+
+    def command(self, word, outcome=None, nonblocking=False, latency=None, held=False, uncertain=False, order=0,
+                gap=0, response_stall=False):
+        """Emits a table command; an uncertain one (cut by a reset) may or may not take effect."""
+        ident = self.next_command
+        self.next_command += 1
+        opcode = word & 3
+        lane = (word >> 2) & 3
+        way = (word >> 4) & 1
+        bucket = (word >> 8) & 0xFF
+        old_entry = self.model.entries[lane][way][bucket]
+        old_list = list(self.model.lists[lane])
+        new_list = old_list
+        if held:
+            assert opcode == OPCODE_COMMIT and not self.model.busy[lane]
+            new_list = sort_list(self.model.descriptors[lane][1 - self.model.active[lane]])
+            self.model.start_held_commit(lane)
+            response = OKAY
+        elif uncertain:
+            assert outcome is not None and not self.model.busy[lane]
+            response = None
+            if opcode == OPCODE_RULE:
+                self.model.entries[lane][way][bucket] = self.model.staged_rule()
+                self.occupied[lane][way][bucket] = self.model.entries[lane][way][bucket]
+            elif opcode == OPCODE_COMMIT:
+                new_list = sort_list(self.model.descriptors[lane][1 - self.model.active[lane]])
+        elif outcome is None:
+            response = self.model.command(word)
+            new_list = list(self.model.lists[lane])
+        else:
+            response = None
+        if outcome is None:
+            outcome = RESPONSE_OUTCOME[response]
+        self.write(ADDRESS_COMMAND, word, outcome=outcome, nonblocking=nonblocking, latency=latency, ident=ident,
+                   order=order, gap=gap, response_stall=response_stall)
+        if (response == OKAY or uncertain) and self.batch is not None:
+            if opcode == OPCODE_RULE:
+                new_entry = self.model.entries[lane][way][bucket]
+                sequence = self.batch.entry_sequences.setdefault((lane, way, bucket), [(old_entry, None)])
+                sequence.append((new_entry, ident))
+            elif opcode == OPCODE_COMMIT:
+                assert self.batch.reset_command is None
+                if new_list != old_list:
+                    self.batch.lane_sequences[lane].append((new_list, ident))
+            self.batch.commands += 1
+        return ident
+
+    def write_rule(self, lane, way, bucket, rule, **options):
+        self.stage(0, rule_staging(rule))
+        self.occupied[lane][way][bucket] = rule
+        self.uncertain.pop((lane, way, bucket), None)
+        return self.command(command_word(OPCODE_RULE, lane=lane, way=way, bucket=bucket), **options)
+
+    def write_descriptor(self, lane, subtable, descriptor, **options):
+        if descriptor is None or not descriptor.valid:
+            known = self.staging_known[12] and not (self.model.staging[12] >> 28) & 1
+            if not known:
+                self.write(STAGING_ADDRESSES[12], 0)
+        else:
+            self.stage(6, descriptor_staging(descriptor))
+        return self.command(command_word(OPCODE_DESCRIPTOR, lane=lane, subtable=subtable), **options)
+
+    def commit(self, lane, wait=True, **options):
+        ident = self.command(command_word(OPCODE_COMMIT, lane=lane), **options)
+        if wait and not options.get("held"):
+            self.emit(OP_WAIT_STATUS_IDLE, a=20_000)
+        return ident
+
+    def commit_all(self):
+        for lane in range(LANES):
+            self.commit(lane)
+
+    def core_reset(self, cycles=3, align=ALIGN_ANY):
+        ident = self.next_command
+        self.next_command += 1
+        self.emit(OP_CORE_RESET, ident=ident, a=cycles, b=align)
+        was_listed = any(self.model.lists)
+        self.model.core_reset()
+        self.staging_known = [not self.flooding] * len(STAGING_ADDRESSES)
+        if self.batch is not None and self.batch.reset_command is None and was_listed:
+            self.batch.reset_command = ident
+        return ident
+
+    def axi_reset(self, cycles=2, at_handshake=False):
+        self.emit(OP_AXI_RESET, a=cycles, b=int(at_handshake))
+
+    def flood_start(self, writes=True, reads=True):
+        self.flooding = True
+        self.emit(OP_FLOOD_START, a=int(writes) | (int(reads) << 1))
+
+    def flood_stop(self):
+        self.emit(OP_FLOOD_STOP, a=20_000)
+        self.emit(OP_FLOOD_READBACK)
+        self.flooding = False
+        self.staging_known = [False] * len(STAGING_ADDRESSES)
+
+    # table construction
+    def structured_mask(self):
+        while True:
+            mask = 0
+            for offset, width in FIELDS:
+                if width == 32:
+                    prefix = self.rng.choice([0, 8, 16, 24, 32])
+                    field = ((1 << prefix) - 1) << (32 - prefix)
+                elif width == 40:
+                    field = self.rng.choice([0, 0, 0xFF, (1 << 40) - 1, self.bits(40)])
+                else:
+                    field = self.rng.choice([0, (1 << width) - 1])
+                mask |= field << offset
+            if self.rng.random() < 0.1:
+                mask = self.bits(160)
+            if mask:
+                return mask
+
+    def distinct_masks(self, count):
+        masks = []
+        while len(masks) < count:
+            mask = self.structured_mask()
+            if mask not in masks:
+                masks.append(mask)
+        return masks
+
+    def allocate(self, lane, size, base=None, aligned=True):
+        count = 1 << min(size, 8)
+        candidates = [base] if base is not None else list(range(0, BUCKETS, count if aligned else 1))
+        if base is None:
+            self.rng.shuffle(candidates)
+        for start in candidates:
+            buckets = [(start + n) % BUCKETS for n in range(count)]
+            if not any(self.range_used[lane][b] for b in buckets):
+                for b in buckets:
+                    self.range_used[lane][b] = True
+                return start
+        raise ValueError(f"no free bucket range of size {size} in lane {lane}")
+
+    def definition(self, lane, size, mask=None, base=None, aligned=True, seed=None):
+        start = self.allocate(lane, size, base, aligned)
+        descriptor = Descriptor(mask=mask if mask is not None else self.structured_mask(),
+                                seed=self.bits(32) if seed is None else seed, base=start, size=size,
+                                valid=True, reserved=self.bits(35))
+        return Definition(lane, descriptor)
+
+    def place(self, definition, key, prio, rule_id, valid=True, way=None):
+        masked = key & definition.descriptor.mask
+        bucket = bucket_index(masked, definition.descriptor)
+        ways = [way] if way is not None else [w for w in range(WAYS)]
+        for w in ways:
+            if self.occupied[definition.lane][w][bucket] is None:
+                rule = Rule(key=masked, prio=prio, rule=rule_id, valid=valid)
+                self.occupied[definition.lane][w][bucket] = rule
+                definition.rules.append((w, bucket, rule))
+                return w, bucket, rule
+        return None
+
+    def fill(self, definition, count, low, high):
+        placed = 0
+        attempts = 0
+        while placed < count and attempts < count * 8:
+            attempts += 1
+            if self.place(definition, self.bits(160), self.rng.randint(low, high), self.bits(15)):
+                placed += 1
+
+    def load_rules(self, definition):
+        for way, bucket, rule in definition.rules:
+            self.write_rule(definition.lane, way, bucket, rule)
+
+    def load_copy(self, lane, slots):
+        copy = 1 - self.model.active[lane]
+        assert not self.model.busy[lane]
+        for subtable in range(SUBTABLES):
+            definition = slots.get(subtable)
+            self.write_descriptor(lane, subtable, definition.descriptor if definition else None)
+        self.copies[lane][copy] = dict(slots)
+
+    def spread(self, definitions):
+        numbers = self.rng.sample(range(SUBTABLES), len(definitions))
+        return dict(zip(numbers, definitions))
+
+    # keys
+    def listed_definitions(self, lane):
+        if not self.model.lists[lane]:
+            return []
+        slots = self.copies[lane][self.model.active[lane]]
+        return [slots[n] for n, _ in self.model.lists[lane] if n in slots]
+
+    def hit_key(self, lanes=None, positions=None):
+        choices = []
+        for lane in (lanes if lanes is not None else range(LANES)):
+            listed = self.listed_definitions(lane)
+            for position, definition in enumerate(listed):
+                if positions is not None and position not in positions:
+                    continue
+                choices.extend((definition, rule) for _, _, rule in definition.rules if rule.valid)
+        if not choices:
+            return self.bits(160)
+        definition, rule = self.rng.choice(choices)
+        return self.key_for(definition, rule)
+
+    def key_for(self, definition, rule):
+        return rule.key | (self.bits(160) & ~definition.descriptor.mask & KEY_MASK)
+
+    def near_key(self):
+        key = self.hit_key()
+        return key ^ (1 << self.rng.randrange(160))
+
+    def mixed_key(self):
+        choice = self.rng.random()
+        if choice < 0.6:
+            return self.hit_key()
+        if choice < 0.75:
+            return self.near_key()
+        return self.bits(160)
+
+    # batches of keys overlapping commands
+    def open_batch(self, rate=255):
+        assert self.batch is None
+        placeholder = self.emit(OP_KEYS, c=rate)
+        self.batch = Batch(placeholder, self.model.lists, self.uncertain)
+
+    def close_batch(self, count, source, accept=None, timeout=60_000, wait=True):
+        batch = self.batch
+        records = []
+        attempts = 0
+        while len(records) < count and attempts < count * 40:
+            attempts += 1
+            key = source()
+            record = self.analyse(key, batch)
+            if record is None or (accept is not None and not accept(record)):
+                continue
+            records.append(record)
+        if len(records) < count:
+            raise ValueError(f"{self.name}: only {len(records)} of {count} keys fit the batch")
+        first = len(self.keys)
+        for record in records:
+            tag = (len(self.keys) * 0x9E37 + 0x5A5B) & 0xFFFF
+            self.keys.append((tag,) + record)
+        code = self.ops[batch.placeholder]
+        self.ops[batch.placeholder] = code | (first << 64) | (len(records) << 32)
+        self.batch = None
+        if wait:
+            self.emit(OP_WAIT_IDLE, a=timeout)
+
+    def analyse(self, key, batch):
+        """Allowed results of a key: one result, or two that one command decides."""
+        components = []
+        probed = [set() for _ in range(LANES)]
+        for lane, sequence in enumerate(batch.lane_sequences):
+            for entries, _ in sequence:
+                for _, descriptor in entries:
+                    probed[lane].add(bucket_index(key, descriptor))
+            if len(sequence) > 1:
+                components.append(("lane", lane, sequence))
+        for (lane, way, bucket), sequence in batch.entry_sequences.items():
+            if len(sequence) > 1 and bucket in probed[lane]:
+                components.append(("entry", (lane, way, bucket), sequence))
+        if batch.reset_command is not None:
+            components.append(("epoch", 0, [(0, None), (1, batch.reset_command)]))
+        sizes = [len(sequence) for _, _, sequence in components]
+        total = 1
+        for size in sizes:
+            total *= size
+        if total > 4096:
+            return None
+        outcomes = []
+        for choice in itertools.product(*[range(size) for size in sizes]):
+            lists = [sequence[0][0] for sequence in batch.lane_sequences]
+            overrides = {}
+            epoch = 0
+            for (kind, identity, sequence), index in zip(components, choice):
+                if kind == "lane":
+                    lists[identity] = sequence[index][0]
+                elif kind == "entry":
+                    overrides[identity] = sequence[index][0]
+                else:
+                    epoch = sequence[index][0]
+            if epoch:
+                outcomes.append((choice, MISS, [0] * LANES, [0] * LANES))
+                continue
+
+            def read_entry(lane, way, bucket, overrides=overrides):
+                if (lane, way, bucket) in overrides:
+                    return overrides[(lane, way, bucket)]
+                return self.model.entries[lane][way][bucket]
+
+            trace = lookup(key, lists, read_entry)
+            if trace.violation:
+                return None
+            outcomes.append((choice, trace.result, trace.low, trace.high))
+        results = []
+        for _, result, _, _ in outcomes:
+            if result not in results:
+                results.append(result)
+        if len(results) == 1:
+            low, high = self.bounds(outcomes)
+            return (key, NONE, results[0], results[0], low, high, low, high)
+        if len(results) > 2:
+            return None
+        for position, (_, _, sequence) in enumerate(components):
+            for step in range(1, len(sequence)):
+                command = sequence[step][1]
+                before = [o for o in outcomes if o[0][position] < step]
+                after = [o for o in outcomes if o[0][position] >= step]
+                before_results = {o[1] for o in before}
+                after_results = {o[1] for o in after}
+                if len(before_results) == 1 and len(after_results) == 1 and before_results != after_results:
+                    result_a = before[0][1]
+                    result_b = after[0][1]
+                    low_a, high_a = self.bounds(before)
+                    low_b, high_b = self.bounds(after)
+                    return (key, command, result_a, result_b, low_a, high_a, low_b, high_b)
+        return None
+
+    @staticmethod
+    def bounds(outcomes):
+        low = [min(o[2][lane] for o in outcomes) for lane in range(LANES)]
+        high = [max(o[3][lane] for o in outcomes) for lane in range(LANES)]
+        return low, high
+
+    def keys_now(self, count, source, rate=255, accept=None, timeout=60_000):
+        self.open_batch(rate)
+        self.close_batch(count, source, accept=accept, timeout=timeout)
+
+    def check_counters(self):
+        self.emit(OP_CHECK_COUNTERS)
+
+    def registers(self):
+        self.read(ADDRESS_ID)
+        self.read(ADDRESS_STATUS)
+        self.read(ADDRESS_LIST_COUNT)
+
+    # output
+    def save(self, directory):
+        self.emit(OP_END)
+        header = (OP_HEADER << 120) | (MAGIC << 64) | (len(self.ops) << 32) | len(self.keys)
+        program_path = os.path.join(directory, f"{self.name}.prog.hex")
+        keys_path = os.path.join(directory, f"{self.name}.keys.hex")
+        with open(program_path, "w") as handle:
+            handle.write(f"// generated by model/gen_cases.py ({self.name}, seed {self.seed}); "
+                         "do not edit, run make model\n")
+            handle.write(f"{header:032x}\n")
+            for op in self.ops:
+                handle.write(f"{op:032x}\n")
+        with open(keys_path, "w") as handle:
+            handle.write(f"// generated by model/gen_cases.py ({self.name}, seed {self.seed}); "
+                         "do not edit, run make model\n")
+            for tag, key, dep, result_a, result_b, low_a, high_a, low_b, high_b in self.keys:
+                word = key << 224
+                word |= tag << 208
+                word |= dep << 192
+                word |= result_a.encode() << 160
+                word |= result_b.encode() << 128
+                for offset, bounds in ((96, low_a), (64, high_a), (32, low_b), (0, high_b)):
+                    for lane in range(LANES):
+                        word |= bounds[lane] << (offset + 8 * lane)
+                handle.write(f"{word:096x}\n")
+        return len(self.ops), len(self.keys)
+
+
+# tables shared by several runs
+
+def two_probe_tables(s):
+    """Four subtables per lane; max_prio 180, 180, 120, 60, and every rule of the first two is above 120."""
+    layout = []
+    for lane in range(LANES):
+        masks = s.distinct_masks(4)
+        definitions = [s.definition(lane, size, mask=mask) for size, mask in zip((5, 5, 4, 4), masks)]
+        for definition, (count, low, high) in zip(definitions, ((14, 121, 179), (14, 121, 179), (4, 61, 119),
+                                                                 (4, 0, 59))):
+            s.fill(definition, count, low, high)
+            top = {121: 180, 61: 120, 0: 60}[low]
+            while not s.place(definition, s.bits(160), top, s.bits(15)):
+                pass
+            definition.finish()
+        layout.append(definitions)
+    for lane in range(LANES):
+        for definition in layout[lane]:
+            s.load_rules(definition)
+        s.load_copy(lane, s.spread(layout[lane]))
+    s.commit_all()
+    return layout
+
+
+def two_probe_key(s):
+    return s.hit_key(positions=(0, 1))
+
+
+def exactly_two(record):
+    return record[4] == [2] * LANES and record[5] == [2] * LANES
+
+
+def random_tables(s, lane_plan):
+    """Builds every lane from a plan and returns its definitions; shared seed keys give multiple matches."""
+    layout = []
+    for lane, plan in enumerate(lane_plan):
+        definitions = []
+        masks = s.distinct_masks(len(plan))
+        for (size, base, aligned), mask in zip(plan, masks):
+            definitions.append(s.definition(lane, size, mask=mask, base=base, aligned=aligned))
+        layout.append(definitions)
+    flat = [d for definitions in layout for d in definitions]
+    seeds = []
+    for _ in range(24):
+        key = s.bits(160)
+        chosen = s.rng.sample(flat, min(len(flat), s.rng.randint(2, 5)))
+        prio = s.rng.randint(1, 0xFFFE)
+        for definition in chosen:
+            tie = s.rng.random() < 0.5
+            s.place(definition, key, prio if tie else s.rng.randint(0, 0xFFFF), s.bits(15))
+        seeds.append(key)
+    for definition in flat:
+        s.fill(definition, s.rng.randint(2, 6), 0, 0xFFFF)
+        if definition.rules and s.rng.random() < 0.4:
+            way, bucket, rule = definition.rules[0]
+            other = 1 - way
+            if s.occupied[definition.lane][other][bucket] is None:
+                twin = Rule(key=rule.key, prio=s.rng.choice([rule.prio, s.rng.randint(0, 0xFFFF)]),
+                            rule=s.bits(15))
+                s.occupied[definition.lane][other][bucket] = twin
+                definition.rules.append((other, bucket, twin))
+        if definition.rules and s.rng.random() < 0.3:
+            key = definition.rules[-1][2].key
+            s.place(definition, key, 0xFFFF, s.bits(15), valid=False)
+        definition.finish(slack=s.rng.choice([0, 0, 0, 5]))
+    return layout, seeds
+
+
+def seed_key(s, seeds):
+    return lambda: s.rng.choice(seeds) if s.rng.random() < 0.3 else s.mixed_key()
+
+
+# runs
+
+def scenario_workload():
+    s = Scenario("workload", seed=11)
+    s.registers()
+    two_probe_tables(s)
+    s.registers()
+    s.emit(OP_MEASURE_START)
+    s.keys_now(800, lambda: two_probe_key(s), accept=exactly_two)
+    s.emit(OP_MEASURE_STOP, flags=1, a=2000)
+    s.check_counters()
+    return s
+
+
+def basic_plan(s):
+    wide = [(3, None, True)] * 32
+    empty = []
+    odd = [(3, 0xFC, False), (0, None, False), (2, 0x41, False), (4, None, False), (1, 0x13, False),
+           (3, None, True), (5, None, True)]
+    whole = [(12, 0x37, False)]
+    return [wide, empty, odd, whole]
+
+
+def scenario_basic():
+    s = Scenario("basic", seed=23)
+    s.registers()
+    layout, seeds = random_tables(s, basic_plan(s))
+    for lane in range(LANES):
+        for definition in layout[lane]:
+            s.load_rules(definition)
+    stale = s.definition(1, 4)
+    s.fill(stale, 6, 0, 0xFFFF)
+    s.load_rules(stale)
+    hidden = s.definition(2, 2)
+    s.fill(hidden, 4, 0, 0xFFFF)
+    hidden.finish()
+    hidden.descriptor.valid = False
+    s.load_rules(hidden)
+    for lane in range(LANES):
+        slots = s.spread(layout[lane])
+        if lane == 2:
+            free = [n for n in range(SUBTABLES) if n not in slots]
+            slots[free[0]] = hidden
+        s.load_copy(lane, slots)
+    s.commit_all()
+    s.registers()
+    source = seed_key(s, seeds)
+    s.result_ready(READY_RANDOM, 230)
+    s.keys_now(500, source, rate=200)
+    s.result_ready(READY_ALWAYS)
+    s.keys_now(200, source, rate=255)
+    s.check_counters()
+
+    # all eight contexts busy
+    s.result_ready(READY_LOW)
+    s.wait_cycles(20)
+    s.open_batch(255)
+    s.emit(OP_WAIT_KEY_STALL, a=60, b=10)
+    s.result_ready(READY_ALWAYS)
+    s.close_batch(40, source)
+    s.check_counters()
+    s.registers()
+    return s
+
+
+def scenario_backpressure():
+    s = Scenario("backpressure", seed=37)
+    plan = [[(3, None, True)] * 32, [(3, None, True)] * 30, [(3, None, True)] * 28 + [(1, None, True)] * 4,
+            [(3, None, True)] * 26 + [(2, None, False)] * 2]
+    layout, seeds = random_tables(s, plan)
+    for lane in range(LANES):
+        for definition in layout[lane]:
+            s.load_rules(definition)
+        s.load_copy(lane, s.spread(layout[lane]))
+    s.commit_all()
+    source = lambda: s.rng.choice(seeds) if s.rng.random() < 0.2 else s.hit_key()
+    s.result_ready(READY_RANDOM, 128)
+    s.keys_now(400, source)
+    s.result_ready(READY_BURSTS, 300)
+    s.keys_now(500, source)
+    s.result_ready(READY_RANDOM, 16)
+    s.keys_now(150, source, rate=128)
+    s.result_ready(READY_ALWAYS)
+    s.check_counters()
+
+    # response channels held back
+    for index in range(6):
+        value = s.bits(32)
+        s.write(STAGING_ADDRESSES[index], value, response_stall=True)
+        s.read(STAGING_ADDRESSES[index], response_stall=True)
+    s.read(ADDRESS_ID, response_stall=True)
+    return s
+
+
+def scenario_updates():
+    s = Scenario("updates", seed=41)
+    plan = [[(3, None, True)] * 6, [(3, None, True)] * 5, [(4, None, True)] * 4, [(2, None, True)] * 8]
+    layout, seeds = random_tables(s, plan)
+    for lane in range(LANES):
+        for definition in layout[lane]:
+            s.load_rules(definition)
+        s.load_copy(lane, s.spread(layout[lane]))
+    s.commit_all()
+    source = seed_key(s, seeds)
+
+    # write latency without traffic
+    spare = [s.definition(lane, 3) for lane in range(LANES)]
+    for lane in range(LANES):
+        s.fill(spare[lane], 4, 0, 0xFFFF)
+        spare[lane].finish()
+    way, bucket, rule = spare[0].rules[0]
+    s.write_rule(0, way, bucket, rule, latency=(0, False))
+    s.write_descriptor(0, 0, spare[0].descriptor, latency=(1, False))
+
+    # rule writes colliding with probes of the same bucket
+    for lane in (0, 2, 3, 1, 0, 2, 1, 3, 0, 2):
+        definition = s.rng.choice([d for d in s.listed_definitions(lane) if d.rules])
+        way, bucket, old = s.rng.choice(definition.rules)
+        new = Rule(key=old.key, prio=s.rng.randint(0, definition.descriptor.max_prio), rule=s.bits(15),
+                   valid=s.rng.random() < 0.8)
+        s.stage(0, rule_staging(new))
+        s.open_batch(255)
+        s.wait_cycles(30 + lane)
+        s.write_rule(lane, way, bucket, new, latency=(0, True))
+        s.close_batch(60, lambda: s.key_for(definition, s.rng.choice((old, new))) if s.rng.random() < 0.8
+                      else source())
+        definition.rules = [(w, b, new if (w, b) == (way, bucket) else r) for w, b, r in definition.rules]
+    s.check_counters()
+
+    # descriptor writes and rule loads under full traffic
+    s.open_batch(255)
+    for lane in range(LANES):
+        s.write_descriptor(lane, 1 + lane, spare[lane].descriptor, latency=(1, True))
+        for way, bucket, rule in spare[lane].rules[1 if lane == 0 else 0:]:
+            s.write_rule(lane, way, bucket, rule, latency=(0, True))
+    s.wait_cycles(40)
+    s.close_batch(700, source)
+    s.check_counters()
+
+    # commits in mid-traffic, one lane at a time
+    for lane in (2, 0, 3, 1):
+        slots = dict(s.copies[lane][s.model.active[lane]])
+        victim = s.rng.choice(sorted(slots))
+        del slots[victim]
+        slots[s.rng.choice([n for n in range(SUBTABLES) if n not in slots])] = spare[lane]
+        s.load_copy(lane, slots)
+        s.open_batch(255)
+        s.wait_cycles(60)
+        s.commit(lane)
+        s.close_batch(250, source)
+        s.registers()
+    s.check_counters()
+
+    # a full table reload into the inactive copies while keys run, then commit everything
+    s.open_batch(200)
+    fresh = []
+    for lane in range(LANES):
+        definition = s.definition(lane, 3)
+        s.fill(definition, 5, 0, 0xFFFF)
+        definition.finish()
+        s.load_rules(definition)
+        slots = dict(s.copies[lane][s.model.active[lane]])
+        slots[s.rng.choice([n for n in range(SUBTABLES) if n not in slots])] = definition
+        s.load_copy(lane, slots)
+        fresh.append(definition)
+    s.close_batch(1200, source)
+    for lane in range(LANES):
+        s.commit(lane)
+    s.keys_now(300, source)
+    s.check_counters()
+    return s
+
+
+def reset_tables(s):
+    """Both copies of every lane written; copy 1 becomes active after each reset and commit."""
+    corners = []
+    for lane in range(LANES):
+        corner = s.definition(lane, 3, base=0)
+        while True:
+            key = s.bits(160) & corner.descriptor.mask
+            if bucket_index(key, corner.descriptor) == 0:
+                break
+        way, bucket, rule = s.place(corner, key, s.rng.randint(0, 0xFFFF), s.bits(15), way=0)
+        s.fill(corner, 3, 0, 0xFFFF)
+        corner.finish()
+        corners.append((corner, rule))
+    s.corners = corners
+    plan = [[(3, None, True)] * 5, [(3, None, True)] * 4, [(4, None, True)] * 3, [(3, None, True)] * 6]
+    layout, seeds = random_tables(s, plan)
+    alternates = []
+    for lane in range(LANES):
+        layout[lane].append(corners[lane][0])
+        for definition in layout[lane]:
+            s.load_rules(definition)
+        extra = s.definition(lane, 3)
+        s.fill(extra, 5, 0, 0xFFFF)
+        extra.finish()
+        s.load_rules(extra)
+        primary = s.spread(layout[lane])
+        alternate = dict(primary)
+        del alternate[s.rng.choice(sorted(n for n in alternate if alternate[n] is not corners[lane][0]))]
+        alternate[s.rng.choice([n for n in range(SUBTABLES) if n not in alternate])] = extra
+        s.load_copy(lane, primary)
+        alternates.append(alternate)
+    s.commit_all()
+    for lane in range(LANES):
+        s.load_copy(lane, alternates[lane])
+    return layout, seeds
+
+
+def relist(s):
+    """After a core reset copy 0 is active and the lists are empty; a commit makes copy 1 active."""
+    for lane in range(LANES):
+        assert s.model.active[lane] == 0
+        s.commit(lane)
+
+
+def pick_entry(s, lane):
+    definition = s.rng.choice([d for d in s.listed_definitions(lane) if d.rules])
+    way, bucket, rule = s.rng.choice(definition.rules)
+    return definition, way, bucket, rule
+
+
+def scenario_core_reset():
+    s = Scenario("core_reset", seed=53, watchdog=600_000)
+    layout, seeds = reset_tables(s)
+    source = seed_key(s, seeds)
+    s.registers()
+
+    # reset right after a commit's response, and after a finished commit
+    for wait in (False, True):
+        s.open_batch(255)
+        s.wait_cycles(30)
+        s.commit(2, wait=wait)
+        s.core_reset(3)
+        s.close_batch(150, source)
+        s.registers()
+        s.keys_now(30, source)
+        s.check_counters()
+        relist(s)
+        s.keys_now(60, source)
+
+    # reset right after a rule write's response
+    definition, way, bucket, rule = pick_entry(s, 1)
+    new = Rule(key=rule.key, prio=min(0xFFFF, rule.prio), rule=s.bits(15))
+    s.open_batch(255)
+    s.wait_cycles(20)
+    s.write_rule(1, way, bucket, new)
+    s.core_reset(2)
+    s.close_batch(120, source)
+    relist(s)
+    s.keys_now(60, lambda: s.key_for(definition, new) if s.rng.random() < 0.5 else source())
+    s.check_counters()
+
+    # reset swept across a rule write; the entry then holds the old or the new rule
+    for delay in range(14):
+        definition, way, bucket, rule = pick_entry(s, delay % LANES)
+        lane = definition.lane
+        new = Rule(key=rule.key, prio=s.rng.randint(0, definition.descriptor.max_prio), rule=s.bits(15))
+        s.stage(0, rule_staging(new))
+        s.open_batch(180)
+        s.wait_cycles(16)
+        ident = s.command(command_word(OPCODE_RULE, lane=lane, way=way, bucket=bucket), uncertain=True,
+                          outcome=OUT_SLVERR if delay == 0 else OUT_OKAY | OUT_SLVERR, nonblocking=True)
+        s.emit(OP_WAIT_WRITE_ACCEPTED, a=5000)
+        if delay:
+            s.wait_cycles(delay)
+        s.core_reset(1 + delay % 2)
+        s.emit(OP_WAIT_WRITE, a=5000)
+        s.close_batch(60, source)
+        s.uncertain[(lane, way, bucket)] = (ident, rule, new)
+        relist(s)
+        s.keys_now(24, lambda: s.key_for(definition, s.rng.choice((rule, new))) if s.rng.random() < 0.6
+                   else source())
+        s.write_rule(lane, way, bucket, new)
+        definition.rules = [(w, b, new if (w, b) == (way, bucket) else r) for w, b, r in definition.rules]
+
+    # reset swept across a commit and its list rebuild; nothing may be left flipped or listed afterwards
+    for step, delay in enumerate(list(range(10)) + [13, 17, 22, 27, 33, 39, 46, 54]):
+        lane = step % LANES
+        traffic = step % 3 != 0
+        if traffic:
+            s.open_batch(200)
+            s.wait_cycles(10)
+        s.command(command_word(OPCODE_COMMIT, lane=lane), uncertain=True,
+                  outcome=OUT_SLVERR if delay == 0 else OUT_OKAY | OUT_SLVERR, nonblocking=True)
+        s.emit(OP_WAIT_WRITE_ACCEPTED, a=5000)
+        if delay:
+            s.wait_cycles(delay)
+        s.core_reset(1, align=ALIGN_ACLK if delay % 2 else ALIGN_BETWEEN)
+        s.emit(OP_WAIT_WRITE, a=5000)
+        if traffic:
+            s.close_batch(40, source)
+        s.wait_cycles(60)
+        s.registers()
+        relist(s)
+        s.registers()
+
+    # every port held valid through resets of one and of several cycles
+    s.check_counters()
+    s.result_ready(READY_ALWAYS)
+    s.open_batch(255)
+    s.flood_start()
+    s.wait_cycles(41)
+    s.core_reset(1, align=ALIGN_ACLK)
+    s.wait_cycles(37)
+    s.core_reset(1, align=ALIGN_BETWEEN)
+    s.wait_cycles(44)
+    s.core_reset(4, align=ALIGN_ACLK)
+    s.wait_cycles(39)
+    s.core_reset(5, align=ALIGN_BETWEEN)
+    for cycles, align in ((1, ALIGN_ON_HANDSHAKE), (2, ALIGN_BEFORE_HANDSHAKE), (3, ALIGN_ON_HANDSHAKE),
+                          (2, ALIGN_BEFORE_HANDSHAKE), (1, ALIGN_BEFORE_HANDSHAKE), (4, ALIGN_BEFORE_HANDSHAKE)):
+        s.wait_cycles(29 + cycles)
+        s.core_reset(cycles, align=align)
+    s.wait_cycles(50)
+    s.flood_stop()
+    s.close_batch(500, source)
+    s.check_counters()
+    relist(s)
+    s.keys_now(100, source)
+    s.check_counters()
+    return s
+
+
+def scenario_axi_reset():
+    s = Scenario("axi_reset", seed=61, watchdog=500_000)
+    layout, seeds = reset_tables(s)
+    source = seed_key(s, seeds)
+
+    # reset after a commit's response, with lookups running
+    s.open_batch(255)
+    s.wait_cycles(24)
+    s.commit(1, wait=False)
+    s.axi_reset(2)
+    s.write(STAGING_ADDRESSES[9], s.bits(32))
+    s.read(STAGING_ADDRESSES[9])
+    s.emit(OP_WAIT_STATUS_IDLE, a=20_000)
+    s.close_batch(200, source)
+    s.registers()
+    s.keys_now(80, source)
+
+    # reset after a rule write's response, with other values staged since
+    definition, way, bucket, rule = pick_entry(s, 3)
+    new = Rule(key=rule.key, prio=s.rng.randint(0, definition.descriptor.max_prio), rule=s.bits(15))
+    s.open_batch(255)
+    s.wait_cycles(24)
+    s.write_rule(3, way, bucket, new)
+    s.stage(0, rule_staging(Rule(key=s.bits(160), prio=0xFFFF, rule=s.bits(15))))
+    s.axi_reset(3)
+    s.close_batch(200, lambda: s.key_for(definition, s.rng.choice((rule, new))) if s.rng.random() < 0.5
+                  else source())
+    s.keys_now(40, lambda: s.key_for(definition, new))
+    s.check_counters()
+
+    # reset swept across a rule write, from the handshake to after the response
+    for delay in range(14):
+        definition, way, bucket, rule = pick_entry(s, delay % LANES)
+        lane = definition.lane
+        new = Rule(key=rule.key, prio=s.rng.randint(0, definition.descriptor.max_prio), rule=s.bits(15))
+        s.stage(0, rule_staging(new))
+        ident = s.command(command_word(OPCODE_RULE, lane=lane, way=way, bucket=bucket), uncertain=True,
+                          outcome=OUT_OKAY | OUT_LOST, nonblocking=True)
+        s.emit(OP_WAIT_WRITE_ACCEPTED, a=5000)
+        if delay:
+            s.wait_cycles(delay)
+        s.axi_reset(1 + delay % 2)
+        s.emit(OP_WAIT_WRITE, a=5000)
+        s.uncertain[(lane, way, bucket)] = (ident, rule, new)
+        s.write(STAGING_ADDRESSES[4], s.bits(32))
+        s.read(STAGING_ADDRESSES[4])
+        s.read(ADDRESS_ID)
+        s.wait_cycles(30)
+        s.keys_now(32, lambda: s.key_for(definition, s.rng.choice((rule, new))) if s.rng.random() < 0.5
+                   else s.key_for(*s.corners[s.rng.randrange(LANES)]) if s.rng.random() < 0.5 else source())
+        s.write_rule(lane, way, bucket, new)
+        definition.rules = [(w, b, new if (w, b) == (way, bucket) else r) for w, b, r in definition.rules]
+
+    # a command whose handshake falls on the first reset edge is dropped
+    definition, way, bucket, rule = pick_entry(s, 2)
+    new = Rule(key=rule.key, prio=s.rng.randint(0, definition.descriptor.max_prio), rule=s.bits(15))
+    s.stage(0, rule_staging(new))
+    s.command(command_word(OPCODE_RULE, lane=2, way=way, bucket=bucket), outcome=OUT_DROPPED, nonblocking=True)
+    s.axi_reset(2, at_handshake=True)
+    s.emit(OP_WAIT_WRITE, a=5000)
+    s.keys_now(30, lambda: s.key_for(definition, s.rng.choice((rule, new))))
+    s.read(ADDRESS_STATUS)
+
+    # every port held valid through resets of one and of several cycles
+    s.open_batch(255)
+    s.flood_start()
+    s.wait_cycles(33)
+    s.axi_reset(1)
+    s.wait_cycles(40)
+    s.axi_reset(4)
+    s.wait_cycles(29)
+    s.axi_reset(1, at_handshake=True)
+    s.wait_cycles(36)
+    s.flood_stop()
+    s.close_batch(300, source)
+    s.check_counters()
+    s.registers()
+    return s
+
+
+def scenario_empty():
+    s = Scenario("empty", seed=71)
+
+    # keys held through a reset before any commit
+    s.open_batch(255)
+    s.wait_cycles(6)
+    s.core_reset(4)
+    s.close_batch(40, lambda: s.bits(160))
+    s.registers()
+    s.check_counters()
+
+    plan = [[(3, None, True)] * 4, [(3, None, True)] * 3, [(4, None, True)] * 3, [(2, None, True)] * 5]
+    layout, seeds = random_tables(s, plan)
+    for lane in range(LANES):
+        for definition in layout[lane]:
+            s.load_rules(definition)
+        s.load_copy(lane, {})
+    s.keys_now(40, lambda: s.rng.choice(seeds))
+
+    # a committed copy with no valid descriptor
+    s.commit_all()
+    s.registers()
+    s.keys_now(60, lambda: s.rng.choice(seeds))
+    s.check_counters()
+    for lane in range(LANES):
+        s.load_copy(lane, s.spread(layout[lane]))
+    s.commit_all()
+    s.registers()
+    source = seed_key(s, seeds)
+    s.keys_now(120, source)
+    s.check_counters()
+
+    # keys in the first cycle after a reset, then lanes listed one by one
+    s.open_batch(255)
+    s.wait_cycles(30)
+    s.core_reset(2, align=ALIGN_BETWEEN)
+    s.close_batch(120, source)
+    s.registers()
+    s.check_counters()
+    for lane in range(LANES):
+        s.load_copy(lane, s.spread(layout[lane]))
+    for lane in (1, 3, 0, 2):
+        s.commit(lane)
+        s.registers()
+        s.keys_now(40, source)
+    s.check_counters()
+    s.core_reset(1)
+    s.commit(0)
+    s.commit(0)
+    s.registers()
+    s.keys_now(40, source)
+    s.check_counters()
+    return s
+
+
+def scenario_axi():
+    s = Scenario("axi", seed=83)
+    s.registers()
+
+    # register map edges
+    for address in (0x0010, 0x003C, 0x0058, 0x007C, 0x00A0, 0x00FC, 0x010C, 0x0130, 0x0200, 0x0FFC, 0x8000, 0xFFFC):
+        s.read(address)
+        s.write(address, s.bits(32))
+    for address in (ADDRESS_ID, ADDRESS_STATUS, ADDRESS_LIST_COUNT, ADDRESS_KEYS, 0x0110, 0x012C):
+        s.write(address, s.bits(32))
+        s.read(address, check=CHECK_EXACT if address < 0x0100 else CHECK_NONE)
+    s.read(ADDRESS_COMMAND)
+
+    # strobes and channel order on the staging registers
+    for index, address in enumerate(STAGING_ADDRESSES):
+        s.write(address, s.bits(32), order=index % 3, gap=index % 4)
+        s.write(address, s.bits(32), strobe=[0x1, 0x2, 0x4, 0x8, 0x5, 0xA, 0x3, 0xC, 0x0, 0xE, 0x7, 0x9, 0x6,
+                                              0xB][index])
+        s.read(address)
+
+    # a write and a read together
+    for address in STAGING_ADDRESSES[:4]:
+        value = s.bits(32)
+        s.write(address, value, nonblocking=True)
+        s.read(address, nonblocking=True)
+        s.emit(OP_WAIT_WRITE, a=2000)
+        s.emit(OP_WAIT_READ, a=2000)
+    address = STAGING_ADDRESSES[7]
+    old = s.model.staging[7]
+    value = s.bits(32)
+    s.write(address, value, order=1, gap=6, nonblocking=True)
+    s.read(address, check=CHECK_EITHER, expected=old, alternative=value, nonblocking=True)
+    s.emit(OP_WAIT_WRITE, a=2000)
+    s.emit(OP_WAIT_READ, a=2000)
+
+    # tables
+    plan = [[(3, None, True)] * 5, [(3, None, True)] * 4, [(4, None, True)] * 3, [(3, None, True)] * 5]
+    layout, seeds = random_tables(s, plan)
+    for lane in range(LANES):
+        for definition in layout[lane]:
+            s.load_rules(definition)
+        s.load_copy(lane, s.spread(layout[lane]))
+    s.commit_all()
+    s.registers()
+    source = seed_key(s, seeds)
+
+    # command errors without effect
+    definition, way, bucket, rule = pick_entry(s, 0)
+    other = Rule(key=rule.key, prio=s.rng.randint(0, definition.descriptor.max_prio), rule=s.bits(15))
+    s.stage(0, rule_staging(other))
+    for strobe in (0x7, 0x1, 0xE, 0x0, 0xB):
+        s.write(ADDRESS_COMMAND, command_word(OPCODE_RULE, lane=0, way=way, bucket=bucket), strobe=strobe)
+    s.write(ADDRESS_COMMAND, command_word(3, lane=0, way=way, bucket=bucket))
+    s.write(ADDRESS_COMMAND, command_word(3, lane=2))
+    s.keys_now(30, lambda: s.key_for(definition, rule))
+    s.registers()
+
+    # counters read while they count
+    s.open_batch(180)
+    for _ in range(6):
+        s.wait_cycles(37)
+        s.read(ADDRESS_KEYS, check=CHECK_KEYS_RANGE)
+    s.close_batch(200, source)
+    s.check_counters()
+
+    # commands against a commit held by back-pressure
+    for lane in range(LANES):
+        slots = dict(s.copies[lane][s.model.active[lane]])
+        del slots[s.rng.choice(sorted(slots))]
+        s.load_copy(lane, slots)
+    target_definition, target_way, target_bucket, target_rule = pick_entry(s, 2)
+    target_new = Rule(key=target_rule.key, prio=s.rng.randint(0, target_definition.descriptor.max_prio),
+                      rule=s.bits(15))
+    s.result_ready(READY_LOW)
+    s.open_batch(255)
+    s.emit(OP_WAIT_KEY_STALL, a=40, b=10)
+    s.commit(1, held=True)
+    s.read(ADDRESS_STATUS)
+    spare_descriptor = Descriptor(mask=s.bits(160), seed=s.bits(32), base=0, size=2, max_prio=0xFFFF, valid=True)
+    s.write_descriptor(1, 30, spare_descriptor)
+    s.write_rule(1, 0, 0, Rule(key=s.bits(160), prio=0xFFFF, rule=1))
+    s.occupied[1][0][0] = s.model.entries[1][0][0]
+    s.commit(1, wait=False)
+    s.read(ADDRESS_STATUS)
+    s.write_rule(2, target_way, target_bucket, target_new)
+    s.commit(3, held=True)
+    s.read(ADDRESS_STATUS)
+    s.read(ADDRESS_LIST_COUNT)
+    s.result_ready(READY_ALWAYS)
+    s.model.finish_held_commit(1)
+    s.model.finish_held_commit(3)
+    s.emit(OP_WAIT_STATUS_IDLE, a=20_000)
+    s.close_batch(120, lambda: s.key_for(target_definition, s.rng.choice((target_rule, target_new)))
+                  if s.rng.random() < 0.3 else source())
+    s.registers()
+    s.keys_now(100, source)
+    s.check_counters()
+    return s
+
+
+def scenario_skew():
+    s = Scenario("skew", seed=97)
+    two_probe_tables(s)
+    unused = [b for b in range(BUCKETS) if not s.range_used[0][b]]
+    s.open_batch(255)
+    s.wait_cycles(200)
+    rule = Rule(key=s.bits(160), prio=1, rule=s.bits(15))
+    for bucket in unused[:12]:
+        s.write_rule(0, s.rng.randrange(2), bucket, rule)
+    s.wait_cycles(100)
+    s.emit(OP_MEASURE_START)
+    s.close_batch(1100, lambda: two_probe_key(s), accept=exactly_two)
+    s.emit(OP_MEASURE_STOP, a=2000)
+    s.check_counters()
+
+    # keys needing six probes in lane 2 hold it back for the keys behind them, whose match is in lane 2
+    layout = []
+    for lane in range(LANES):
+        tops = (250, 250, 190, 190, 190, 190, 100) if lane == 2 else (250, 250, 120)
+        definitions = []
+        for position, top in enumerate(tops):
+            definition = s.definition(lane, 3)
+            if position < 2:
+                s.fill(definition, 5, 191, 249)
+                if lane != 2:
+                    s.fill(definition, 5, 121, 189)
+            else:
+                s.fill(definition, 3, 0, top - 1)
+            while not s.place(definition, s.bits(160) & definition.descriptor.mask, top, s.bits(15)):
+                pass
+            definition.finish()
+            s.load_rules(definition)
+            definitions.append(definition)
+        layout.append(definitions)
+    for lane in range(LANES):
+        s.load_copy(lane, s.spread(layout[lane]))
+        s.commit(lane)
+
+    def uneven():
+        if s.rng.random() < 0.35:
+            lane = s.rng.choice((0, 1, 3))
+            choices = [(d, r) for d in layout[lane][:2] for _, _, r in d.rules if 120 < r.prio <= 190]
+        else:
+            lane = 2 if s.rng.random() < 0.6 else s.rng.choice((0, 1, 3))
+            choices = [(d, r) for d in layout[lane][:2] for _, _, r in d.rules if r.prio > 190]
+        return s.key_for(*s.rng.choice(choices))
+
+    s.keys_now(600, uneven, accept=lambda record: record[4] == record[5])
+    s.check_counters()
+
+    # a table write placed against each issue slot of a lone key in lane 0
+    top = s.definition(0, 2)
+    way, bucket, rule = s.place(top, s.bits(160), 0xF000, s.bits(15))
+    top.finish()
+    s.write_rule(0, way, bucket, rule)
+    slots = dict(s.copies[0][s.model.active[0]])
+    slots[s.rng.choice([n for n in range(SUBTABLES) if n not in slots])] = top
+    s.load_copy(0, slots)
+    s.commit(0)
+    filler = Rule(key=s.bits(160), prio=1, rule=s.bits(15))
+    unused = [b for b in range(BUCKETS) if not s.range_used[0][b]]
+    for delay in range(16):
+        s.stage(0, rule_staging(filler))
+        s.command(command_word(OPCODE_RULE, lane=0, way=delay % 2, bucket=unused[delay]), nonblocking=True)
+        s.emit(OP_WAIT_WRITE_ACCEPTED, a=5000)
+        if delay:
+            s.wait_cycles(delay)
+        s.keys_now(1, lambda: s.key_for(top, rule))
+        s.emit(OP_WAIT_WRITE, a=5000)
+    s.check_counters()
+    return s
+
+
+SCENARIOS = [scenario_workload, scenario_basic, scenario_backpressure, scenario_updates, scenario_core_reset,
+             scenario_axi_reset, scenario_empty, scenario_axi, scenario_skew]
+
+
+def main():
+    default = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=default, help="output folder (default tests/cases)")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for scenario in SCENARIOS:
+        s = scenario()
+        ops, keys = s.save(arguments.out)
+        print(f"{s.name}: {ops} operations, {keys} keys")
+
+
+if __name__ == "__main__":
+    main()

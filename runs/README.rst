@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow at the core clock of 1,040 ps. Slack is at the slow corner
+with the 5% and 10% derates, the setup uncertainty and scan flops in, and with ideal clocks
+before the clock tree. Hold at placement is only a pointer, since the tree is not built.
+Area is standard cells, taps and macros. Figures that involve the SRAMs rest on their
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - `placed_1 <placed_1.rst>`_
+     - detailed placement
+     - +10.7
+     - 0
+     - -15.3
+     - 0.099 (placer)
+     - not routed
+     - 33,042
+   * - `placed_2 <placed_2.rst>`_
+     - detailed placement
+     - +11.3
+     - 0
+     - -16.0
+     - 0.099 (placer)
+     - not routed
+     - 33,314
+   * - `placed_2 <placed_2.rst>`_, global route probe
+     - global route (outside the flow)
+     - -20.4
+     - -1,023
+     - not read
+     - 0 (router)
+     - not routed
+     - 33,314
+   * - `placed_3 <placed_3.rst>`_
+     - detailed placement
+     - +13.7
+     - 0
+     - -15.0
+     - 0.099 (placer)
+     - not routed
+     - 33,508
+   * - `check_rotated <check_rotated.rst>`_
+     - floorplan check on a damaged copy of placed_1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
