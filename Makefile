@@ -20,7 +20,7 @@ export PERLITE_ROOT := $(ROOT)
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place ci-flow check-floorplan early image model bench signoff clean-flow FORCE
+.PHONY: all synth floorplan place route gds clock-report ci-flow check-floorplan early image model bench signoff clean-flow FORCE
 all: place
 
 # stage keys
@@ -62,7 +62,8 @@ $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth.key
 synth: $(FLOW_DIR)/1_synth.v
 
 # openroad stages, each reading the previous stage's database
-STAGES := scan floorplan macros pins taps grid global_place repair detail_place
+STAGES := scan floorplan macros pins taps grid global_place scan_stitch repair detail_place \
+  cts cts_repair global_route detail_route finish
 ODB_scan := 2_1_scan
 ODB_floorplan := 2_2_floorplan
 ODB_macros := 2_3_macros
@@ -70,8 +71,14 @@ ODB_pins := 2_4_pins
 ODB_taps := 2_5_taps
 ODB_grid := 2_6_grid
 ODB_global_place := 3_1_global_place
+ODB_scan_stitch := 3_1b_scan_stitch
 ODB_repair := 3_2_repair
 ODB_detail_place := 3_3_placed
+ODB_cts := 4_1_cts
+ODB_cts_repair := 4_2_cts_repair
+ODB_global_route := 5_1_global_route
+ODB_detail_route := 5_2_route
+ODB_finish := 6_final
 
 define stage_rules
 $(STAMPS)/$(1).key: $(STAMPS)/$(2).key FORCE
@@ -90,11 +97,45 @@ $(eval $(call stage_rules,pins,macros))
 $(eval $(call stage_rules,taps,pins))
 $(eval $(call stage_rules,grid,taps))
 $(eval $(call stage_rules,global_place,grid,$(TIMING_INPUTS)))
-$(eval $(call stage_rules,repair,global_place,$(TIMING_INPUTS)))
+$(eval $(call stage_rules,scan_stitch,global_place))
+$(eval $(call stage_rules,repair,scan_stitch,$(TIMING_INPUTS)))
 $(eval $(call stage_rules,detail_place,repair,$(TIMING_INPUTS)))
+$(eval $(call stage_rules,cts,detail_place,$(TIMING_INPUTS)))
+$(eval $(call stage_rules,cts_repair,cts,$(TIMING_INPUTS)))
+$(eval $(call stage_rules,global_route,cts_repair,$(TIMING_INPUTS)))
+$(eval $(call stage_rules,detail_route,global_route))
+$(eval $(call stage_rules,finish,detail_route))
 
 floorplan: grid
 place: detail_place
+route: detail_route
+
+# gds
+# The layer map and the LEF paths come from the platform's KLayout technology, rewritten so that
+# the LEFs are found from the DEF's folder; otherwise the vias are lost with only a warning.
+FINAL := $(FLOW_DIR)/6_final
+KLAYOUT_TECH := $(FLOW_DIR)/klayout/perlite.lyt
+$(KLAYOUT_TECH): $(STAMPS)/finish.key
+	@mkdir -p $(dir $@)
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(dir $@)/asap7_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(ROOT)/$(FLOW_DIR) --lef-files $(dir $@)/asap7_tech.lef \
+	  $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+
+$(FINAL).gds: $(FINAL).odb $(KLAYOUT_TECH)
+	/usr/bin/time -f 'gds %e s' -a -o $(TIMES) \
+	  env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=perlite -rd in_def=$(FINAL).def \
+	  -rd in_files="$(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+
+gds: $(FINAL).gds
+
+# clock tree figures at both corners
+clock-report: $(FLOW_DIR)/$(ODB_cts_repair).odb
+	CLOCK_DB=$(ODB_cts_repair) openroad -no_init -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 \
+	  | tee $(LOGS)/clock_report_cts.log
 
 # checks on the placed design
 PLACED := $(FLOW_DIR)/3_3_placed.odb

@@ -29,7 +29,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=basic", "+test=backpressure", "+test=updates", "+test=core_reset", "+test=axi_reset", "+test=empty", "+test=axi", "+test=skew"]
+    "plusargs": ["+test=workload", "+test=basic", "+test=backpressure", "+test=updates", "+test=core_reset", "+test=axi_reset", "+test=empty", "+test=axi", "+test=skew", "+test=ranking"]
   },
   "spec": "doc/spec.rst",
   "model": "model/perlite_model.py",

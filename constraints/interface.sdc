@@ -28,8 +28,9 @@ set_output_delay {*}$clk_ports -max [expr {0.45 * $clk_period}] [get_ports key_r
 set_output_delay {*}$clk_ports -min 0 [get_ports key_ready]
 
 # core reset
-# key_ready is rst_n gated at the port, so the reset gets 40% and the gate fits in the remaining 15%.
-set_input_delay {*}$clk_ports -max [expr {0.40 * $clk_period}] [get_ports rst_n]
+# rst_n fans out to every core register and also reaches key_ready through one gate, so the
+# outside gets 30% and the reset tree keeps about 700 ps.
+set_input_delay {*}$clk_ports -max [expr {0.30 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$clk_ports -min 0 [get_ports rst_n]
 
 # result port

@@ -240,8 +240,11 @@ first edge is therefore dropped without a response. The core sees the AXI reset 
 its acknowledge toggle clear. A command that the core has already started (a table write in the lane pipeline, or a commit)
 completes, and its response is lost. One that has not started is dropped.
 
-After either reset ends, each port can transfer in its first cycle. After a scan shift both resets must be applied, because
-chain 7 leaves the AXI front end in an arbitrary state.
+After either reset ends, every port takes a transfer that is offered in the first cycle. The key port accepts it at the first
+``clk`` edge with ``rst_n`` high. The AXI ready outputs rise at the first ``aclk`` edge with ``s_axi_aresetn`` high, so a
+transfer offered from then on is taken at the next ``aclk`` edge. After a core reset they rise within eight ``clk`` cycles of
+the first edge with ``rst_n`` high, as stated above. After a scan shift both resets must be applied, because chain 7 leaves the
+AXI front end in an arbitrary state.
 
 Scan and clock gating
 ---------------------

@@ -26,7 +26,7 @@ foreach {corner tag} {slow SS fast FF} {
 read_db $flow_dir/$input_db.odb
 
 # cells left to the tools
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set_dont_use [get_lib_cells $dont_use_cells]
 
 # parasitics
 # clock nets are estimated on M5, whose resistance is under half of the kit's average.
@@ -38,10 +38,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # constraints
 # A constraint that matches nothing only warns in the timer, so its messages are kept and
-# any warning stops the stage.
-utl::teeStringBegin
-read_sdc constraints/perlite_flow.sdc
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {\[WARNING STA-\d+\][^\n]*} $sdc_messages warning]} {
-  error "constraints: $warning"
+# any warning stops the stage. After the tree the file is read again with clock_tree_built
+# set, so that the port budgets count from the registers' mean clock arrival.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc constraints/perlite_flow.sdc
+  set sdc_messages [utl::teeStringEnd]
+  if {[regexp {\[WARNING STA-\d+\][^\n]*} $sdc_messages warning]} {
+    error "constraints: $warning"
+  }
 }
+read_constraints

@@ -1,4 +1,4 @@
-set input_db 3_1_global_place
+set input_db 3_1b_scan_stitch
 source flow/load.tcl
 estimate_parasitics -placement
 

@@ -36,6 +36,29 @@ set clock_layers M4-M7
 set top_signal_layer M7
 set top_supply_layer M9
 
+# cells left to the tools
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
 # placement
 set place_density 0.60
 set timing_setup_margin 0
+
+# clock tree
+# the srams are clocked ahead of the registers so that their 50 ps input hold is met without
+# hold buffers; the offset is the wanted margin at the fast corner, derates in.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_offset 70
+set sram_clock_window 30
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_buffer_delay 15
+set sram_wire_delay 0.05
+set aclk_delay_buffer BUFx2_ASAP7_75t_L
+
+# routing stages
+# global routing keeps M1 for pin access, and every layer gives up a quarter of its tracks
+set global_route_layers M2-M7
+set global_route_adjustment 0.25
+set detail_route_bottom_layer M1
+set timing_hold_margin 10
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

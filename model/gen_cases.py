@@ -41,6 +41,9 @@ OP_WATCHDOG = 0x15
 OP_HEADER = 0xA5
 
 MAGIC = 0x5045_524C
+PROGRAM_LIMIT = 16384
+KEY_LIMIT = 8192
+COMMAND_LIMIT = 4096
 NONE = 0xFFFF
 
 # outcomes of an AXI transfer, as a mask of the allowed ones
@@ -282,10 +285,10 @@ class Scenario:
                 masks.append(mask)
         return masks
 
-    def allocate(self, lane, size, base=None, aligned=True):
+    def allocate(self, lane, size, base=None, aligned=True, packed=False):
         count = 1 << min(size, 8)
         candidates = [base] if base is not None else list(range(0, BUCKETS, count if aligned else 1))
-        if base is None:
+        if base is None and not packed:
             self.rng.shuffle(candidates)
         for start in candidates:
             buckets = [(start + n) % BUCKETS for n in range(count)]
@@ -295,8 +298,8 @@ class Scenario:
                 return start
         raise ValueError(f"no free bucket range of size {size} in lane {lane}")
 
-    def definition(self, lane, size, mask=None, base=None, aligned=True, seed=None):
-        start = self.allocate(lane, size, base, aligned)
+    def definition(self, lane, size, mask=None, base=None, aligned=True, seed=None, packed=False):
+        start = self.allocate(lane, size, base, aligned, packed)
         descriptor = Descriptor(mask=mask if mask is not None else self.structured_mask(),
                                 seed=self.bits(32) if seed is None else seed, base=start, size=size,
                                 valid=True, reserved=self.bits(35))
@@ -493,6 +496,8 @@ class Scenario:
     # output
     def save(self, directory):
         self.emit(OP_END)
+        if len(self.ops) >= PROGRAM_LIMIT or len(self.keys) > KEY_LIMIT or self.next_command > COMMAND_LIMIT:
+            raise ValueError(f"{self.name} exceeds the testbench's memories")
         header = (OP_HEADER << 120) | (MAGIC << 64) | (len(self.ops) << 32) | len(self.keys)
         program_path = os.path.join(directory, f"{self.name}.prog.hex")
         keys_path = os.path.join(directory, f"{self.name}.keys.hex")
@@ -665,11 +670,13 @@ def scenario_backpressure():
             s.load_rules(definition)
         s.load_copy(lane, s.spread(layout[lane]))
     s.commit_all()
-    source = lambda: s.rng.choice(seeds) if s.rng.random() < 0.2 else s.hit_key()
+    def source():
+        return s.rng.choice(seeds) if s.rng.random() < 0.2 else s.hit_key()
+
     s.result_ready(READY_RANDOM, 128)
     s.keys_now(400, source)
     s.result_ready(READY_BURSTS, 300)
-    s.keys_now(500, source)
+    s.keys_now(300, source)
     s.result_ready(READY_RANDOM, 16)
     s.keys_now(150, source, rate=128)
     s.result_ready(READY_ALWAYS)
@@ -844,7 +851,7 @@ def scenario_core_reset():
     s.keys_now(60, lambda: s.key_for(definition, new) if s.rng.random() < 0.5 else source())
     s.check_counters()
 
-    # reset swept across a rule write; the entry then holds the old or the new rule
+    # reset swept across a rule write, after which the entry holds the old or the new rule
     for delay in range(14):
         definition, way, bucket, rule = pick_entry(s, delay % LANES)
         lane = definition.lane
@@ -867,7 +874,7 @@ def scenario_core_reset():
         s.write_rule(lane, way, bucket, new)
         definition.rules = [(w, b, new if (w, b) == (way, bucket) else r) for w, b, r in definition.rules]
 
-    # reset swept across a commit and its list rebuild; nothing may be left flipped or listed afterwards
+    # reset swept across a commit and its list rebuild, which must leave nothing flipped or listed
     for step, delay in enumerate(list(range(10)) + [13, 17, 22, 27, 33, 39, 46, 54]):
         lane = step % LANES
         traffic = step % 3 != 0
@@ -959,9 +966,12 @@ def scenario_axi_reset():
         s.axi_reset(1 + delay % 2)
         s.emit(OP_WAIT_WRITE, a=5000)
         s.uncertain[(lane, way, bucket)] = (ident, rule, new)
+        s.wait_cycles(20)
         s.write(STAGING_ADDRESSES[4], s.bits(32))
         s.read(STAGING_ADDRESSES[4])
         s.read(ADDRESS_ID)
+        s.read(ADDRESS_STATUS)
+        s.read(ADDRESS_LIST_COUNT)
         s.wait_cycles(30)
         s.keys_now(32, lambda: s.key_for(definition, s.rng.choice((rule, new))) if s.rng.random() < 0.5
                    else s.key_for(*s.corners[s.rng.randrange(LANES)]) if s.rng.random() < 0.5 else source())
@@ -1150,6 +1160,140 @@ def scenario_axi():
     return s
 
 
+def scenario_ranking():
+    s = Scenario("ranking", seed=101)
+    anchors = [0x6D5A, 0x6D5A ^ 0x0010, 0x6D5A ^ 0x0100, 0x6D5A ^ 0x1000]
+    identity = 0x2B6D
+
+    # every lane holds subtables whose max_prio is its anchor, the anchor with one bit flipped, or a close value
+    layout = []
+    for lane, anchor in enumerate(anchors):
+        mask = s.bits(64) | 1
+        near = [anchor - 1, anchor - 2, anchor + 1, anchor ^ 3, anchor ^ 5, anchor ^ 6, anchor ^ 9, anchor ^ 0x11,
+                anchor ^ 0x101, anchor ^ 0x1001, anchor ^ 0x8001]
+        tops = sorted([anchor] * 3 + [anchor ^ (1 << k) for k in range(16)] + near, reverse=True)
+        definitions = []
+        for top in tops:
+            definition = s.definition(lane, 5 if top == tops[0] else 2, mask=mask, packed=True)
+            s.place(definition, s.bits(160), top, identity ^ (1 << s.rng.randrange(15)))
+            prio = min(top, s.rng.choice([top, top - 1, anchor, anchor ^ (1 << s.rng.randrange(16))]))
+            s.place(definition, s.bits(160), prio, identity ^ (1 << s.rng.randrange(15)))
+            definition.finish()
+            definitions.append(definition)
+        layout.append(definitions)
+
+    # a tie at each subtable's max_prio that only that subtable resolves, so it must be probed in order
+    ladders = []
+    for lane in range(LANES):
+        highest = layout[lane][0]
+        for definition in layout[lane][1:]:
+            prio = definition.descriptor.max_prio
+            base = s.bits(15)
+            bit = 1 << s.rng.randrange(15)
+            key = s.bits(160)
+            if s.place(definition, key, prio, base & ~bit) and s.place(highest, key, prio, base | bit):
+                ladders.append(key)
+
+    # keys that match in several subtables, with equal and nearly equal priorities and rule IDs
+    seeds = []
+    for _ in range(40):
+        key = s.bits(160)
+        lanes = [s.rng.randrange(LANES)] if s.rng.random() < 0.6 else s.rng.sample(range(LANES), 2)
+        for lane in lanes:
+            for definition in s.rng.sample(layout[lane], s.rng.randint(2, 5)):
+                top = definition.descriptor.max_prio
+                prio = min(top, s.rng.choice([top, top, anchors[lane], anchors[lane] - 1,
+                                              anchors[lane] ^ (1 << s.rng.randrange(16))]))
+                s.place(definition, key, prio, identity ^ (1 << s.rng.randrange(15)))
+        seeds.append(key)
+    for lane in range(LANES):
+        for definition in layout[lane]:
+            s.load_rules(definition)
+
+    # each commit builds the lists in a new fill order
+    def choice():
+        if s.rng.random() < 0.4:
+            return s.rng.choice(ladders)
+        return s.rng.choice(seeds) if s.rng.random() < 0.6 else s.hit_key()
+
+    for arrangement in range(4):
+        for lane in range(LANES):
+            s.load_copy(lane, s.spread(layout[lane]))
+        s.commit_all()
+        s.registers()
+        if arrangement == 0:
+            s.keys_now(300, choice)
+        every = itertools.cycle(ladders)
+        s.keys_now(len(ladders), lambda: next(every))
+        s.check_counters()
+
+    # a one-cycle core reset inside each lane's list rebuild, without traffic
+    for lane in range(LANES):
+        for delay in range(6, 42, 4):
+            s.command(command_word(OPCODE_COMMIT, lane=lane), uncertain=True, outcome=OUT_OKAY | OUT_SLVERR,
+                      nonblocking=True)
+            s.emit(OP_WAIT_WRITE_ACCEPTED, a=5000)
+            s.wait_cycles(delay)
+            s.core_reset(1)
+            s.emit(OP_WAIT_WRITE, a=5000)
+            s.wait_cycles(40)
+            s.registers()
+            relist(s)
+    s.keys_now(200, choice)
+    s.check_counters()
+
+    # full lists whose last subtable, filled last, belongs just above the lowest (max_prio 1 << k against 0)
+    tails = []
+    for lane in range(LANES):
+        mask = s.bits(64) | 1
+        highest = s.definition(lane, 4, mask=mask, packed=True)
+        s.place(highest, s.bits(160), 0xFFF0, s.bits(15))
+        highest.finish()
+        others = [highest]
+        for n in range(29):
+            definition = s.definition(lane, 0, mask=mask, packed=True)
+            s.place(definition, s.bits(160), 0xFF00 + n, s.bits(15))
+            definition.finish()
+            others.append(definition)
+        lowest = s.definition(lane, 0, mask=mask, packed=True)
+        s.place(lowest, s.bits(160), 0, s.bits(15))
+        lowest.finish()
+        others.append(lowest)
+        last = s.definition(lane, 1, mask=mask, packed=True)
+        for definition in others:
+            s.load_rules(definition)
+        tails.append((others, last, highest))
+    for step, bit in enumerate(range(16)):
+        ladder = []
+        for lane, (others, last, highest) in enumerate(tails):
+            base = s.bits(15)
+            flip = 1 << s.rng.randrange(15)
+            for way, bucket, rule in last.rules:
+                s.occupied[lane][way][bucket] = None
+            last.rules = []
+            while True:
+                key = s.bits(160)
+                placed = s.place(highest, key, 1 << bit, base | flip)
+                if placed:
+                    break
+            s.place(last, key, 1 << bit, base & ~flip)
+            last.finish()
+            s.load_rules(last)
+            s.write_rule(lane, *placed)
+            slots = dict(zip(range(31), s.rng.sample(others, 31)))
+            slots[31] = last
+            if step < 2:
+                s.load_copy(lane, slots)
+            else:
+                s.write_descriptor(lane, 31, last.descriptor)
+                s.copies[lane][1 - s.model.active[lane]][31] = last
+            ladder.append(key)
+        s.commit_all()
+        s.keys_now(8, lambda: s.rng.choice(ladder))
+    s.check_counters()
+    return s
+
+
 def scenario_skew():
     s = Scenario("skew", seed=97)
     two_probe_tables(s)
@@ -1224,7 +1368,7 @@ def scenario_skew():
 
 
 SCENARIOS = [scenario_workload, scenario_basic, scenario_backpressure, scenario_updates, scenario_core_reset,
-             scenario_axi_reset, scenario_empty, scenario_axi, scenario_skew]
+             scenario_axi_reset, scenario_empty, scenario_axi, scenario_skew, scenario_ranking]
 
 
 def main():

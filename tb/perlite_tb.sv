@@ -3,7 +3,7 @@
 module perlite_tb;
 
   localparam int LANES = 4;
-  localparam int PROGRAM_SIZE = 8192;
+  localparam int PROGRAM_SIZE = 16384;
   localparam int KEY_SIZE = 8192;
   localparam int COMMAND_SIZE = 4096;
   localparam int QUEUE_SIZE = 4;
@@ -1020,6 +1020,7 @@ module perlite_tb;
   function automatic void drive_axi();
     bit address_valid;
     bit data_valid;
+    logic [31:0] idle_data;
 
     address_valid = write_present && !write_address_done;
     data_valid = write_present && !write_data_done;
@@ -1038,7 +1039,10 @@ module perlite_tb;
     s_axi_awaddr <= address_valid ? write_address : 16'(next_random());
     s_axi_awprot <= 3'(next_random());
     s_axi_wvalid <= data_valid;
-    s_axi_wdata <= data_valid ? write_data : next_random();
+
+    // idle write data carries the commit opcode, so that a command run without an accepted transfer shows
+    idle_data = {next_random()[31:2], 2'b10};
+    s_axi_wdata <= data_valid ? write_data : idle_data;
     s_axi_wstrb <= data_valid ? write_strobe : 4'(next_random());
     s_axi_arvalid <= read_present;
     s_axi_araddr <= read_present ? read_address : 16'(next_random());
@@ -1103,6 +1107,9 @@ module perlite_tb;
     end
     if (!s_axi_aresetn) begin
       if (!axi_reset_seen) begin
+        if (verbose) begin
+          $display("cycle %0d: AXI reset starts", cycle);
+        end
         if (write_response) begin
           take_write_response();
         end

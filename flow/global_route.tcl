@@ -1,0 +1,53 @@
+set input_db 4_2_cts_repair
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+file mkdir $flow_dir/reports
+
+# global route
+set_routing_layers -signal $global_route_layers -clock $clock_layers
+set_global_routing_layer_adjustment $global_route_layers $global_route_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts "corner $corner, before repair"
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+  report_tns -corner $corner
+}
+
+# repair on routed parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $timing_setup_margin
+set fast_buffers [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
+set_dont_use $fast_buffers
+repair_timing -hold -hold_margin $timing_hold_margin -allow_setup_violations
+unset_dont_use $fast_buffers
+set_dont_use [get_lib_cells $dont_use_cells]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+  report_tns -corner $corner
+}
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $flow_dir/5_1_global_route.odb
