@@ -20,7 +20,7 @@ export PERLITE_ROOT := $(ROOT)
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place route gds clock-report ci-flow check-floorplan early image model bench signoff clean-flow FORCE
+.PHONY: all synth floorplan place route gds clock-report cell-report final-clock-report signoff ci-flow check-floorplan early image model bench signoff clean-flow FORCE
 all: place
 
 # stage keys
@@ -156,8 +156,54 @@ ci-flow: place
 	$(MAKE) check-floorplan early
 
 # filled in later
-model bench signoff:
+model bench:
 	@echo "$@: not written yet"; false
+
+# sign-off
+# The command's whole run, then the project's own checks on the final database. Every check
+# runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/perlite
+SIGNOFF_ARGS ?=
+signoff: $(FINAL).gds
+	@failed=""; \
+	signoff run signoff/perlite.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || failed="$$failed signoff"; \
+	$(MAKE) scan-sim SCAN_DB=$(FINAL).odb || failed="$$failed scan-sim"; \
+	$(MAKE) reset-sim RESET_NETLIST=$(FINAL).odb || failed="$$failed reset-sim"; \
+	$(MAKE) slvt SLVT_DB=$(FINAL).odb || failed="$$failed slvt"; \
+	$(MAKE) cell-report || failed="$$failed cell-report"; \
+	$(MAKE) final-clock-report || failed="$$failed final-clock-report"; \
+	PLACED_DB=$(FINAL).odb openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(LOGS)/check_floorplan_final.log || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+cell-report: $(FINAL).odb
+	openroad -no_init -threads $(THREADS) -exit scripts/cell_report.tcl 2>&1 | tee $(LOGS)/cell_report.log
+
+final-clock-report: $(FINAL).odb
+	CLOCK_DB=6_final openroad -no_init -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 \
+	  | tee $(LOGS)/clock_report_final.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# design-for-test checks
+# Each check runs on the files as they stand and fails when one is missing, so that it never
+# starts the flow.
+DFT_DIR ?= build/dft
+SCAN_DB ?= $(FLOW_DIR)/3_1b_scan_stitch.odb
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+RESET_NETLIST ?= $(FLOW_DIR)/1_synth.v
+SLVT_DB ?= $(PLACED)
+SLVT_MAX ?= 25
+
+.PHONY: scan-sim reset-sim slvt
+
+scan-sim:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim $(SCAN_DB) $(SCAN_CHAINS) --work $(DFT_DIR)/scan_shift_sim
+
+reset-sim:
+	FLOW_HOME=$(FLOW_HOME) scripts/reset_xsim $(RESET_NETLIST) --work $(DFT_DIR)/reset_xsim
+
+slvt:
+	SLVT_MAX=$(SLVT_MAX) openroad -no_init -threads 4 -db $(SLVT_DB) -exit scripts/slvt_share.tcl

@@ -31,7 +31,7 @@ The last column names the bench run (``+test=NAME``), flow run or check that cov
        last command.
      - high
      - Both ends of every crossing handshake are held clear while either reset is seen.
-     - ``resets``: AXI reset alone after a commit and after a rule write, core reset alone in the cycle after an acknowledge
+     - ``axi_reset``: AXI reset alone after a commit and after a rule write. ``core_reset``: core reset alone in the cycle after an acknowledge
    * - R4
      - A key with no eligible probe never reached the stop decision, so its context never retired and the block locked up.
      - high
@@ -52,14 +52,14 @@ The last column names the bench run (``+test=NAME``), flow run or check that cov
      - An oldest-first arbiter never gave a table write a slot under full load.
      - medium
      - A table write takes the lane's next slot ahead of any probe.
-     - ``update``: rule and descriptor writes under full traffic, each within its bound, lookups checked
+     - ``updates``: rule and descriptor writes under full traffic, each within its bound, lookups checked
    * - R8
      - A registered ready accepted a transfer at the first reset edge, and the AXI side learned of a core reset one cycle
        late.
      - medium
      - ``key_ready`` is gated by ``rst_n`` at the port. Transfers accepted before the AXI side sees the core reset and not
        acknowledged complete with SLVERR.
-     - ``resets``: each reset with valid held high on every port
+     - ``core_reset`` and ``axi_reset``: each reset with valid held high on every port
    * - R9
      - After a scan shift only the core was reset, and shifted AXI state sent unrequested responses.
      - medium
@@ -82,13 +82,13 @@ The last column names the bench run (``+test=NAME``), flow run or check that cov
      - high
      - A third or later probe in any lane waits until every lane has completed its first two probes for that context or
        needs no more.
-     - ``skew``: a table write under full two-probe traffic, two probes per key per lane, rate recovers
+     - ``skew``: table writes under full two-probe traffic, exactly two probes per key per lane, rate recovers to 2.0
    * - S3
      - A core reset of one ``clk`` cycle fell between two ``aclk`` edges, so the AXI side kept its request toggle and the core
        executed the last command again.
      - high
      - The core latches its reset in a hold flag that clears only after the AXI side has seen it.
-     - ``resets``: one-cycle core reset at both phases of ``aclk``
+     - ``core_reset``: one-cycle core reset at both phases of ``aclk``
    * - S4
      - A descriptor write issued after a commit's response, while the commit waited for contexts to drain, landed in the copy
        that was about to become active.
@@ -101,11 +101,11 @@ The last column names the bench run (``+test=NAME``), flow run or check that cov
        response and the SRAM contents in disagreement.
      - medium
      - A table write is acknowledged after its SRAM write. An SLVERR caused by a core reset leaves the entry old or new.
-     - ``resets``: core reset during a table command, then lookups accept old or new
+     - ``core_reset``: core reset swept across a rule write and a commit, then lookups accept old or new
    * - S6
      - The AXI port accepted a transfer at the first edge of its own reset, while the logic behind it was reset at the same
        edge.
      - medium
      - The ready and valid registers clear at the first edge, the rest of the front end one cycle later, and no command is
        sent from the first edge on.
-     - ``axi``: a handshake on the first ``aclk`` edge with ``s_axi_aresetn`` low is dropped
+     - ``axi_reset``: a handshake on the first ``aclk`` edge with ``s_axi_aresetn`` low is dropped

@@ -2,7 +2,7 @@ Perlite-ACL specification
 =========================
 
 Perlite-ACL is a priority tuple-space search classifier for the virtual-switch ACL offload of a DPU. It takes a 160-bit key from
-the packet parser, searches up to 32 subtables in each of four probe lanes, and returns the best matching rule to the action
+the packet parser, searches up to 32 subtables in each of three probe lanes, and returns the best matching rule to the action
 stage. Each subtable has one wildcard mask. A probe reads the subtable's descriptor, masks and hashes the key to a bucket, reads
 the two ways of that bucket and compares them with the masked key. The block is one flat level, ``perlite``, in ASAP7. It is
 signed off at a core clock period of 1,040 ps and then brought to 1,000 ps by a timing ECO on the routed database.
@@ -15,14 +15,19 @@ Parameters
 ========================== =========================================================
 Parameter                  Value
 ========================== =========================================================
-``LANES``                  4 (3 or 4 accepted, chosen from the first synthesis)
+``LANES``                  3, chosen at the first synthesis (see below)
 Contexts                   8
 Subtables per lane         32, with two descriptor copies
-Buckets per lane           256, two ways each, so 512 rules per lane
+Buckets per lane           256, two ways each, so 512 rules per lane and 1,536 in all
 Key, tag                   160 and 16 bits
 Rule ID, priority          15 and 16 bits
 Probes in flight           at most 2 for each context in each lane
 ========================== =========================================================
+
+The requirements plan four lanes and accept three or four after the first synthesis, whichever comes nearer 48,000 placed
+cells. The first synthesis gave 70,188 cells with four lanes and 54,731 with three, so ``LANES`` is 3. The lookup, the
+throughput and every rule below are the same for either count, and the RTL and the reference model take ``LANES`` as a
+parameter.
 
 Lookup function
 ---------------

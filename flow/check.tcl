@@ -74,8 +74,14 @@ foreach inst $macros {
     }
   }
 }
-if {[llength $macros] != 20} {
-  lappend failures "[llength $macros] macros found, 20 expected"
+set lanes {}
+foreach inst $macros {
+  if {[regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    dict incr lanes $lane
+  }
+}
+if {[llength $macros] != 5 * [dict size $lanes]} {
+  lappend failures "[llength $macros] macros found in [dict size $lanes] lanes, 5 expected in each"
 }
 
 # supply pins

@@ -3,35 +3,26 @@ source flow/load.tcl
 set block [ord::get_db_block]
 
 # sram clock pins
-# The srams get a tree of their own behind one buffer, which the tree builder balances against
-# the register tree like a clock gate. Once both stand, that buffer is moved up the register tree
-# so that the srams are clocked ahead of the registers.
+# The tree builder would put the srams on the macro tree of the clock gates and balance it
+# against the registers. They are taken off the clock for the register trees and get trees of
+# their own afterwards.
 set micron [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set clock_net [$block findNet clk]
-set sram_root [odb::dbInst_create $block $buffer_master sram_clock_root]
-set sram_net [odb::dbNet_create $block sram_clock]
-$sram_net setSigType CLOCK
-[$sram_root findITerm A] connect $clock_net
-[$sram_root findITerm Y] connect $sram_net
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
     lappend sram_clock_pins $pin
     $pin disconnect
-    $pin connect $sram_net
   }
 }
-set port_box [[$block findBTerm clk] getBBox]
-$sram_root setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + 2 * $micron}]
-$sram_root setPlacementStatus PLACED
 
 # register trees
 # the tree builder's own wire repair would take SLVT buffers, so SLVT is held back until the tree stands.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
+
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $dont_use_cells]
 set_propagated_clock [all_clocks]
@@ -68,126 +59,281 @@ proc arrival {pin corner side} {
   return [expr {$side eq "min" ? [tcl::mathfunc::min {*}$found] : [tcl::mathfunc::max {*}$found]}]
 }
 
+# every eighth register clock pin, which gives the tree's mean within a picosecond
+proc register_sample {clock} {
+  if {![info exists ::register_sample($clock)]} {
+    set pins {}
+    set index 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+      if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] && [incr index] % 8 == 0} {
+        lappend pins $pin
+      }
+    }
+    set ::register_sample($clock) $pins
+  }
+  return $::register_sample($clock)
+}
+
 proc register_mean {clock corner} {
   sta::worst_slack_cmd min
   sta::worst_slack_cmd max
   set total 0.0
   set count 0
-  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
-    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
+  foreach pin [register_sample $clock] {
     set total [expr {$total + ([arrival $pin $corner min] + [arrival $pin $corner max]) / 2}]
     incr count
   }
   return [expr {$total / $count}]
 }
 
-# sram clock offset
-# The sram tree's root buffer takes its clock from the register tree net, on the way from the
-# port to the registers, that puts the srams the wanted offset ahead at the fast corner, where
-# the offset is smallest. Offsets count from the registers' early arrival to the srams' late
-# one, so that the derates are in them.
+# sram trees
+# The srams of a lane's ways, and each descriptor sram, form a group behind one buffer at the
+# group's middle. A trunk of buffers every sram_trunk_step um brings the clock there from a feed
+# point on the register tree, which starts at the clock port and moves down the tree for as long
+# as the group stays sram_clock_offset ahead of the registers at the fast corner, where the offset
+# is smallest. Offsets count from the registers' early arrival to the srams' late one, so that the
+# derates are in them.
 proc register_early {corner} {
   sta::worst_slack_cmd min
   sta::worst_slack_cmd max
   set total 0.0
   set count 0
-  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
-    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
+  foreach pin [register_sample clk] {
     set total [expr {$total + [arrival $pin $corner min]}]
     incr count
   }
   return [expr {$total / $count}]
 }
-proc sram_offsets {corner} {
-  set early [register_early $corner]
-  set offsets {}
-  foreach pin $::sram_clock_pins {
-    lappend offsets [expr {$early - [arrival [get_pins "[[$pin getInst] getName]/clk"] $corner max]}]
+proc group_offset {group corner early} {
+  set least 1e9
+  foreach pin [dict get $::groups $group] {
+    set late [arrival [get_pins "[[$pin getInst] getName]/clk"] $corner max]
+    set least [expr {min($least, $early - $late)}]
   }
-  return $offsets
+  return $least
+}
+proc place_buffer {name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+# a buffer between the loads and their net, whose input is returned
+proc insert_before {loads master name x y} {
+  set block [ord::get_db_block]
+  set net [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [clock_net $name]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm A] connect $net
+  return [$buffer findITerm A]
 }
 
-# the sram tree's own delay, from its root's input to the latest sram
-set least_offset [tcl::mathfunc::min {*}[sram_offsets fast]]
-set root_input [$sram_root findITerm A]
-set root_arrival [arrival [get_pins sram_clock_root/A] fast max]
-set sram_tree_delay [expr {[register_early fast] - $least_offset - $root_arrival}]
-set wanted [expr {[register_early fast] - $sram_clock_offset - $sram_tree_delay}]
-
-# register tree nets from the port to the registers, with their drivers' arrival
-set feeds {}
-set pending [list $clock_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    lappend feeds [list $net [arrival [get_pins "[[$driver getInst] getName]/Y"] fast max]]
-  } else {
-    lappend feeds [list $net 0.0]
+set groups {}
+foreach pin $sram_clock_pins {
+  set name [[$pin getInst] getName]
+  if {![regexp {g_lane\\?\[(\d+)\\?\]\.u_lane_(front|back)} $name -> lane side]} {
+    error "cts: no lane in $name"
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "A" || ![string match BUF* [[$inst getMaster] getName]] || $inst eq $sram_root} {
+  dict lappend groups lane${lane}_$side $pin
+}
+
+set port_box [[$block findBTerm clk] getBBox]
+set start_x [$port_box xMin]
+set start_y [expr {[[$block getCoreArea] yMin] + 2 * $micron}]
+set step [expr {$sram_trunk_step * $micron}]
+set feeds {}
+foreach group [dict keys $groups] {
+  set x_sum 0
+  set y_sum 0
+  foreach pin [dict get $groups $group] {
+    lassign [$pin getAvgXY] - x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set count [llength [dict get $groups $group]]
+  set group_x [expr {$x_sum / $count}]
+  set group_y [expr {$y_sum / $count}]
+
+  set group_buffer [place_buffer sram_clock_${group} $group_x $group_y]
+  set group_net [clock_net sram_clock_$group]
+  [$group_buffer findITerm Y] connect $group_net
+  foreach pin [dict get $groups $group] {
+    $pin connect $group_net
+  }
+
+  # trunk along x, then along y
+  set length [expr {abs($group_x - $start_x) + abs($group_y - $start_y)}]
+  set stages [expr {max(1, int(ceil($length / double($step))))}]
+  set previous ""
+  for {set i 0} {$i < $stages} {incr i} {
+    set along [expr {$i * $length / double($stages)}]
+    set run_x [expr {abs($group_x - $start_x)}]
+    if {$along <= $run_x} {
+      set x [expr {$start_x + ($group_x > $start_x ? $along : -$along)}]
+      set y $start_y
+    } else {
+      set x $group_x
+      set y [expr {$start_y + ($group_y > $start_y ? 1 : -1) * ($along - $run_x)}]
+    }
+    set buffer [place_buffer sram_trunk_${group}_$i $x $y]
+    if {$previous ne ""} {
+      set net [clock_net sram_trunk_${group}_$i]
+      [$previous findITerm Y] connect $net
+      [$buffer findITerm A] connect $net
+    } else {
+      [$buffer findITerm A] connect $clock_net
+      dict set feeds $group [$buffer findITerm A]
+    }
+    set previous $buffer
+  }
+  set net [clock_net sram_trunk_${group}_end]
+  [$previous findITerm Y] connect $net
+  [$group_buffer findITerm A] connect $net
+}
+estimate_parasitics -placement
+
+# register tree delay
+# The far way groups lie about 400 um of wire from the clock port, as far as the farthest
+# registers, so no trunk reaches them the offset ahead of the registers' mean. Buffers are put
+# in series at the register trees' root, after the trunks branch off, until the latest group
+# is ahead by the offset.
+set root_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {![string match sram_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+lassign [[lindex $root_loads 0] getAvgXY] - root_x root_y
+set root_delays 0
+while {1} {
+  set early [register_early fast]
+  set least 1e9
+  foreach group [dict keys $groups] {
+    set least [expr {min($least, [group_offset $group fast $early])}]
+  }
+  if {$least >= $sram_clock_offset} {
+    break
+  }
+  if {$root_delays >= 12} {
+    error [format "cts: the srams are only %.1f ps ahead after %d delay buffers" $least $root_delays]
+  }
+  set root_loads [list [insert_before $root_loads $root_delay_buffer clk_root_delay_$root_delays $root_x $root_y]]
+  incr root_delays
+  estimate_parasitics -placement
+}
+puts [format "cts: %d delay buffers at the register trees' root, srams at least %.1f ps ahead" $root_delays $least]
+
+# feed points
+set moving [dict keys $groups]
+while {[llength $moving]} {
+  set early [register_early fast]
+  set next_moving {}
+  foreach group $moving {
+    set feed [dict get $feeds $group]
+    set offset [group_offset $group fast $early]
+    set net [$feed getNet]
+    if {$offset < $sram_clock_offset + $sram_clock_step} {
+      puts [format "cts: srams of %s fed from %s, %.1f ps ahead at the fast corner" $group [$net getName] $offset]
       continue
     }
-    set next [[$inst findITerm Y] getNet]
-    if {$next ne "NULL"} {
-      lappend pending $next
+    # the next net down the register tree, nearest to the trunk's first buffer
+    lassign [$feed getAvgXY] - feed_x feed_y
+    set best ""
+    set best_distance 1e12
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "A" || ![string match BUF* [[$inst getMaster] getName]] ||
+          [string match sram_* [$inst getName]]} {
+        continue
+      }
+      set child [[$inst findITerm Y] getNet]
+      if {$child eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      set distance [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+      if {$distance < $best_distance} {
+        set best $child
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "cts: srams of %s fed from %s, %.1f ps ahead at the fast corner" $group [$net getName] $offset]
+      continue
+    }
+    $feed disconnect
+    $feed connect $best
+    dict set previous_net $group $net
+    lappend next_moving $group
+  }
+  estimate_parasitics -placement
+  # a move that went too far is taken back
+  set early [register_early fast]
+  set moving {}
+  foreach group $next_moving {
+    if {[group_offset $group fast $early] < $sram_clock_offset} {
+      set feed [dict get $feeds $group]
+      $feed disconnect
+      $feed connect [dict get $previous_net $group]
+      puts [format "cts: srams of %s fed from %s" $group [[dict get $previous_net $group] getName]]
+    } else {
+      lappend moving $group
     }
   }
+  estimate_parasitics -placement
 }
-
-# the latest feed that is early enough, and nearest to the tree's root among equals
-set best ""
-set best_arrival -1
-foreach feed $feeds {
-  lassign $feed net time
-  if {$time <= $wanted && $time > $best_arrival} {
-    set best $net
-    set best_arrival $time
-  }
-}
-if {$best eq ""} {
-  error "cts: no register tree net is early enough to feed the sram tree"
-}
-$root_input disconnect
-$root_input connect $best
-estimate_parasitics -placement
-foreach corner {fast slow} {
-  set offsets [sram_offsets $corner]
-  puts [format "cts: sram tree fed from %s, srams %.1f to %.1f ps ahead of the registers at the %s corner" \
-    [$best getName] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $corner]
+set early [register_early fast]
+foreach group [dict keys $groups] {
+  puts [format "cts: srams of %s %.1f ps ahead of the registers at the fast corner" $group \
+    [group_offset $group fast $early]]
 }
 
 # aclk against clk
 # The aclk tree has a hundredth of the sinks and comes out much shorter. Buffers are put in
 # series at its root until its mean arrival meets that of clk at the slow corner.
 set aclk_root [[$block findBTerm s_axi_aclk] getNet]
-lassign [pin_location [lindex [$aclk_root getITerms] 0]] root_x root_y
-estimate_parasitics -placement
-set shortfall [expr {[register_mean clk slow] - [register_mean aclk slow]}]
-set stage_delay 0
-set stages 0
-while {$shortfall > $stage_delay / 2} {
-  set net_name aclk_delay_$stages
-  insert_buffer -buffer_cell $aclk_delay_buffer -net [$aclk_root getName] -location [list $root_x $root_y] \
-    -buffer_name aclk_delay_$stages -net_name $net_name
-  incr stages
-  estimate_parasitics -placement
-  set remaining [expr {[register_mean clk slow] - [register_mean aclk slow]}]
-  set stage_delay [expr {($shortfall - $remaining)}]
-  set shortfall $remaining
-  if {$stages > 40} {
-    error "cts: aclk still $shortfall ps short of clk after $stages delay buffers"
+set aclk_loads {}
+foreach iterm [$aclk_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend aclk_loads $iterm
   }
 }
-puts [format "cts: %d delay buffers on aclk, %+.1f ps against clk (slow), %+.1f ps (fast)" $stages \
-  [expr {-$shortfall}] [expr {[register_mean aclk fast] - [register_mean clk fast]}]]
+lassign [[lindex $aclk_loads 0] getAvgXY] - root_x root_y
+estimate_parasitics -placement
+set shortfall [expr {[register_mean clk slow] - [register_mean aclk slow]}]
+set probe [lindex [get_pins -of_objects [all_registers -clock aclk -edge_triggered] -filter "is_clock"] 0]
+set probe_start [arrival $probe slow max]
+set stages 0
+while {$shortfall > 0} {
+  set aclk_loads [list [insert_before $aclk_loads $aclk_delay_buffer aclk_delay_$stages $root_x $root_y]]
+  incr stages
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set gained [expr {[arrival $probe slow max] - $probe_start}]
+  set stage_delay [expr {$gained / $stages}]
+  if {$stages > 40 || $stage_delay <= 0} {
+    error "cts: aclk still [expr {$shortfall - $gained}] ps short of clk after $stages delay buffers"
+  }
+  if {$shortfall - $gained < $stage_delay / 2} {
+    break
+  }
+}
+puts [format "cts: %d delay buffers on aclk, %+.1f ps against clk at the slow corner, %+.1f ps at the fast one" \
+  $stages [expr {[register_mean aclk slow] - [register_mean clk slow]}] \
+  [expr {[register_mean aclk fast] - [register_mean clk fast]}]]
 
 # legal places for the new buffers
 detailed_placement

@@ -44,7 +44,11 @@ foreach inst [$block getInsts] {
   }
   dict set macros $lane $role $inst
 }
-foreach lane {0 1 2 3} {
+set lanes [lsort -integer [dict keys $macros]]
+if {[llength $lanes] < 3 || [llength $lanes] > 4 || [lindex $lanes 0] != 0 || [lindex $lanes end] != [llength $lanes] - 1} {
+  error "macros: lanes $lanes found, 0 to 2 or 0 to 3 expected"
+}
+foreach lane $lanes {
   foreach role {key0 key1 rest0 rest1 desc} {
     if {![dict exists $macros $lane $role]} {
       error "macros: lane $lane has no $role macro"
@@ -84,6 +88,13 @@ proc place {inst x y orientation rounding} {
 # faces the rest column of the other lane in the arm across a second channel. R0 has its pins
 # on the west edge and MY on the east edge, so each channel is faced from both sides.
 #   lane a: key0 (MY) | channel | key1 (R0) rest (MY) | channel | rest (R0) key0 (MY) | channel | key1 (R0) :lane b
+# The channels take what the narrower arm leaves beside its six columns, up to channel_width,
+# since the outline follows the synthesized area.
+set arm_room [expr {min($notch_x - $cx0, $cx1 - $notch_x)}]
+set channel_width [expr {min($channel_width, floor(($arm_room - 6 * $way_width) / 3 / 0.054) * 0.054)}]
+if {$channel_width < $min_channel_width} {
+  error [format "macros: the arms leave %.2f um channels, %.2f um needed" $channel_width $min_channel_width]
+}
 set arm_width [expr {6 * $way_width + 3 * $channel_width}]
 set column_x [list 0 [expr {$way_width + $channel_width}] [expr {2 * $way_width + $channel_width}] \
   [expr {3 * $way_width + 2 * $channel_width}] [expr {4 * $way_width + 2 * $channel_width}] \
@@ -91,9 +102,9 @@ set column_x [list 0 [expr {$way_width + $channel_width}] [expr {2 * $way_width 
 set column_of {a,key0 0 a,key1 1 a,rest 2 b,rest 3 b,key0 4 b,key1 5}
 set orientation_of {0 MY 1 R0 2 MY 3 R0 4 MY 5 R0}
 
-proc place_arm {lanes x_start y_start rounding} {
+proc place_arm {lanes sides x_start y_start rounding} {
   global macros column_x column_of orientation_of key_height rest_height
-  foreach lane $lanes side {a b} {
+  foreach lane $lanes side $sides {
     foreach role {key0 key1} {
       set column [dict get $column_of $side,$role]
       place [dict get $macros $lane $role] [expr {$x_start + [lindex $column_x $column]}] $y_start \
@@ -114,12 +125,19 @@ if {$arm_width > $notch_x - $cx0 || $arm_width > $cx1 - $notch_x} {
 }
 set north_x $cx0
 set north_y [expr {$cy1 - $key_height}]
-place_arm {0 1} $north_x $north_y down
+place_arm {0 1} {a b} $north_x $north_y down
 
 # east arm, lanes 2 and 3, flush with the east and south core edges
+# with three lanes, lane 2 stands alone in the b columns, with its rest column facing the hub
 set east_x [expr {$cx1 - $arm_width}]
 set east_y $cy0
-place_arm {2 3} $east_x $east_y up
+if {[llength $lanes] == 4} {
+  place_arm {2 3} {a b} $east_x $east_y up
+  set east_left $east_x
+} else {
+  place_arm {2} {b} $east_x $east_y up
+  set east_left [expr {$east_x + [lindex $column_x 3]}]
+}
 
 # descriptors
 # lanes 0 and 1 face each other across a channel under the middle of the north arm, so their
@@ -129,8 +147,12 @@ set desc_y [expr {$notch_y - $desc_height}]
 set middle_x [expr {$north_x + [lindex $column_x 2] + $way_width}]
 place [dict get $macros 0 desc] [expr {$middle_x - $desc_width}] $desc_y MY down
 place [dict get $macros 1 desc] [expr {$middle_x + $channel_width}] $desc_y R0 down
-place [dict get $macros 3 desc] [expr {$east_x - $desc_width}] $cy0 R0 up
-place [dict get $macros 2 desc] [expr {$east_x - $desc_width}] [expr {$cy0 + $desc_height}] R0 up
+if {[llength $lanes] == 4} {
+  place [dict get $macros 3 desc] [expr {$east_left - $desc_width}] $cy0 R0 up
+  place [dict get $macros 2 desc] [expr {$east_left - $desc_width}] [expr {$cy0 + $desc_height}] R0 up
+} else {
+  place [dict get $macros 2 desc] [expr {$east_left - $desc_width}] $cy0 R0 up
+}
 
 # keep-outs
 # each macro gets a placement halo all round, and a soft blockage in front of its pin edge

@@ -6,7 +6,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # clock domains
-# a clock pin is traced back through buffers, inverters and clock gates to its port.
 set domain_of_port {clk clk s_axi_aclk aclk}
 
 proc clock_domain {iterm} {
@@ -90,7 +89,7 @@ foreach inst $flops {
 
 # flop order
 # The flops of one clock are ordered in a serpentine of horizontal bands. A band is sqrt(3A/n)
-# tall, which for evenly spread flops makes the steps along and across a band about equal.
+# tall, which for evenly spread flops makes the mean steps along and across a band equal.
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -131,13 +130,17 @@ proc port_distance {inst port} {
 set clk_flops {}
 set aclk_flops {}
 foreach inst $flops {
-  lappend [dict get $domain $inst]_flops $inst
+  if {[dict get $domain $inst] eq "clk"} {
+    lappend clk_flops $inst
+  } else {
+    lappend aclk_flops $inst
+  }
 }
 if {[llength $clk_flops] < 7 || [llength $aclk_flops] == 0} {
   error "scan_stitch: [llength $clk_flops] clk flops and [llength $aclk_flops] aclk flops"
 }
 
-# chains 0 to 6 share the clk serpentine, balanced, and chain 7 takes the aclk flops
+# chains 0 to 6 balanced on clk, chain 7 on aclk
 set clk_order [serpentine $clk_flops]
 set count [llength $clk_order]
 set chains {}
@@ -149,7 +152,9 @@ for {set k 0} {$k < 7} {incr k} {
 }
 lappend chains [serpentine $aclk_flops]
 
-# each chain starts at its end nearer to its scan input
+# chain ends
+# Each chain starts at its end nearer to its scan input. A chain that would end on the first
+# register of a crossing ends instead on the last register before it that is not one.
 set moved 0
 for {set k 0} {$k < 8} {incr k} {
   set chain [lindex $chains $k]

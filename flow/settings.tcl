@@ -15,6 +15,7 @@ set core_margin 1.08
 # macros
 # channels between facing pin edges hold each lane's compare logic and its hold buffers.
 set channel_width 16.2
+set min_channel_width 10.8
 set macro_halo 1.08
 set pin_keepout 2.16
 set min_row_width 10.0
@@ -49,16 +50,17 @@ set timing_setup_margin 0
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_offset 70
-set sram_clock_window 30
-set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_buffer_delay 15
-set sram_wire_delay 0.05
+set sram_clock_step 25
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_trunk_step 80
+set root_delay_buffer BUFx4_ASAP7_75t_L
 set aclk_delay_buffer BUFx2_ASAP7_75t_L
 
 # routing stages
-# global routing keeps M1 for pin access, and every layer gives up a quarter of its tracks
+# signals route on M2 to M7 and reach cell pins on M1; every layer gives up a quarter of its
+# tracks in global routing
 set global_route_layers M2-M7
 set global_route_adjustment 0.25
-set detail_route_bottom_layer M1
+set detail_route_bottom_layer M2
 set timing_hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

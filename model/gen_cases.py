@@ -10,7 +10,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from perlite_model import (  # noqa: E402
-    ADDRESS_COMMAND, ADDRESS_ID, ADDRESS_KEYS, ADDRESS_LIST_COUNT, ADDRESS_STATUS, BUCKETS, DECERR,
+    ADDRESS_COMMAND, ADDRESS_ID, ADDRESS_KEYS, ADDRESS_LIST_COUNT, ADDRESS_PROBES, ADDRESS_STATUS, ADDRESS_WASTED,
+    BUCKETS, DECERR,
     KEY_MASK, LANES, MISS, OKAY, OPCODE_COMMIT, OPCODE_DESCRIPTOR, OPCODE_RULE, SLVERR, STAGING_ADDRESSES,
     SUBTABLES, WAYS, Descriptor, Perlite, Rule, bucket_index, command_word, descriptor_staging, lookup,
     rule_staging, sort_list)
@@ -38,6 +39,7 @@ OP_FLOOD_STOP = 0x12
 OP_FLOOD_READBACK = 0x13
 OP_WAIT_STATUS_IDLE = 0x14
 OP_WATCHDOG = 0x15
+OP_LONE_KEY = 0x16
 OP_HEADER = 0xA5
 
 MAGIC = 0x5045_524C
@@ -173,8 +175,9 @@ class Scenario:
         lane = (word >> 2) & 3
         way = (word >> 4) & 1
         bucket = (word >> 8) & 0xFF
-        old_entry = self.model.entries[lane][way][bucket]
-        old_list = list(self.model.lists[lane])
+        present = lane < LANES
+        old_entry = self.model.entries[lane][way][bucket] if present else None
+        old_list = list(self.model.lists[lane]) if present else []
         new_list = old_list
         if held:
             assert opcode == OPCODE_COMMIT and not self.model.busy[lane]
@@ -191,7 +194,7 @@ class Scenario:
                 new_list = sort_list(self.model.descriptors[lane][1 - self.model.active[lane]])
         elif outcome is None:
             response = self.model.command(word)
-            new_list = list(self.model.lists[lane])
+            new_list = list(self.model.lists[lane]) if present else []
         else:
             response = None
         if outcome is None:
@@ -304,6 +307,13 @@ class Scenario:
                                 seed=self.bits(32) if seed is None else seed, base=start, size=size,
                                 valid=True, reserved=self.bits(35))
         return Definition(lane, descriptor)
+
+    def release(self, definition):
+        """Frees the bucket range of a subtable that neither copy lists any more."""
+        for bucket in definition.descriptor.buckets():
+            self.range_used[definition.lane][bucket] = False
+            for way in range(WAYS):
+                self.occupied[definition.lane][way][bucket] = None
 
     def place(self, definition, key, prio, rule_id, valid=True, way=None):
         masked = key & definition.descriptor.mask
@@ -485,6 +495,25 @@ class Scenario:
         self.open_batch(rate)
         self.close_batch(count, source, accept=accept, timeout=timeout)
 
+    def lone_key(self, probes, source, check=True, behind=False):
+        """One key needing exactly the given probes in every lane, timed to its result."""
+        self.emit(OP_LONE_KEY, flags=int(check) | (int(behind) << 1), a=probes)
+        self.keys_now(1, source, accept=lambda record: record[4] == [probes] * LANES and record[5] == [probes] * LANES)
+
+    def key_behind(self, waiting, probes, filler, source):
+        """A timed key allocated after a number of keys that have finished their probes and wait for the
+        result port, which opens when the timed key is taken.  Five more keys, taken first, fill the result
+        register and queue, so the waiting keys cannot retire and the timed key meets no other probe."""
+        self.result_ready(READY_LOW)
+        for count in (5, waiting):
+            if count:
+                self.open_batch(255)
+                self.close_batch(count, filler, wait=False)
+                self.emit(OP_WAIT_KEYS)
+                self.wait_cycles(60)
+        self.lone_key(probes, source, behind=True)
+        self.result_ready(READY_ALWAYS)
+
     def check_counters(self):
         self.emit(OP_CHECK_COUNTERS)
 
@@ -615,7 +644,12 @@ def basic_plan(s):
     odd = [(3, 0xFC, False), (0, None, False), (2, 0x41, False), (4, None, False), (1, 0x13, False),
            (3, None, True), (5, None, True)]
     whole = [(12, 0x37, False)]
-    return [wide, empty, odd, whole]
+    plans = [wide, empty, odd, whole]
+
+    # with three lanes the empty lane goes, since the empty run covers lanes without subtables
+    if LANES < len(plans):
+        plans.remove(empty)
+    return plans[:LANES]
 
 
 def scenario_basic():
@@ -628,14 +662,15 @@ def scenario_basic():
     stale = s.definition(1, 4)
     s.fill(stale, 6, 0, 0xFFFF)
     s.load_rules(stale)
-    hidden = s.definition(2, 2)
+    hidden_lane = LANES - 2
+    hidden = s.definition(hidden_lane, 2)
     s.fill(hidden, 4, 0, 0xFFFF)
     hidden.finish()
     hidden.descriptor.valid = False
     s.load_rules(hidden)
     for lane in range(LANES):
         slots = s.spread(layout[lane])
-        if lane == 2:
+        if lane == hidden_lane:
             free = [n for n in range(SUBTABLES) if n not in slots]
             slots[free[0]] = hidden
         s.load_copy(lane, slots)
@@ -663,7 +698,7 @@ def scenario_basic():
 def scenario_backpressure():
     s = Scenario("backpressure", seed=37)
     plan = [[(3, None, True)] * 32, [(3, None, True)] * 30, [(3, None, True)] * 28 + [(1, None, True)] * 4,
-            [(3, None, True)] * 26 + [(2, None, False)] * 2]
+            [(3, None, True)] * 26 + [(2, None, False)] * 2][:LANES]
     layout, seeds = random_tables(s, plan)
     for lane in range(LANES):
         for definition in layout[lane]:
@@ -693,7 +728,7 @@ def scenario_backpressure():
 
 def scenario_updates():
     s = Scenario("updates", seed=41)
-    plan = [[(3, None, True)] * 6, [(3, None, True)] * 5, [(4, None, True)] * 4, [(2, None, True)] * 8]
+    plan = [[(3, None, True)] * 6, [(3, None, True)] * 5, [(4, None, True)] * 4, [(2, None, True)] * 8][:LANES]
     layout, seeds = random_tables(s, plan)
     for lane in range(LANES):
         for definition in layout[lane]:
@@ -712,7 +747,7 @@ def scenario_updates():
     s.write_descriptor(0, 0, spare[0].descriptor, latency=(1, False))
 
     # rule writes colliding with probes of the same bucket
-    for lane in (0, 2, 3, 1, 0, 2, 1, 3, 0, 2):
+    for lane in present_lanes(0, 2, 3, 1, 0, 2, 1, 3, 0, 2):
         definition = s.rng.choice([d for d in s.listed_definitions(lane) if d.rules])
         way, bucket, old = s.rng.choice(definition.rules)
         new = Rule(key=old.key, prio=s.rng.randint(0, definition.descriptor.max_prio), rule=s.bits(15),
@@ -737,7 +772,7 @@ def scenario_updates():
     s.check_counters()
 
     # commits in mid-traffic, one lane at a time
-    for lane in (2, 0, 3, 1):
+    for lane in present_lanes(2, 0, 3, 1):
         slots = dict(s.copies[lane][s.model.active[lane]])
         victim = s.rng.choice(sorted(slots))
         del slots[victim]
@@ -784,7 +819,7 @@ def reset_tables(s):
         corner.finish()
         corners.append((corner, rule))
     s.corners = corners
-    plan = [[(3, None, True)] * 5, [(3, None, True)] * 4, [(4, None, True)] * 3, [(3, None, True)] * 6]
+    plan = [[(3, None, True)] * 5, [(3, None, True)] * 4, [(4, None, True)] * 3, [(3, None, True)] * 6][:LANES]
     layout, seeds = random_tables(s, plan)
     alternates = []
     for lane in range(LANES):
@@ -812,6 +847,10 @@ def relist(s):
     for lane in range(LANES):
         assert s.model.active[lane] == 0
         s.commit(lane)
+
+
+def present_lanes(*lanes):
+    return [lane for lane in lanes if lane < LANES]
 
 
 def pick_entry(s, lane):
@@ -940,11 +979,11 @@ def scenario_axi_reset():
     s.keys_now(80, source)
 
     # reset after a rule write's response, with other values staged since
-    definition, way, bucket, rule = pick_entry(s, 3)
+    definition, way, bucket, rule = pick_entry(s, LANES - 1)
     new = Rule(key=rule.key, prio=s.rng.randint(0, definition.descriptor.max_prio), rule=s.bits(15))
     s.open_batch(255)
     s.wait_cycles(24)
-    s.write_rule(3, way, bucket, new)
+    s.write_rule(LANES - 1, way, bucket, new)
     s.stage(0, rule_staging(Rule(key=s.bits(160), prio=0xFFFF, rule=s.bits(15))))
     s.axi_reset(3)
     s.close_batch(200, lambda: s.key_for(definition, s.rng.choice((rule, new))) if s.rng.random() < 0.5
@@ -1014,9 +1053,10 @@ def scenario_empty():
     s.core_reset(4)
     s.close_batch(40, lambda: s.bits(160))
     s.registers()
+    s.lone_key(0, lambda: s.bits(160))
     s.check_counters()
 
-    plan = [[(3, None, True)] * 4, [(3, None, True)] * 3, [(4, None, True)] * 3, [(2, None, True)] * 5]
+    plan = [[(3, None, True)] * 4, [(3, None, True)] * 3, [(4, None, True)] * 3, [(2, None, True)] * 5][:LANES]
     layout, seeds = random_tables(s, plan)
     for lane in range(LANES):
         for definition in layout[lane]:
@@ -1046,7 +1086,7 @@ def scenario_empty():
     s.check_counters()
     for lane in range(LANES):
         s.load_copy(lane, s.spread(layout[lane]))
-    for lane in (1, 3, 0, 2):
+    for lane in present_lanes(1, 3, 0, 2):
         s.commit(lane)
         s.registers()
         s.keys_now(40, source)
@@ -1073,6 +1113,13 @@ def scenario_axi():
         s.read(address, check=CHECK_EXACT if address < 0x0100 else CHECK_NONE)
     s.read(ADDRESS_COMMAND)
 
+    # counters of lanes that the design lacks
+    for lane in range(LANES, 4):
+        for address in (ADDRESS_PROBES + 8 * lane, ADDRESS_WASTED + 8 * lane):
+            s.read(address)
+            s.write(address, s.bits(32))
+            s.read(address)
+
     # strobes and channel order on the staging registers
     for index, address in enumerate(STAGING_ADDRESSES):
         s.write(address, s.bits(32), order=index % 3, gap=index % 4)
@@ -1096,7 +1143,7 @@ def scenario_axi():
     s.emit(OP_WAIT_READ, a=2000)
 
     # tables
-    plan = [[(3, None, True)] * 5, [(3, None, True)] * 4, [(4, None, True)] * 3, [(3, None, True)] * 5]
+    plan = [[(3, None, True)] * 5, [(3, None, True)] * 4, [(4, None, True)] * 3, [(3, None, True)] * 5][:LANES]
     layout, seeds = random_tables(s, plan)
     for lane in range(LANES):
         for definition in layout[lane]:
@@ -1116,6 +1163,33 @@ def scenario_axi():
     s.write(ADDRESS_COMMAND, command_word(3, lane=2))
     s.keys_now(30, lambda: s.key_for(definition, rule))
     s.registers()
+
+    # rule writes for a lane that the design lacks, aimed at a live entry of every lane
+    entries = [pick_entry(s, lane) for lane in range(LANES)]
+    for missing in range(LANES, 4):
+        for definition, way, bucket, rule in entries:
+            prio = s.rng.choice([p for p in range(definition.descriptor.max_prio + 1) if p != rule.prio] or [0])
+            s.stage(0, rule_staging(Rule(key=rule.key, prio=prio, rule=rule.rule ^ 0x2AAA)))
+            s.command(command_word(OPCODE_RULE, lane=missing, way=way, bucket=bucket))
+    def entry_key():
+        definition, _, _, rule = s.rng.choice(entries)
+        return s.key_for(definition, rule)
+
+    s.keys_now(8 * LANES, entry_key)
+
+    # descriptor writes and commits for a lane that the design lacks, then every present lane committed
+    for lane in range(LANES):
+        s.load_copy(lane, dict(s.copies[lane][s.model.active[lane]]))
+    free = [n for n in range(SUBTABLES)
+            if all(n not in s.copies[lane][1 - s.model.active[lane]] for lane in range(LANES))]
+    intruder = Descriptor(mask=s.bits(160), seed=s.bits(32), base=0, size=0, max_prio=0xFFFF, valid=True)
+    for missing in range(LANES, 4):
+        s.write_descriptor(missing, free[0], intruder)
+        s.commit(missing, wait=False)
+        s.registers()
+    s.commit_all()
+    s.registers()
+    s.keys_now(30, source)
 
     # counters read while they count
     s.open_batch(180)
@@ -1145,12 +1219,13 @@ def scenario_axi():
     s.commit(1, wait=False)
     s.read(ADDRESS_STATUS)
     s.write_rule(2, target_way, target_bucket, target_new)
-    s.commit(3, held=True)
+    second = LANES - 1 if LANES > 3 else 0
+    s.commit(second, held=True)
     s.read(ADDRESS_STATUS)
     s.read(ADDRESS_LIST_COUNT)
     s.result_ready(READY_ALWAYS)
     s.model.finish_held_commit(1)
-    s.model.finish_held_commit(3)
+    s.model.finish_held_commit(second)
     s.emit(OP_WAIT_STATUS_IDLE, a=20_000)
     s.close_batch(120, lambda: s.key_for(target_definition, s.rng.choice((target_rule, target_new)))
                   if s.rng.random() < 0.3 else source())
@@ -1162,7 +1237,7 @@ def scenario_axi():
 
 def scenario_ranking():
     s = Scenario("ranking", seed=101)
-    anchors = [0x6D5A, 0x6D5A ^ 0x0010, 0x6D5A ^ 0x0100, 0x6D5A ^ 0x1000]
+    anchors = [0x6D5A, 0x6D5A ^ 0x0010, 0x6D5A ^ 0x0100, 0x6D5A ^ 0x1000][:LANES]
     identity = 0x2B6D
 
     # every lane holds subtables whose max_prio is its anchor, the anchor with one bit flipped, or a close value
@@ -1291,12 +1366,68 @@ def scenario_ranking():
         s.commit_all()
         s.keys_now(8, lambda: s.rng.choice(ladder))
     s.check_counters()
+
+    # pairs of max_prio one apart, the lower one filled later, so that every list slot compares values whose
+    # bits differ from one bit down to bit 0
+    for definition in [d for definitions in layout for d in definitions]:
+        s.release(definition)
+    previous = []
+    for arrangement in range(3):
+        ladder = []
+        current = []
+        for lane in range(LANES):
+            mask = s.bits(64) | 1
+            top = s.definition(lane, 5, mask=mask, packed=True)
+            s.place(top, s.bits(160), 0xFFF0, s.bits(15))
+            numbers = s.rng.sample(range(SUBTABLES), 31)
+            slots = {numbers[0]: top}
+            values = set()
+            members = []
+            for j in range(15):
+                bit = (j + 5 * lane + 7 * arrangement) % 16
+                while True:
+                    high = (s.bits(16) & ~((2 << bit) - 1) & 0xFFFF) | (1 << bit)
+                    if high < 0xFFE0 and high - 1 not in values and high not in values:
+                        break
+                values.update((high, high - 1))
+                first, second = sorted(numbers[1 + 2 * j:3 + 2 * j])
+                for number, prio in ((first, high), (second, high - 1)):
+                    definition = s.definition(lane, 0, mask=mask, packed=True)
+                    slots[number] = definition
+                    members.append((definition, prio))
+            for definition, prio in members:
+                for _ in range(16):
+                    base = s.bits(15)
+                    flip = 1 << s.rng.randrange(15)
+                    key = s.bits(160)
+                    if not s.place(definition, key, prio, base & ~flip):
+                        continue
+                    if s.place(top, key, prio, base | flip):
+                        ladder.append(key)
+                        break
+                if not definition.rules:
+                    s.place(definition, s.bits(160), prio, s.bits(15))
+                definition.finish()
+            top.finish()
+            for definition in slots.values():
+                s.load_rules(definition)
+            s.load_copy(lane, slots)
+            current.extend(slots.values())
+        s.commit_all()
+        for definition in previous:
+            s.release(definition)
+        previous = current
+        every = itertools.cycle(ladder)
+        s.keys_now(len(ladder), lambda: next(every))
+        s.check_counters()
     return s
 
 
 def scenario_skew():
     s = Scenario("skew", seed=97)
-    two_probe_tables(s)
+    first_layout = two_probe_tables(s)
+    for _ in range(4):
+        s.lone_key(2, lambda: two_probe_key(s))
     unused = [b for b in range(BUCKETS) if not s.range_used[0][b]]
     s.open_batch(255)
     s.wait_cycles(200)
@@ -1332,12 +1463,14 @@ def scenario_skew():
         s.load_copy(lane, s.spread(layout[lane]))
         s.commit(lane)
 
+    quick = [lane for lane in range(LANES) if lane != 2]
+
     def uneven():
         if s.rng.random() < 0.35:
-            lane = s.rng.choice((0, 1, 3))
+            lane = s.rng.choice(quick)
             choices = [(d, r) for d in layout[lane][:2] for _, _, r in d.rules if 120 < r.prio <= 190]
         else:
-            lane = 2 if s.rng.random() < 0.6 else s.rng.choice((0, 1, 3))
+            lane = 2 if s.rng.random() < 0.6 else s.rng.choice(quick)
             choices = [(d, r) for d in layout[lane][:2] for _, _, r in d.rules if r.prio > 190]
         return s.key_for(*s.rng.choice(choices))
 
@@ -1364,6 +1497,85 @@ def scenario_skew():
         s.keys_now(1, lambda: s.key_for(top, rule))
         s.emit(OP_WAIT_WRITE, a=5000)
     s.check_counters()
+
+    # lone keys with one subtable listed in every lane
+    for lane in range(LANES):
+        s.load_copy(lane, {s.rng.randrange(SUBTABLES): layout[lane][0]})
+    s.commit_all()
+    for _ in range(4):
+        s.lone_key(1, s.hit_key)
+    s.lone_key(1, lambda: s.bits(160))
+    s.check_counters()
+
+    # every lane lists a top subtable and a chain of subtables without rules; a key matches in one top at a
+    # priority just above one chain value, differing from it first at a chosen bit, so that each lane needs
+    # exactly the chain down to that value
+    for definition in [d for definitions in first_layout for d in definitions]:
+        s.release(definition)
+    chain = sorted(s.rng.sample(range(0x0800, 0xF000), 9), reverse=True)
+    tops = []
+    for lane in range(LANES):
+        top = s.definition(lane, 5)
+        s.place(top, s.bits(160), 0xFFF0, s.bits(15))
+        links = []
+        for value in chain:
+            link = s.definition(lane, 0)
+            link.descriptor.max_prio = value
+            links.append(link)
+        tops.append((top, links))
+    patterns = []
+    for bit in list(range(16)) * 3:
+        for _ in range(200):
+            needed = s.rng.randint(3, len(chain))
+            below = chain[needed - 1]
+            if below >> bit & 1:
+                continue
+            prio = (below & ~((2 << bit) - 1)) | (1 << bit) | (s.bits(16) & ((1 << bit) - 1))
+            if prio <= chain[needed - 2]:
+                patterns.append((needed, prio))
+                break
+    rules = {}
+    for needed, prio in patterns:
+        top = tops[s.rng.randrange(LANES)][0]
+        placed = s.place(top, s.bits(160), prio, s.bits(15))
+        if placed:
+            rules.setdefault(needed, []).append((top, placed[2]))
+    for lane, (top, links) in enumerate(tops):
+        top.finish()
+        s.load_rules(top)
+        s.load_copy(lane, dict(zip(s.rng.sample(range(SUBTABLES), len(links) + 1), [top] + links)))
+    s.commit_all()
+    for needed in (3, 4, 6):
+        s.lone_key(needed, lambda: s.key_for(*s.rng.choice(rules[needed])), check=needed < 5)
+    flat = [pair for pairs in rules.values() for pair in pairs]
+    s.keys_now(450, lambda: s.key_for(*s.rng.choice(flat)))
+    s.check_counters()
+
+    # timed keys behind up to seven waiting ones; the first list makes a key need its third probe and not the
+    # fourth (zero), with the priority's top bit at each place, and the second makes it need the fourth
+    for values, needed in (((0xFFE0, 0xFFD0, 0x0000), 3), ((0xFFE0, 0xFFD0, 0xFFC0, 0x0000), 4)):
+        timed = []
+        for bit in range(16):
+            prio = min((1 << bit) | (s.bits(16) & ((1 << bit) - 1)), values[-2])
+            top = tops[bit % LANES][0]
+            placed = None
+            while not placed:
+                placed = s.place(top, s.bits(160), prio, s.bits(15))
+            timed.append((top, placed[2]))
+        for lane, (top, _) in enumerate(tops):
+            links = []
+            for value in values:
+                link = s.definition(lane, 0)
+                link.descriptor.max_prio = value
+                links.append(link)
+            top.finish()
+            s.load_rules(top)
+            s.load_copy(lane, dict(zip(s.rng.sample(range(SUBTABLES), len(links) + 1), [top] + links)))
+        s.commit_all()
+        for waiting in range(8):
+            for top, rule in timed:
+                s.key_behind(waiting, needed, lambda: s.key_for(*s.rng.choice(timed)), lambda: s.key_for(top, rule))
+        s.check_counters()
     return s
 
 

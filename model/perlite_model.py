@@ -1,6 +1,6 @@
 """Reference model of the Perlite-ACL lookup and its register interface."""
 
-LANES = 4
+LANES = 3
 SUBTABLES = 32
 BUCKETS = 256
 WAYS = 2

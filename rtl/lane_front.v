@@ -118,7 +118,7 @@ module lane_front (
   // the base is added on the way to the arm, since H2 is filled by the read and the hash
   assign bucket_b3 = write_b3 ? table_bucket : base_b3 + offset_b3;
 
-  // the way memories are written at the edge that ends B3
+  // done in the cycle after the memory write, D1 for a descriptor and B3 for a rule
   assign table_done = descriptor_done | rule_done;
 
 endmodule

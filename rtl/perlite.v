@@ -1,5 +1,5 @@
 module perlite #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input          clk,
   input          rst_n,

@@ -84,11 +84,13 @@ module scan_shift_tb;
   end
 
   integer errors = 0;
+  integer wrong_flops [0:7];
+  integer first_wrong [0:7];
   integer chain_length [0:7];
   reg     chain_inverted [0:7];
   reg     stream [0:8*STRIDE-1];
 
-  task report;
+  task automatic report;
     input string message;
     begin
       errors = errors + 1;
@@ -98,7 +100,7 @@ module scan_shift_tb;
   endtask
 
   // the QN of position i holds the bit shifted in i edges before the last, inverted at even positions
-  task check_flop;
+  task automatic check_flop;
     input integer chain;
     input integer position;
     input value;
@@ -106,21 +108,25 @@ module scan_shift_tb;
     reg expected;
     begin
       expected = stream[chain * STRIDE + SHIFTS - 1 - position] ^ (position % 2 == 0);
-      if (value !== expected)
+      if (value !== expected) begin
+        if (wrong_flops[chain] == 0 || position < first_wrong[chain])
+          first_wrong[chain] = position;
+        wrong_flops[chain] = wrong_flops[chain] + 1;
         report($sformatf("chain %0d position %0d (%0s) holds %b after the shift, %b expected", chain, position, name, value, expected));
+      end
     end
   endtask
 
   // no macro is enabled after the first reset edge
   reg watch_macros = 1'b0;
 
-  task check_macro;
+  task automatic check_macro;
     input       enable;
     input       write;
     input string name;
     begin
       if (watch_macros && enable !== 1'b0)
-        report($sformatf("%0s enabled after reset (ce_in %b, we_in %b) at %0t", name, enable, write, $time));
+        report($sformatf("%0s enabled after reset (ce_in %b, we_in %b) at %t", name, enable, write, $time));
     end
   endtask
 
@@ -132,11 +138,11 @@ module scan_shift_tb;
 
   always @(negedge clk) begin
     if (watch_outputs && s_axi_bvalid !== 1'b0)
-      report($sformatf("s_axi_bvalid is %b at %0t", s_axi_bvalid, $time));
+      report($sformatf("s_axi_bvalid is %b at %t", s_axi_bvalid, $time));
     if (watch_outputs && res_valid !== 1'b0)
-      report($sformatf("res_valid is %b at %0t", res_valid, $time));
+      report($sformatf("res_valid is %b at %t", res_valid, $time));
     if (watch_read && s_axi_rvalid !== 1'b0)
-      report($sformatf("s_axi_rvalid is %b at %0t", s_axi_rvalid, $time));
+      report($sformatf("s_axi_rvalid is %b at %t", s_axi_rvalid, $time));
   end
 
   task axi_read;
@@ -175,6 +181,7 @@ module scan_shift_tb;
   reg [1:0]  response;
 
   initial begin
+    $timeformat(-9, 0, " ns", 0);
     if ($value$plusargs("seed=%d", seed))
       $display("NOTE seed %0d", seed);
     for (t = 0; t < 8 * STRIDE; t = t + 1)
@@ -193,9 +200,14 @@ module scan_shift_tb;
           scan_in[chain] = stream[chain * STRIDE + t];
       end
     end
-    for (chain = 0; chain < 8; chain = chain + 1)
+    for (chain = 0; chain < 8; chain = chain + 1) begin
       $display("NOTE chain %0d: %0d flops, %0d bits compared at scan_out", chain, chain_length[chain], SHIFTS + 1 - chain_length[chain]);
+      wrong_flops[chain] = 0;
+    end
     check_chain_contents;
+    for (chain = 0; chain < 8; chain = chain + 1)
+      if (wrong_flops[chain] > 0)
+        $display("FAIL chain %0d: %0d flops hold a wrong bit, the first at position %0d", chain, wrong_flops[chain], first_wrong[chain]);
     $display("NOTE shift done with %0d failures", errors);
 
     // both resets after the shift, from the random chain contents

@@ -2,7 +2,7 @@
 
 module perlite_tb;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int PROGRAM_SIZE = 16384;
   localparam int KEY_SIZE = 8192;
   localparam int COMMAND_SIZE = 4096;
@@ -11,6 +11,10 @@ module perlite_tb;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int NONE = 16'hffff;
   localparam logic [31:0] ID_VALUE = 32'h5041_0100 + LANES;
+
+  // key latency at an idle block: clk edges from the edge that accepts a lone key to the edge at which
+  // res_valid rises, with res_ready high, indexed by the probes that every lane needs
+  localparam int KEY_LATENCY [5] = '{3, 10, 11, 19, 20};
 
   // program operations
   localparam int OP_END = 8'h00;
@@ -35,6 +39,7 @@ module perlite_tb;
   localparam int OP_FLOOD_READBACK = 8'h13;
   localparam int OP_WAIT_STATUS_IDLE = 8'h14;
   localparam int OP_WATCHDOG = 8'h15;
+  localparam int OP_LONE_KEY = 8'h16;
   localparam int OP_HEADER = 8'ha5;
   localparam logic [31:0] MAGIC = 32'h5045_524c;
 
@@ -217,6 +222,16 @@ module perlite_tb;
   longint       measure_last;
   longint       measure_count;
 
+  // lone key latency
+  bit           lone_armed;
+  int           lone_probes;
+  bit           lone_check;
+  bit           lone_behind;
+  int           lone_key;
+  longint       lone_accept;
+  bit           previous_res_ready;
+  longint       last_delivery;
+
   // key port stall watch
   bit           stall_armed;
   longint       stall_run;
@@ -355,6 +370,10 @@ module perlite_tb;
     if (latency_checks > 0) begin
       $display("table writes under traffic: %0d, longest %0d cycles", latency_checks, latency_worst);
     end
+    if (errors == 0 && (lone_armed || lone_key >= 0)) begin
+      errors++;
+      $display("ERROR cycle %0d: the lone key was not timed", cycle);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -449,8 +468,44 @@ module perlite_tb;
     end
     key_state[index] = KEY_ACCEPTED;
     key_accept_cycle[index] = cycle;
+    if (lone_armed) begin
+      if (!lone_behind && (keys_outstanding != 0 || !res_ready)) begin
+        fail($sformatf("lone key %0d accepted with %0d keys outstanding, res_ready %0d", index, keys_outstanding,
+                       res_ready));
+      end
+
+      // the keys ahead have finished their probes and wait for the result port, which opens now
+      if (lone_behind) begin
+        ready_mode = 0;
+      end
+      lone_armed = 1'b0;
+      lone_key = index;
+      lone_accept = cycle;
+    end
     keys_outstanding++;
     tally_keys++;
+  endfunction
+
+  function automatic void time_lone_key(int index, logic [383:0] record);
+    longint latency;
+    int expected;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (int'(record[96 + 8 * lane +: 8]) != lone_probes || int'(record[64 + 8 * lane +: 8]) != lone_probes) begin
+        fail($sformatf("lone key %0d does not need exactly %0d probes in lane %0d", index, lone_probes, lane));
+      end
+    end
+    if (!previous_res_ready || last_delivery >= cycle - 1) begin
+      fail($sformatf("timed key %0d was held by the result port", index));
+    end
+    latency = cycle - 1 - lone_accept;
+    expected = lone_probes < 5 ? KEY_LATENCY[lone_probes] : -1;
+    $display("key latency with %0d probes per lane, %0s: result valid %0d cycles after acceptance", lone_probes,
+             lone_behind ? "behind waiting keys" : "alone", latency);
+    if (lone_check && latency != longint'(expected)) begin
+      fail($sformatf("key latency with %0d probes per lane %0d, expected %0d", lone_probes, latency, expected));
+    end
+    lone_key = -1;
   endfunction
 
   function automatic void deliver_result();
@@ -474,6 +529,9 @@ module perlite_tb;
       return;
     end
     record = key_memory[index];
+    if (index == lone_key) begin
+      time_lone_key(index, record);
+    end
     dependency = int'(record[207:192]);
     result_a = record[191:160];
     result_b = record[159:128];
@@ -540,6 +598,7 @@ module perlite_tb;
       tally_low[lane] += low;
       tally_high[lane] += high;
     end
+    last_delivery = cycle;
     if (measure_active) begin
       if (measure_count == 0) begin
         measure_first = cycle;
@@ -622,6 +681,7 @@ module perlite_tb;
     end
     hold_pending = checks_enabled && res_valid && !res_ready && rst_n;
     held_result = current;
+    previous_res_ready = res_ready;
 
     case (ready_mode)
       0: res_ready <= 1'b1;
@@ -1040,10 +1100,11 @@ module perlite_tb;
     s_axi_awprot <= 3'(next_random());
     s_axi_wvalid <= data_valid;
 
-    // idle write data carries the commit opcode, so that a command run without an accepted transfer shows
-    idle_data = {next_random()[31:2], 2'b10};
+    // idle write data is a valid commit of a present lane with every strobe set, so that a command run
+    // without an accepted transfer shows
+    idle_data = {next_random()[31:4], 2'(int'(next_random() & 255) % LANES), 2'b10};
     s_axi_wdata <= data_valid ? write_data : idle_data;
-    s_axi_wstrb <= data_valid ? write_strobe : 4'(next_random());
+    s_axi_wstrb <= data_valid ? write_strobe : 4'hf;
     s_axi_arvalid <= read_present;
     s_axi_araddr <= read_present ? read_address : 16'(next_random());
     s_axi_arprot <= 3'(next_random());
@@ -1481,6 +1542,16 @@ module perlite_tb;
           return;
         end
         OP_WATCHDOG: watchdog_limit = cycle + longint'(a);
+        OP_LONE_KEY: begin
+          lone_behind = flags[1];
+          if (key_driver_busy() || lone_key >= 0 || write_present || read_present || wq_count > 0 || rq_count > 0
+              || (lone_behind ? ready_mode != 3 : keys_outstanding > 0 || ready_mode != 0)) begin
+            fail("timed key requested while the block is not idle or the result port not as needed");
+          end
+          lone_armed = 1'b1;
+          lone_probes = int'(a);
+          lone_check = flags[0];
+        end
         OP_WRITE: begin
           issue_write(a[15:0], b, c[3:0], int'(c[8:4]), int'(c[10:9]), int'(c[19:12]), ident,
                       int'({c[24:21], 1'b0}));
@@ -1614,6 +1685,14 @@ module perlite_tb;
     measure_first = 0;
     measure_last = 0;
     measure_count = 0;
+    lone_armed = 1'b0;
+    lone_probes = 0;
+    lone_check = 1'b0;
+    lone_behind = 1'b0;
+    lone_key = -1;
+    lone_accept = 0;
+    previous_res_ready = 1'b0;
+    last_delivery = 0;
     stall_armed = 1'b0;
     stall_run = 0;
     stall_first_outstanding = -1;
