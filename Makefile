@@ -20,7 +20,7 @@ export PERLITE_ROOT := $(ROOT)
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place route gds clock-report cell-report final-clock-report signoff ci-flow check-floorplan early image model bench signoff clean-flow FORCE
+.PHONY: all synth floorplan place route gds clock-report cell-report final-clock-report signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
 all: place
 
 # stage keys
@@ -155,9 +155,23 @@ ci-flow: place
 	openroad -no_init -threads $(THREADS) -exit flow/check.tcl 2>&1 | tee $(LOGS)/check.log
 	$(MAKE) check-floorplan early
 
-# filled in later
-model bench:
-	@echo "$@: not written yet"; false
+# reference model and generated bench inputs
+model:
+	python3 model/gen_cases.py
+
+# the committed cases must be what the generator writes now
+model-check:
+	rm -rf build/model-cases
+	python3 model/gen_cases.py --out build/model-cases
+	diff -r -x README.rst build/model-cases tests/cases
+
+bench:
+	signoff run signoff/perlite.toml --only design,bench --out build/signoff-bench
+
+# continuous integration
+ci: model-check
+	signoff run signoff/perlite.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) ci-flow
 
 # sign-off
 # The command's whole run, then the project's own checks on the final database. Every check

@@ -2,7 +2,7 @@ Perlite-ACL design review
 =========================
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second
-reading of the plan added the cases S1 to S6. Every case below held for the plan as written and has a fix in :doc:`spec`.
+reading of the plan added the cases S1 to S6. Every case below held for the plan as written and has a fix in spec.rst.
 The last column names the bench run (``+test=NAME``), flow run or check that covers it.
 
 .. list-table::

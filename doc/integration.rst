@@ -24,9 +24,10 @@ that budget. In scan shift both clocks run at 10 ns.
 Resets
 ------
 
-Both resets are synchronous and active low. ``rst_n`` is timed on ``clk`` and ``s_axi_aresetn`` on ``aclk``. ``rst_n`` drives
-``key_ready`` through one gate, so its input delay must leave room for that gate and the output delay of ``key_ready``. Either
-reset may be applied alone at any time, and the effect of each is given in :doc:`spec`. After a scan shift both resets must be
+Both resets are synchronous and active low. ``rst_n`` is timed on ``clk`` and must arrive within 30% of the period after the
+clock edge, because it fans out to every core register and also reaches ``key_ready`` through one gate. ``s_axi_aresetn`` is
+timed on ``aclk`` with the AXI4-Lite budget. Either
+reset may be applied alone at any time, and the effect of each is given in spec.rst. After a scan shift both resets must be
 applied.
 
 Port budgets

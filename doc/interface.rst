@@ -2,7 +2,7 @@ Perlite-ACL interface
 =====================
 
 This document states what is seen at the ports and registers of ``perlite``. The lookup function, the scheduling rules and the
-reset behaviour are defined in :doc:`spec`.
+reset behaviour are defined in spec.rst.
 
 Ports
 -----

@@ -7,7 +7,7 @@ stage. Each subtable has one wildcard mask. A probe reads the subtable's descrip
 the two ways of that bucket and compares them with the masked key. The block is one flat level, ``perlite``, in ASAP7. It is
 signed off at a core clock period of 1,040 ps and then brought to 1,000 ps by a timing ECO on the routed database.
 
-The ports and registers are listed in :doc:`interface`. Integration figures are in :doc:`integration`.
+The ports and registers are listed in interface.rst. Integration figures are in integration.rst.
 
 Parameters
 ----------
@@ -64,7 +64,8 @@ Bits         Field      Meaning
 ============ ========== =====================================================================
 
 Software must store a rule in the bucket range of the subtable whose mask it was built with, with its key already masked.
-The hardware does not check either.
+The hardware does not check either. SRAM contents are undefined after power-up and after a scan shift, so software must write
+all 32 descriptors of a copy before the copy is first committed, and the valid bit of every way entry before keys are sent.
 
 Hash and bucket index
 ~~~~~~~~~~~~~~~~~~~~~
@@ -152,29 +153,48 @@ Stage  Work                                                                     
 ====== ===================================================================================== ======
 I0     arbitration per lane, winner's context and list slot registered                       hub
 D1     descriptor read at ``{active copy, subtable}``, key store read registered              hub
-H2     mask, hash and bucket index, masked key registered                                    hub
-B3     bucket index to both ways' address pins, masked key registered at the arm            arm
+H2     mask and hash, masked key, hash bits and base registered                               hub
+B3     base added to the hash bits, bucket index to both ways' address pins, masked key      arm
+       registered at the arm
 C4     both ways compared, best way's hit, priority and rule registered                      arm
 R5     lane result registered at the hub                                                     hub
 U6     lane results merged into each context's best match                                    hub
-S7     finished and settled flags, retire condition registered                               hub
+S7     finished, settled and wants flags, retire condition registered                         hub
 ====== ===================================================================================== ======
 
-A probe issued in cycle ``t`` reaches its stop decision at the end of cycle ``t + 7``. The requirement bounds this at nine cycles,
-and the spare cycle is kept for one more register on a long wire if placement needs it.
+A probe issued in cycle ``t`` reaches its stop decision at the end of cycle ``t + 7``, and its result can change the issue
+decisions of cycle ``t + 8``. The requirement bounds this at nine cycles, and the spare cycle is kept for one more register on a
+long wire if placement needs it. The completed count and the best match change at U6. The per-lane wants flag is registered at
+S7 so that no priority comparison sits on the issue path, which is why a result takes effect a cycle after it is merged.
 
 Throughput
 ~~~~~~~~~~
 
 When no key needs more than two probes in any lane, each lane issues every cycle and one key retires every two cycles. A
-context lives about twelve cycles from allocation to release, and eight contexts cover sixteen. The rate is measured in the
+context lives about nine cycles from allocation to release, so at this rate about five of the eight contexts are in use. The rate is measured in the
 workload run as the cycles between the first and the last result divided by the number of results less one, over a window with
 no table writes and the result port always ready.
+
+Key latency at an idle block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency of a key is counted in ``clk`` edges from the edge that accepts it to the edge at which ``res_valid`` rises with its
+result. For a key whose probes meet no other probe, whose result finds the result queue empty and the result port ready, the
+latency depends only on the largest number of probes that any lane needs for it:
+
+=================================== === === === === ===
+Probes in the busiest lane           0   1   2   3   4
+=================================== === === === === ===
+Latency (``clk`` edges)              3  10  11  19  20
+=================================== === === === === ===
+
+A third probe issues eight cycles after the second, because it waits for the stop decision of the first two, and so does every
+second probe after it.
 
 Table updates
 -------------
 
-Software assembles a rule or a descriptor in staging registers and then writes the command register (:doc:`interface`). One
+Software assembles a rule or a descriptor in staging registers and then writes the command register (interface.rst). One
 command is executed at a time.
 
 A rule write or a descriptor write takes the lane's next issue slot ahead of any probe, so it waits at most one cycle and costs

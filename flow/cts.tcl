@@ -164,8 +164,21 @@ foreach group [dict keys $groups] {
     incr y_sum $y
   }
   set count [llength [dict get $groups $group]]
-  set group_x [expr {$x_sum / $count}]
-  set group_y [expr {$y_sum / $count}]
+  set middle_x [expr {$x_sum / $count}]
+  set middle_y [expr {$y_sum / $count}]
+
+  # the group buffer stands in the channel in front of the pin nearest the group's middle
+  set nearest 1e12
+  foreach pin [dict get $groups $group] {
+    lassign [$pin getAvgXY] - x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set gap [expr {round(($macro_halo + $pin_keepout) * $micron)}]
+      set group_x [expr {[[$pin getInst] getOrient] eq "MY" ? $x + $gap : $x - $gap}]
+      set group_y $y
+    }
+  }
 
   set group_buffer [place_buffer sram_clock_${group} $group_x $group_y]
   set group_net [clock_net sram_clock_$group]
@@ -203,6 +216,9 @@ foreach group [dict keys $groups] {
   [$previous findITerm Y] connect $net
   [$group_buffer findITerm A] connect $net
 }
+
+# trunk buffers that fell on a macro go to the nearest free site, and so do the tree's buffers
+detailed_placement
 estimate_parasitics -placement
 
 # register tree delay
@@ -232,6 +248,7 @@ while {1} {
   }
   set root_loads [list [insert_before $root_loads $root_delay_buffer clk_root_delay_$root_delays $root_x $root_y]]
   incr root_delays
+  detailed_placement
   estimate_parasitics -placement
 }
 puts [format "cts: %d delay buffers at the register trees' root, srams at least %.1f ps ahead" $root_delays $least]
@@ -314,23 +331,25 @@ foreach iterm [$aclk_root getITerms] {
 lassign [[lindex $aclk_loads 0] getAvgXY] - root_x root_y
 estimate_parasitics -placement
 set shortfall [expr {[register_mean clk slow] - [register_mean aclk slow]}]
-set probe [lindex [get_pins -of_objects [all_registers -clock aclk -edge_triggered] -filter "is_clock"] 0]
-set probe_start [arrival $probe slow max]
 set stages 0
-while {$shortfall > 0} {
-  set aclk_loads [list [insert_before $aclk_loads $aclk_delay_buffer aclk_delay_$stages $root_x $root_y]]
-  incr stages
+set batch 2
+set gained 0.0
+set start [register_mean aclk slow]
+while {$batch > 0} {
+  for {set i 0} {$i < $batch} {incr i} {
+    set aclk_loads [list [insert_before $aclk_loads $aclk_delay_buffer aclk_delay_$stages $root_x $root_y]]
+    incr stages
+  }
   estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set gained [expr {[arrival $probe slow max] - $probe_start}]
+  set gained [expr {[register_mean aclk slow] - $start}]
   set stage_delay [expr {$gained / $stages}]
-  if {$stages > 40 || $stage_delay <= 0} {
+  if {$stages > 60 || $stage_delay <= 0} {
     error "cts: aclk still [expr {$shortfall - $gained}] ps short of clk after $stages delay buffers"
   }
-  if {$shortfall - $gained < $stage_delay / 2} {
-    break
-  }
+  set batch [expr {int(round(($shortfall - $gained) / $stage_delay))}]
 }
+detailed_placement
+estimate_parasitics -placement
 puts [format "cts: %d delay buffers on aclk, %+.1f ps against clk at the slow corner, %+.1f ps at the fast one" \
   $stages [expr {[register_mean aclk slow] - [register_mean clk slow]}] \
   [expr {[register_mean aclk fast] - [register_mean clk fast]}]]

@@ -11,10 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from perlite_model import (  # noqa: E402
     ADDRESS_COMMAND, ADDRESS_ID, ADDRESS_KEYS, ADDRESS_LIST_COUNT, ADDRESS_PROBES, ADDRESS_STATUS, ADDRESS_WASTED,
-    BUCKETS, DECERR,
-    KEY_MASK, LANES, MISS, OKAY, OPCODE_COMMIT, OPCODE_DESCRIPTOR, OPCODE_RULE, SLVERR, STAGING_ADDRESSES,
-    SUBTABLES, WAYS, Descriptor, Perlite, Rule, bucket_index, command_word, descriptor_staging, lookup,
-    rule_staging, sort_list)
+    BUCKETS, DECERR, KEY_MASK, LANES, MISS, OKAY, OPCODE_COMMIT, OPCODE_DESCRIPTOR, OPCODE_RULE, SLVERR,
+    STAGING_ADDRESSES, SUBTABLES, WAYS, Descriptor, Perlite, Rule, bucket_index, command_word, descriptor_staging,
+    lookup, rule_staging, sort_list)
 
 # program operations
 OP_END = 0x00
@@ -501,9 +500,10 @@ class Scenario:
         self.keys_now(1, source, accept=lambda record: record[4] == [probes] * LANES and record[5] == [probes] * LANES)
 
     def key_behind(self, waiting, probes, filler, source):
-        """A timed key allocated after a number of keys that have finished their probes and wait for the
-        result port, which opens when the timed key is taken.  Five more keys, taken first, fill the result
-        register and queue, so the waiting keys cannot retire and the timed key meets no other probe."""
+        """A timed key taken after keys that have finished their probes and wait for the result port.
+
+        Five keys taken first fill the result register and queue, so the waiting keys cannot retire and the
+        timed key meets no other probe.  The result port opens when the timed key is taken."""
         self.result_ready(READY_LOW)
         for count in (5, waiting):
             if count:
@@ -1524,22 +1524,24 @@ def scenario_skew():
             links.append(link)
         tops.append((top, links))
     patterns = []
-    for bit in list(range(16)) * 3:
-        for _ in range(200):
-            needed = s.rng.randint(3, len(chain))
-            below = chain[needed - 1]
-            if below >> bit & 1:
+    for needed, bit in [(3, None), (4, None), (6, None)] + [(None, bit) for bit in list(range(16)) * 3]:
+        for _ in range(1000):
+            count = needed or s.rng.randint(3, len(chain))
+            place = s.rng.randrange(16) if bit is None else bit
+            below = chain[count - 1]
+            if below >> place & 1:
                 continue
-            prio = (below & ~((2 << bit) - 1)) | (1 << bit) | (s.bits(16) & ((1 << bit) - 1))
-            if prio <= chain[needed - 2]:
-                patterns.append((needed, prio))
+            prio = (below & ~((2 << place) - 1)) | (1 << place) | (s.bits(16) & ((1 << place) - 1))
+            if prio <= chain[count - 2]:
+                patterns.append((count, prio))
                 break
     rules = {}
     for needed, prio in patterns:
         top = tops[s.rng.randrange(LANES)][0]
-        placed = s.place(top, s.bits(160), prio, s.bits(15))
-        if placed:
-            rules.setdefault(needed, []).append((top, placed[2]))
+        placed = None
+        while not placed:
+            placed = s.place(top, s.bits(160), prio, s.bits(15))
+        rules.setdefault(needed, []).append((top, placed[2]))
     for lane, (top, links) in enumerate(tops):
         top.finish()
         s.load_rules(top)

@@ -159,8 +159,8 @@ foreach corner $corners {
 # registers that a port reaches or that reach a port, the resets and scan enable aside
 set port_registers {}
 set data_inputs [get_ports -filter "direction == input" {key_* res_* s_axi_a* s_axi_w* s_axi_b* s_axi_r* scan_in*}]
-foreach inst [concat [all_fanout -from $data_inputs -endpoints_only -only_cells] \
-    [all_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+foreach inst [concat [sta::get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+    [sta::get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
   dict set port_registers "[get_full_name $inst]/CLK" 1
 }
 foreach corner $corners {
