@@ -281,3 +281,111 @@ mode both clocks run at 10 ns and ``scan_en`` is 1. The RTL declares ``scan_in``
 Clock gates are the kit's ``ICGx1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en`` so that every gate
 passes its clock in shift mode. They gate the key store entries, the staging registers and the sorted lists. Every reset is
 synchronous, and SRAM contents are lost in a shift.
+
+Physical design
+---------------
+
+Outline
+~~~~~~~
+
+The block is an L: a box of 1.3 to 1, wider than tall, with its north-east quarter notched out for the connection-tracking
+block, so the L covers three quarters of the box. Its core area is the standard-cell area after scan plus the macro area,
+divided by the starting utilization of 52%. The floorplan stage computes it from the synthesized netlist, so the outline
+follows the netlist until RTL freeze, when it is fixed.
+
+=============================================== ======================================
+Figure (run placed_4)                           Value
+=============================================== ======================================
+standard cells after scan                       7,960 um2
+macros (6 x 256x128, 6 x 256x64, 3 x 64x256)    17,308.6 um2
+core area of the L at 52%                       48,593 um2 wanted, 48,500.5 um2 drawn
+core box                                        290.196 x 223.020 um
+notch                                           145.098 x 111.780 um
+die, with a 1.08 um margin                      292.356 x 225.180 um, six corners
+=============================================== ======================================
+
+Widths are rounded to the 0.054 um site and heights to pairs of rows, so the drawn L is a little smaller than the wanted area.
+The die is a polygon, and rows are cut only inside the L.
+
+Regions and macros
+~~~~~~~~~~~~~~~~~~
+
+The south-west quarter is the hub. It holds the key ingress at the west edge, the key store, the scheduler and the sorted
+lists in its middle, and the AXI front end and the CSRs at the south edge. The north arm holds the ways of lanes 0 and 1, and
+the east arm the ways of lane 2 and the result egress at the east edge, below the notch.
+
+Macros keep the orientation of their bit cells (R0, MX, MY or R180, never a quarter turn), so each way macro stands as a column
+84 um or 42 um tall with its pins on a long edge. A lane is three columns: its two key macros, and its two rest macros stacked
+in a third column. In R0 the pins face west and in MY east, so columns are paired back to back and pin edges face each other
+across channels that hold the lane's compare logic. The north arm has six columns, from west to east lane 0 key0 (MY), channel,
+lane 0 key1 (R0), lane 0 rest (MY), channel, lane 1 rest (R0), lane 1 key0 (MY), channel, lane 1 key1 (R0). It stands flush
+with the west and north core edges. Lane 2 takes the outer three columns of the east arm, flush with the south and east edges,
+with its rest column facing the hub. The channels are as wide as the arm allows, 14.85 um at this outline.
+
+The descriptor macros of lanes 0 and 1 face each other across a channel in line with the north arm's middle channel, below the
+arm, so that each lane front sits between its descriptor and its ways. The descriptor of lane 2 stands against the east arm and
+faces west into the hub. Every macro has a 1.08 um halo and a soft placement blockage 3.24 um deep in front of its pin edge for
+pin access. Rows shorter than 10 um beside a macro are removed, since they would get no taps.
+
+Pins
+~~~~
+
+=========================================== ====== ======== =====================================================
+Pins                                        Count  Layer    Place
+=========================================== ====== ======== =====================================================
+``key_*``, ``rst_n``                        179    M4       west edge, below the notch height
+``res_*``                                   50     M4       east edge, between the lane 2 columns and the notch
+``s_axi_*``, ``clk``, ``scan_*``            140    M5       south edge, west of the descriptor macros
+=========================================== ====== ======== =====================================================
+
+Pins are spread evenly on the layer's tracks along their span, 5 um from its ends.
+
+Power grid
+~~~~~~~~~~
+
+The rails run on M1 and M2 along the rows. Straps run on M5 and M6 at a 5.4 um pitch over the cells, and on M7, M8 and M9 at a
+21.6 um pitch, with the supply pins on M9. The macros' supply pins are horizontal M4 stripes, which the vertical M5 straps cross
+and join by M4 to M5 vias. Vias between M6 and M7 and between M8 and M9 use the cut pitches that the ASAP7 deck needs (0.078
+and 0.114 um). Signals route on M1 to M7.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` register tree is balanced across the L from a root in the hub. The SRAM clock pins are clocked ahead of the
+register tree's mean arrival, so that their 50 ps input hold (55 ps with the 10% derate) is met without hold buffers on their
+input pins. The offset is set to at least 70 ps at the fast corner with derates, which is about 100 ps at the slow corner. The
+paths into the SRAMs lose that time and the read paths gain it, which the D1 and B3 stages can afford. The ``aclk`` tree is
+balanced to the ``clk`` tree at the crossing registers. Clock wires are estimated and routed on M4 to M7.
+
+Scan and thresholds
+~~~~~~~~~~~~~~~~~~~
+
+After synthesis every flop is swapped for the kit's ``SDFHx1`` scan flop, and after global placement the chains are stitched
+by location. The seven ``clk`` chains are balanced and the ``aclk`` flops form chain 7. ``SDFHx1`` has only an inverted output,
+so a chain of odd length inverts its data. LVT is used for the flops, the clock tree and most logic. SLVT is used only where
+repair needs it and is kept at or below 25% of cells in the base, leaving room under the specification's 35% for the ECO. RVT
+serves the hold buffers.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+============================================ ============ ============
+Item                                         Base         ECO
+============================================ ============ ============
+``clk`` period                               1,040 ps     1,000 ps
+setup uncertainty, ``clk``                   31.2 ps      31.2 ps
+setup uncertainty, ``aclk``                  62.4 ps      62.4 ps
+hold uncertainty                             8 ps         8 ps
+derates, cells and nets                      5%           5%
+derates, SRAMs (typical view only)           10%          10%
+SRAM read, derated                           240 ps       240 ps
+key port inside the block                    572 ps       550 ps
+result port inside the block                 624 ps       600 ps
+AXI4-Lite port inside the block              1,040 ps     1,000 ps
+``rst_n`` inside the block                   728 ps       700 ps
+============================================ ============ ============
+
+The ECO keeps the base's uncertainty because its configuration includes the base limits. Each pipeline stage is planned for at
+most 700 ps of logic and wire at the slow corner, so the 1,000 ps ECO leaves about 230 ps for the register, the uncertainty
+and the clock skew. A long hop is one full cycle for at most 300 um of buffered wire on M5 to M7, which covers the longest hop
+of this outline, from the hub to the far end of the north arm.

@@ -248,72 +248,77 @@ while {1} {
   }
   set root_loads [list [insert_before $root_loads $root_delay_buffer clk_root_delay_$root_delays $root_x $root_y]]
   incr root_delays
-  detailed_placement
   estimate_parasitics -placement
 }
 puts [format "cts: %d delay buffers at the register trees' root, srams at least %.1f ps ahead" $root_delays $least]
 
 # feed points
-set moving [dict keys $groups]
-while {[llength $moving]} {
+# Every group whose offset is a step over the wanted one moves one net down the register tree.
+# A move that leaves the group short of the offset is taken back and the group stays there.
+# Loads on the root's delay buffers slow the register trees, so all groups are looked at again
+# after every round.
+proc next_net {feed} {
+  lassign [$feed getAvgXY] - feed_x feed_y
+  set best ""
+  set best_distance 1e12
+  foreach iterm [[$feed getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "A" || ![string match BUF* [[$inst getMaster] getName]] ||
+        [string match sram_* [$inst getName]]} {
+      continue
+    }
+    set child [[$inst findITerm Y] getNet]
+    if {$child eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set distance [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+    if {$distance < $best_distance} {
+      set best $child
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set settled {}
+while {1} {
   set early [register_early fast]
-  set next_moving {}
-  foreach group $moving {
+  set moved {}
+  foreach group [dict keys $groups] {
+    if {[dict exists $settled $group] || [group_offset $group fast $early] < $sram_clock_offset + $sram_clock_step} {
+      continue
+    }
     set feed [dict get $feeds $group]
-    set offset [group_offset $group fast $early]
-    set net [$feed getNet]
-    if {$offset < $sram_clock_offset + $sram_clock_step} {
-      puts [format "cts: srams of %s fed from %s, %.1f ps ahead at the fast corner" $group [$net getName] $offset]
+    set next [next_net $feed]
+    if {$next eq ""} {
+      dict set settled $group 1
       continue
     }
-    # the next net down the register tree, nearest to the trunk's first buffer
-    lassign [$feed getAvgXY] - feed_x feed_y
-    set best ""
-    set best_distance 1e12
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] ne "A" || ![string match BUF* [[$inst getMaster] getName]] ||
-          [string match sram_* [$inst getName]]} {
-        continue
-      }
-      set child [[$inst findITerm Y] getNet]
-      if {$child eq "NULL"} {
-        continue
-      }
-      lassign [$iterm getAvgXY] - x y
-      set distance [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
-      if {$distance < $best_distance} {
-        set best $child
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      puts [format "cts: srams of %s fed from %s, %.1f ps ahead at the fast corner" $group [$net getName] $offset]
-      continue
-    }
+    dict set previous_net $group [$feed getNet]
     $feed disconnect
-    $feed connect $best
-    dict set previous_net $group $net
-    lappend next_moving $group
+    $feed connect $next
+    lappend moved $group
+  }
+  if {![llength $moved]} {
+    break
   }
   estimate_parasitics -placement
-  # a move that went too far is taken back
   set early [register_early fast]
-  set moving {}
-  foreach group $next_moving {
+  foreach group $moved {
     if {[group_offset $group fast $early] < $sram_clock_offset} {
       set feed [dict get $feeds $group]
       $feed disconnect
       $feed connect [dict get $previous_net $group]
-      puts [format "cts: srams of %s fed from %s" $group [[dict get $previous_net $group] getName]]
-    } else {
-      lappend moving $group
+      dict set settled $group 1
     }
   }
   estimate_parasitics -placement
 }
+detailed_placement
+estimate_parasitics -placement
 set early [register_early fast]
 foreach group [dict keys $groups] {
+  puts [format "cts: srams of %s fed from %s" $group [[[dict get $feeds $group] getNet] getName]]
   puts [format "cts: srams of %s %.1f ps ahead of the registers at the fast corner" $group \
     [group_offset $group fast $early]]
 }
@@ -346,7 +351,7 @@ while {$batch > 0} {
   if {$stages > 60 || $stage_delay <= 0} {
     error "cts: aclk still [expr {$shortfall - $gained}] ps short of clk after $stages delay buffers"
   }
-  set batch [expr {int(round(($shortfall - $gained) / $stage_delay))}]
+  set batch [expr {int(($shortfall - $gained) / $stage_delay / 2 + 0.5)}]
 }
 detailed_placement
 estimate_parasitics -placement

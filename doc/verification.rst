@@ -1,0 +1,84 @@
+Perlite-ACL verification
+========================
+
+The block is verified by one self-checking top-level testbench, ``tb/perlite_tb.sv``, against a Python reference model,
+``model/perlite_model.py``. Both were written from spec.rst and interface.rst. The generator ``model/gen_cases.py`` runs each
+scenario through the model and writes an AXI4-Lite program and the keys with their expected results into ``tests/cases/``
+(``make model``). ``make model-check`` regenerates the cases and fails if they differ from the committed ones. The file formats
+are described in ``tests/cases/README.rst``.
+
+The bench drives the AXI4-Lite program and the keys, and checks every result (tag, hit, rule ID, priority) against the model.
+A key accepted before a table command's response may give the old or the new result, and a key accepted after it only the new
+one. In every run the bench also checks the handshakes at every port, that every AXI transfer gets exactly one response of a
+code that the specification allows, and the counters. Each run has a watchdog and ends with BENCH PASS or BENCH FAIL.
+
+Runs
+----
+
+================ ================================================================================== ==============
+Run              Contents                                                                           Review case
+================ ================================================================================== ==============
+``workload``     800 keys, four subtables per lane, every key hits the first or second subtable,   R1
+                 result port always ready. Prints ``FIGURE cycles_per_key``, which must be at most
+                 2.0, and checks exactly two probes per key per lane and no wasted probe
+``basic``        random tables, ties on rule ID, a 32-subtable lane, an unaligned base that wraps,
+                 sizes above 8, both ways hitting, invalid entries, all eight contexts busy
+``backpressure`` random and bursty ``res_ready`` with stalls of up to 300 cycles, result outputs
+                 held while not taken, 26 to 32 subtables in every lane
+``updates``      rule writes colliding with probes of the same bucket, descriptor writes, loads    R7
+                 and commits in mid-traffic, table writes under full traffic within their bound
+``core_reset``   core reset alone after a commit, after a rule write, swept across a rule write   R3, R8, S3, S5
+                 and a commit, one-cycle resets at both ``aclk`` phases, valid held high on every
+                 port at the reset edge, an access on each port in the first cycle afterwards
+``axi_reset``    AXI reset alone after a commit and after a rule write, a handshake on the first  R3, R8, S6
+                 reset edge dropped, valid held high on every port, staging read back
+``empty``        keys held through a core reset before any commit, and a committed copy with no   R4
+                 valid descriptor, all misses with no probe, key latency with no probe
+``axi``          write address before and after data, read and write together, decode edges,     S4
+                 strobes, undefined opcode, busy-lane SLVERR with the STATUS bit, two commits at
+                 once, counters read while counting, commands and counters of the missing lane
+``skew``         table writes in one lane under full two-probe traffic, keys that need up to six  R1, S2
+                 probes, exact probe counts, rate back to 2.0, key latency for one to four probes
+``ranking``      priorities and rule IDs that differ in single bits, list order in six fill
+                 orders, full lists, one-cycle resets during list rebuilds
+================ ================================================================================== ==============
+
+The ten runs take about 7 s of simulation together in Verilator.
+
+Results
+-------
+
+The figures below are from ``signoff run signoff/perlite.toml --only design,bench``, ``--only coverage`` and ``--only
+mutants`` on the three-lane RTL of commit 97a9668.
+
+============================= ==========================================
+Item                          Result
+============================= ==========================================
+bench                         all ten runs pass
+``cycles_per_key``            2.000 (limit 2.0)
+coverage                      100% of lines (440) and branches (155)
+mutants, all modules          27 of 30 caught (bar 26)
+mutants, control logic        18 of 20 caught (bar 14)
+============================= ==========================================
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The surviving mutants of the default draw, and of a second draw with ``--seed 2``, were each worked through by hand. None of
+them can be shown by a test of the ports:
+
+- A way SRAM's enable stuck at 1 adds reads in cycles when no probe uses the read data, since the hit is qualified by the probe
+  stage. The descriptor SRAM's enable stuck at 1 is the same case in the second draw. signoff sets such mutants aside when its
+  analysis finishes, which it did not on this design.
+- Bit 4 of the subtable number written into slot 25 of a sorted list, stuck at 1. The list is rebuilt in ascending subtable
+  order, so slot 25 only ever takes a subtable numbered 25 or above, whose bit 4 is already 1.
+- The command address and write flag reloaded at every ``aclk`` edge, and the bucket of a rule write reloaded every cycle. The
+  core takes a command in the cycle after it is launched and uses the bucket five cycles later, while new write data can be
+  accepted no earlier than six cycles after an AXI reset, so the reloaded values never differ when they are used.
+- The AXI side's copy of the core reset hold flag stuck at 1 (second draw only). By reasoning it gives the same hold behaviour at
+  every ``aclk`` edge, but this was not proved.
+
+Not yet run
+-----------
+
+The gate-level runs of the bench (``gatesim``) have not been run on the synthesized or the final netlist.
