@@ -87,8 +87,8 @@ proc register_mean {clock corner} {
 }
 
 # sram trees
-# The srams of a lane's ways, and each descriptor sram, form a group behind one buffer at the
-# group's middle. A trunk of buffers every sram_trunk_step um brings the clock there from a feed
+# The srams of a lane's ways, and each descriptor sram, form a group behind one buffer near the
+# group's middle, and each sram has a buffer of its own in front of its clock pin. A trunk of buffers every sram_trunk_step um brings the clock there from a feed
 # point on the register tree, which starts at the clock port and moves down the tree for as long
 # as the group stays sram_clock_offset ahead of the registers at the fast corner, where the offset
 # is smallest. Offsets count from the registers' early arrival to the srams' late one, so that the
@@ -183,8 +183,19 @@ foreach group [dict keys $groups] {
   set group_buffer [place_buffer sram_clock_${group} $group_x $group_y]
   set group_net [clock_net sram_clock_$group]
   [$group_buffer findITerm Y] connect $group_net
+
+  # each sram's own buffer in front of its clock pin keeps the pins' load off the group's wire
+  set leaf 0
   foreach pin [dict get $groups $group] {
-    $pin connect $group_net
+    lassign [$pin getAvgXY] - x y
+    set gap [expr {round(($macro_halo + $pin_keepout) * $micron)}]
+    set leaf_x [expr {[[$pin getInst] getOrient] eq "MY" ? $x + $gap : $x - $gap}]
+    set leaf_buffer [place_buffer sram_leaf_${group}_$leaf $leaf_x $y]
+    [$leaf_buffer findITerm A] connect $group_net
+    set leaf_net [clock_net sram_leaf_${group}_$leaf]
+    [$leaf_buffer findITerm Y] connect $leaf_net
+    $pin connect $leaf_net
+    incr leaf
   }
 
   # trunk along x, then along y

@@ -36,15 +36,13 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  puts "corner $corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-  report_tns -corner $corner
-}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

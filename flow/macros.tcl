@@ -141,8 +141,8 @@ if {[llength $lanes] == 4} {
 
 # descriptors
 # lanes 0 and 1 face each other across a channel under the middle of the north arm, so their
-# lane fronts sit in line with the way channels. lanes 2 and 3 stand back to back with the
-# east arm and face west into the hub.
+# lane fronts sit in line with the way channels. with four lanes the descriptors of lanes 2 and
+# 3 stand back to back with the east arm, and all face west into the hub.
 set desc_y [expr {$notch_y - $desc_height}]
 set middle_x [expr {$north_x + [lindex $column_x 2] + $way_width}]
 place [dict get $macros 0 desc] [expr {$middle_x - $desc_width}] $desc_y MY down
@@ -151,7 +151,8 @@ if {[llength $lanes] == 4} {
   place [dict get $macros 3 desc] [expr {$east_left - $desc_width}] $cy0 R0 up
   place [dict get $macros 2 desc] [expr {$east_left - $desc_width}] [expr {$cy0 + $desc_height}] R0 up
 } else {
-  place [dict get $macros 2 desc] [expr {$east_left - $desc_width}] $cy0 R0 up
+  # lane 2's rest column faces the hub, so its descriptor keeps a channel clear in front of those pins
+  place [dict get $macros 2 desc] [expr {$east_left - $channel_width - $desc_width}] $cy0 R0 up
 }
 
 # keep-outs

@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow at the core clock of 1,040 ps. Slack is at the slow corner
 with the 5% and 10% derates, the setup uncertainty and scan flops in, and with ideal clocks
-before the clock tree. Hold at placement is only a pointer, since the tree is not built.
+before the clock tree. Hold at placement is only a pointer, since the tree is not built. From
+the clock tree on, clocks are propagated, the port budgets count from the registers' mean
+arrival, and hold is at the fast corner.
 Area is standard cells, taps and macros. Figures that involve the SRAMs rest on their
 typical-only views and are estimates.
 
@@ -58,3 +60,27 @@ typical-only views and are estimates.
      - n/a
      - n/a
      - n/a
+   * - `placed_4 <placed_4.rst>`_
+     - detailed placement, three lanes
+     - +67.6
+     - 0
+     - -10.1
+     - 0.0996 (placer)
+     - not routed
+     - 25,477
+   * - `cts_1 <cts_1.rst>`_
+     - clock tree on placed_3, scratch
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not routed
+     - n/a
+   * - `cts_2 <cts_2.rst>`_
+     - repair after the tree (its report failed)
+     - -59.0
+     - not read
+     - not read
+     - n/a
+     - not routed
+     - not read

@@ -32,3 +32,20 @@ trees by about 30 ps. The feed loop now looks at every group again after each ro
 The ``aclk`` delay chain overshot by 169 ps at the slow corner, because one measurement of two
 adjacent buffers set the size of the next batch. Each batch is now half of what the last
 measurement asks for.
+
+That rerun's repair brought setup from -199.2 ps to -59.0 ps, still on the address pins of the
+lane 1 way SRAMs, and then stopped at its report (``report_worst_slack -corner`` is no longer
+an option of the timer: ``[ERROR STA-0562]``), so no database was written. The reports now name
+no corner, and the fast-corner paths are reported with ``-scenes fast``.
+
+``scripts/clock_report.tcl`` on that tree read the SRAM offsets at the fast corner as 84.6 to
+177.7 ps, although each group's latest SRAM was 84 to 97 ps ahead. A group buffer drove four
+SRAM clock pins of 25 fF each over up to 130 um of wire, so the SRAM next to it was clocked
+about 90 ps before the farthest. Each SRAM now has its own buffer in front of its clock pin. In
+a scratch run on placed_4 that needed six root delay buffers instead of eleven, and left each
+group's latest SRAM 77.5 to 115.4 ps ahead at the fast corner, with ``aclk`` +24.8 ps against
+``clk`` at the slow corner and +3.7 ps at the fast one.
+
+The lane 2 descriptor SRAM stood against the pin edge of lane 2's rest column in placed_4.
+It now keeps a channel clear in front of those pins, and every stage from the macros on is
+rebuilt.

@@ -230,6 +230,121 @@ foreach net [$block getNets] {
   }
 }
 
+# scan chains
+# each scan_in reaches a chain of scan flops through buffers only, each flop's QN the next SI, and
+# the last QN its scan_out. chains 0 to 6 hold the clk flops, balanced, and chain 7 the aclk flops.
+proc follow_buffers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|HB)} [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      set pins [concat $pins [follow_buffers [$output getNet]]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend pins $bterm
+    }
+  }
+  return $pins
+}
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[regexp {^ICG} [[$source getMaster] getName]]} {
+      set net [[$source findITerm CLK] getNet]
+    } else {
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return none
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    incr scan_flops
+  } elseif {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] eq "CORE" && ![regexp {^ICG} [[$inst getMaster] getName]]} {
+    fail "[$inst getName] is not a scan flop"
+  }
+}
+
+# nets that carry scan_en
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set i 0} {$i < [llength $enable_nets]} {incr i} {
+  foreach iterm [[lindex $enable_nets $i] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend enable_nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+
+set chained 0
+set clk_lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set pins [follow_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set length 0
+  set clocks {}
+  while {1} {
+    set next {}
+    foreach pin $pins {
+      if {[string match *BTerm* $pin]} {
+        lappend next $pin
+      } elseif {[[$pin getMTerm] getName] eq "SI"} {
+        lappend next $pin
+      }
+    }
+    if {[llength $next] != 1} {
+      fail "scan chain $chain breaks after $length flops"
+      break
+    }
+    if {[string match *BTerm* $next]} {
+      if {[$next getName] ne "scan_out\[$chain\]"} {
+        fail "scan chain $chain ends on [$next getName]"
+      }
+      break
+    }
+    set flop [$next getInst]
+    if {[lsearch -exact $enable_nets [[$flop findITerm SE] getNet]] < 0} {
+      fail "[$flop getName] has SE off scan_en"
+    }
+    lappend clocks [clock_port $flop]
+    incr length
+    set pins [follow_buffers [[$flop findITerm QN] getNet]]
+  }
+  incr chained $length
+  set clocks [lsort -unique $clocks]
+  set wanted [expr {$chain == 7 ? "s_axi_aclk" : "clk"}]
+  if {$clocks ne $wanted} {
+    fail "scan chain $chain is clocked by $clocks, not $wanted"
+  }
+  if {$chain < 7} {
+    lappend clk_lengths $length
+  }
+  puts "scan chain $chain: $length flops on $clocks"
+}
+if {$chained != $scan_flops} {
+  fail "$chained of $scan_flops scan flops are on the chains"
+}
+if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1} {
+  fail "the clk chains are not balanced: $clk_lengths"
+}
+
 if {[llength $failures] > 0} {
   error "check_floorplan: [llength $failures] failures"
 }

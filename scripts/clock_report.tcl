@@ -1,7 +1,6 @@
 set input_db [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "4_2_cts_repair"}]
 source flow/load.tcl
-set ::clock_tree_built 1
-read_sdc constraints/perlite_flow.sdc
+set_propagated_clock [all_clocks]
 
 # parasitics
 # a routed database is extracted; before routing the placement estimate stands in.
@@ -16,9 +15,16 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join $flow_dir clock_report.spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 } else {
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+read_constraints
 sta::worst_slack_cmd max
 
 set corners {slow fast}
@@ -186,10 +192,12 @@ foreach corner $corners {
 
 # hold into the srams at the fast corner
 set sram_inputs {}
+set sram_iterms {}
 foreach pin $srams {
   foreach iterm [[$pin getInst] getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
-      lappend sram_inputs "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend sram_iterms $iterm
+      lappend sram_inputs [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
 }
@@ -210,9 +218,7 @@ if {[llength $hold_slacks] != [llength $sram_inputs]} {
 # first other driver.
 set hold_buffers 0
 set buffered_inputs 0
-foreach name $sram_inputs {
-  lassign [split $name /] inst_name pin_name
-  set iterm [[$block findInst [string map {\\ {}} $inst_name]] findITerm $pin_name]
+foreach iterm $sram_iterms {
   set net [$iterm getNet]
   set count 0
   while {1} {

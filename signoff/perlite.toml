@@ -2,6 +2,9 @@ include = "signoff/perlite.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
+# about 60,000 cells and 15 SRAMs flat, so every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
