@@ -15,33 +15,43 @@ code that the specification allows, and the counters. Each run has a watchdog an
 Runs
 ----
 
-================ ================================================================================== ==============
-Run              Contents                                                                           Review case
-================ ================================================================================== ==============
-``workload``     800 keys, four subtables per lane, every key hits the first or second subtable,   R1
-                 result port always ready. Prints ``FIGURE cycles_per_key``, which must be at most
-                 2.0, and checks exactly two probes per key per lane and no wasted probe
-``basic``        random tables, ties on rule ID, a 32-subtable lane, an unaligned base that wraps,
-                 sizes above 8, both ways hitting, invalid entries, all eight contexts busy
-``backpressure`` random and bursty ``res_ready`` with stalls of up to 300 cycles, result outputs
-                 held while not taken, 26 to 32 subtables in every lane
-``updates``      rule writes colliding with probes of the same bucket, descriptor writes, loads    R7
-                 and commits in mid-traffic, table writes under full traffic within their bound
-``core_reset``   core reset alone after a commit, after a rule write, swept across a rule write   R3, R8, S3, S5
-                 and a commit, one-cycle resets at both ``aclk`` phases, valid held high on every
-                 port at the reset edge, an access on each port in the first cycle afterwards
-``axi_reset``    AXI reset alone after a commit and after a rule write, a handshake on the first  R3, R8, S6
-                 reset edge dropped, valid held high on every port, staging read back
-``empty``        keys held through a core reset before any commit, and a committed copy with no   R4
-                 valid descriptor, all misses with no probe, key latency with no probe
-``axi``          write address before and after data, read and write together, decode edges,     S4
-                 strobes, undefined opcode, busy-lane SLVERR with the STATUS bit, two commits at
-                 once, counters read while counting, commands and counters of the missing lane
-``skew``         table writes in one lane under full two-probe traffic, keys that need up to six  R1, S2
-                 probes, exact probe counts, rate back to 2.0, key latency for one to four probes
-``ranking``      priorities and rule IDs that differ in single bits, list order in six fill
-                 orders, full lists, one-cycle resets during list rebuilds
-================ ================================================================================== ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - Contents
+     - Review case
+   * - ``workload``
+     - 800 keys, four subtables per lane, every key hits the first or second subtable, result port always ready. Prints ``FIGURE cycles_per_key``, which must be at most 2.0, and checks exactly two probes per key per lane and no wasted probe
+     - R1
+   * - ``basic``
+     - random tables, ties on rule ID, a 32-subtable lane, an unaligned base that wraps, sizes above 8, both ways hitting, invalid entries, all eight contexts busy
+     - 
+   * - ``backpressure``
+     - random and bursty ``res_ready`` with stalls of up to 300 cycles, result outputs held while not taken, 26 to 32 subtables in every lane
+     - 
+   * - ``updates``
+     - rule writes colliding with probes of the same bucket, descriptor writes, loads and commits in mid-traffic, table writes under full traffic within their bound
+     - R7
+   * - ``core_reset``
+     - core reset alone after a commit, after a rule write, swept across a rule write and a commit, one-cycle resets at both ``aclk`` phases, valid held high on every port at the reset edge, an access on each port in the first cycle afterwards
+     - R3, R8, S3, S5
+   * - ``axi_reset``
+     - AXI reset alone after a commit and after a rule write, a handshake on the first reset edge dropped, valid held high on every port, staging read back
+     - R3, R8, S6
+   * - ``empty``
+     - keys held through a core reset before any commit, and a committed copy with no valid descriptor, all misses with no probe, key latency with no probe
+     - R4
+   * - ``axi``
+     - write address before and after data, read and write together, decode edges, strobes, undefined opcode, busy-lane SLVERR with the STATUS bit, two commits at once, counters read while counting, commands and counters of the missing lane
+     - S4
+   * - ``skew``
+     - table writes in one lane under full two-probe traffic, keys that need up to six probes, exact probe counts, rate back to 2.0, key latency for one to four probes
+     - R1, S2
+   * - ``ranking``
+     - priorities and rule IDs that differ in single bits, list order in six fill orders, full lists, one-cycle resets during list rebuilds
+     - 
 
 The ten runs take about 7 s of simulation together in Verilator.
 
@@ -78,7 +88,9 @@ them can be shown by a test of the ports:
 - The AXI side's copy of the core reset hold flag stuck at 1 (second draw only). By reasoning it gives the same hold behaviour at
   every ``aclk`` edge, but this was not proved.
 
-Not yet run
------------
+Gate-level runs
+---------------
 
-The gate-level runs of the bench (``gatesim``) have not been run on the synthesized or the final netlist.
+``signoff run signoff/perlite.toml --only gatesim`` runs every bench run on the synthesized netlist from three random starts and
+from all ones. All ten runs pass on the three-lane netlist of ``make synth``. The same runs on the final netlist have not been
+made, since there is no routed database yet, so the check itself fails on the missing file.

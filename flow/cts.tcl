@@ -119,8 +119,10 @@ proc place_buffer {name x y} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+# a net never takes the name of the buffer that drives it, because the written netlist would then
+# hold a cell and a wire of one name, which Yosys refuses
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }

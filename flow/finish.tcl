@@ -3,8 +3,16 @@ source flow/load.tcl
 set block [ord::get_db_block]
 
 # fill every row
-# plain fillers only, because decap cells placed after routing can break spacing to the wires
-filler_placement $fill_cells
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+# The placer fills beside each cell with its own threshold's implant, so every threshold's
+# twin of the fill cells is offered.
+set fillers {}
+foreach tag $threshold_tags {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_L$} $cell _$tag]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

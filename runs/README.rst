@@ -84,3 +84,45 @@ typical-only views and are estimates.
      - n/a
      - not routed
      - not read
+   * - `cts_3 <cts_3.rst>`_
+     - repair after the tree
+     - +1.8
+     - 0
+     - +7.4
+     - n/a
+     - not routed
+     - 26,262
+   * - `cts_3 <cts_3.rst>`_
+     - global route and its repair
+     - +0.2
+     - 0
+     - +9.6
+     - 0 (router)
+     - not routed
+     - 26,295
+   * - `route_1 <route_1.rst>`_
+     - detailed route, first pass of the router
+     - not read
+     - not read
+     - not read
+     - 0 (router)
+     - 22,882 router markers after the first pass
+     - not read
+   * - `preview_1 <preview_1.rst>`_
+     - sign-off's size, structure, crossings, placement, macros and grid on cts_3's global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 26,111 (cells and macros)
+   * - `check_scan <check_scan.rst>`_
+     - floorplan and chain check on a broken copy of placed_4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.

@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set occupied [expr {$occupied + double([$box dx]) * [$box dy]}]
+  set occupied [expr {$occupied + double([$box getDX]) * [$box getDY]}]
 }
 set unfilled [expr {($row_area - $occupied) / double($micron * $micron)}]
 puts [format "row area not covered by a cell: %.2f um2" $unfilled]

@@ -15,9 +15,11 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 
 ## Status
 
-The design is not signed off. The RTL, the bench and the flow through placement are complete at full size. The clock tree,
-routing, GDS and the whole sign-off run are in progress, and the ECO to 1,000 ps has not been started. The figures below come
-from commit 97a9668 and the runs named in each row.
+The design is not signed off. The RTL, the bench and the flow through global routing are complete at full size. Detailed
+routing, the GDS and the whole sign-off run have not finished, and the ECO to 1,000 ps has not been started. Setup and hold
+below are from OpenROAD with the SDC of the func mode and estimated parasitics, not from sign-off's extraction. Figures that
+involve the SRAMs rest on their typical-only views and are estimates. The figures come from the runs named in each row, made
+from the RTL, constraints and flow of this commit.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,22 +27,30 @@ from commit 97a9668 and the runs named in each row.
 | Sustained rate | at most 2.0 cycles per key | 2.000 at 1,040 ps | bench `+test=workload` |
 | Coverage | 90% lines and branches | 100% and 100% | signoff `--only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff `--only mutants` |
-| Clock period, base | 1,040 ps, setup slack at least 0 | +67.6 ps after placement, ideal clocks | runs/placed_4 |
-| Setup uncertainty, hold uncertainty | 3% of the period, 8 ps | 31.2 and 62.4 ps, 8 ps in the SDC | signoff `--early` |
+| Clock period, base, setup | 1,040 ps, slack at least 0 | +0.2 ps after global route and repair | runs/cts_3 |
+| Hold, fast corner | slack at least 0 | +9.6 ps after global route and repair | runs/cts_3 |
+| Setup and hold uncertainty | 3% of the period, 8 ps | 31.2 and 62.4 ps, 8 ps in the SDC | signoff `--early` |
 | Key port budget | 45% in and out | in the SDC, passes | signoff `--early` |
 | Result port budget | 40% | in the SDC, passes | signoff `--early` |
 | AXI4-Lite budget | 50% of its period | in the SDC, passes | signoff `--early` |
-| SLVT share, base | at most 35% of cells | 0% after placement | runs/placed_4 |
-| Starting utilization | 52% | 52.1% over the L | runs/placed_4 |
+| SLVT share, base | at most 35% of cells | 1 cell of 64,951 (0.0%) | runs/cts_3 |
+| Starting utilization | 52% | 52.1% of the L at the floorplan, 54.1% after the clock tree | runs/placed_4, runs/cts_3 |
+| Global routing | no overflow | 0 | runs/cts_3 |
+| Detailed routing | no violation | 22,882 markers after the first pass, not finished | runs/route_1 |
 | Static IR drop | 3% per rail | not measured yet | |
-| Routing layers | signals M1 to M7, power M8 and M9 | in the flow settings, checked at placement | scripts/check_floorplan.tcl |
-| Cells | about 48,000 | 57,832 synthesized at three lanes | runs/placed_4, runs/lanes.rst |
+| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow, checked at placement | scripts/check_floorplan.tcl |
+| Cells | about 48,000 | 57,832 synthesized, 64,951 after the clock tree | runs/lanes.rst, runs/cts_3 |
 | Clock period, ECO | 1,000 ps | not started | |
 | ECO limits | 5% of instances, 1% of area | not started | |
 
 Closed: the specification and review table, the reference model, the RTL of every unit, the testbench with mutants and
-coverage, the constraints of both modes, and the flow from synthesis through placement with the scan chains stitched and the
-early sign-off passing. Open: the clock tree, routing and GDS, the whole sign-off run, the IR-drop figure, and the ECO.
+coverage, the constraints of both modes, and the flow from synthesis through placement with eight stitched scan chains, the
+early sign-off and the floorplan and chain check, all in CI. The clock tree clocks every SRAM 75 to 138 ps ahead of the
+registers at the fast corner, and all 2,064 SRAM inputs meet hold there with no hold buffer on their nets (runs/cts_3). The
+project's scan shift simulation passes through all eight chains, and the four-state reset simulation passes on the
+synthesized netlist. Open: detailed routing, fill and GDS, the whole sign-off run with its IR-drop and power figures, gate-level
+runs of the bench on the final netlist, RTL freeze, and the ECO. Open items that stand for the project's own checks are listed in
+`signoff/pending`.
 
 ## Tools
 
