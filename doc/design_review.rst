@@ -25,7 +25,7 @@ The last column names the bench run (``+test=NAME``), flow run or check that cov
      - The way macros did not fit the arms with their pins facing each other.
      - high
      - Superseded by S1: unturned macros in columns, two key columns and one column of two stacked rest macros per lane.
-     - floorplan check in CI, ``signoff run --early`` on the placed database, global-route overflow in ``runs/``
+     - floorplan check in CI, ``signoff run --early`` on the placed database, no global-route overflow (``runs/cts_3``)
    * - R3
      - A reset of one domain cleared only one end of a crossing toggle, so the other end saw a new request and repeated the
        last command.
@@ -47,7 +47,7 @@ The last column names the bench run (``+test=NAME``), flow run or check that cov
      - The SRAM clock offset was stated only at the slow corner, and at the fast corner the SRAM inputs would miss hold.
      - medium
      - At least 55 ps at the fast corner after derates.
-     - clock-tree stage: fast-corner hold report to every SRAM input and a count of hold buffers there
+     - ``scripts/clock_report.tcl`` after the tree: every SRAM input meets hold at the fast corner, none has a hold buffer (``runs/cts_3``)
    * - R7
      - An oldest-first arbiter never gave a table write a slot under full load.
      - medium
@@ -64,12 +64,12 @@ The last column names the bench run (``+test=NAME``), flow run or check that cov
      - After a scan shift only the core was reset, and shifted AXI state sent unrequested responses.
      - medium
      - Both resets after every shift.
-     - scan shift simulation with random chain contents followed by both resets
+     - ``make scan-sim``: random chain contents, both resets, then no SRAM enabled, AXI valid outputs low, STATUS and LIST_COUNT zero
    * - R10
      - The unit flop estimates were miscounted.
      - low
      - The outline is sized from the first synthesis.
-     - first synthesis counts in ``runs/``
+     - first synthesis counts in ``runs/lanes.rst``
    * - S1
      - The plan turned the way and descriptor macros by 90 degrees, which the bit cells of a FinFET process do not allow.
        Placement, DRC and LVS pass on the abstracts, so nothing in the flow would show it.

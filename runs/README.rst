@@ -126,3 +126,25 @@ typical-only views and are estimates.
      - n/a
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
+
+Later runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - `rebuild_1 <rebuild_1.rst>`_
+     - global route and its repair, rebuilt from committed files
+     - +0.2
+     - 0
+     - +9.6
+     - 0 (router)
+     - not routed
+     - 26,295

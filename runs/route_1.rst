@@ -29,3 +29,13 @@ it fills beside each cell with fill of the same implant, so ``flow/finish.tcl`` 
 threshold's fillers. That fill placed 720,019 cells and left no row area uncovered, as
 ``scripts/cell_report.tcl`` showed; on the unfilled database the same script fails with
 ``FAIL 20669.93 um2 of the rows hold no cell``.
+
+The router was started again on the same global route (the first run had ended with the session that started it). It repeated
+the first pass exactly, 22,882 markers, and its first repair pass brought them down to 3,554::
+
+  [INFO DRT-0195] Start 1st optimization iteration.
+  [INFO DRT-0199]   Number of violations = 3554.
+
+The second repair pass stood at 3,015 markers at 60% when the run was stopped at hand-over, so the routed database, fill and GDS
+are still to be made. The markers fall by a factor of about six in the first repair pass, which suggests that the router will
+converge on this placement without a change to the floorplan.

@@ -27,8 +27,9 @@ from the RTL, constraints and flow of this commit.
 | Sustained rate | at most 2.0 cycles per key | 2.000 at 1,040 ps | bench `+test=workload` |
 | Coverage | 90% lines and branches | 100% and 100% | signoff `--only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff `--only mutants` |
-| Clock period, base, setup | 1,040 ps, slack at least 0 | +0.2 ps after global route and repair | runs/cts_3 |
-| Hold, fast corner | slack at least 0 | +9.6 ps after global route and repair | runs/cts_3 |
+| Clock period, base, setup | 1,040 ps, slack at least 0 | +0.2 ps after global route and repair | runs/cts_3, runs/rebuild_1 |
+| Hold, fast corner | slack at least 0 | +9.6 ps after global route and repair | runs/cts_3, runs/rebuild_1 |
+| Netlist structure and clock crossings | nothing unlisted | pass on the global route | runs/rebuild_1 |
 | Setup and hold uncertainty | 3% of the period, 8 ps | 31.2 and 62.4 ps, 8 ps in the SDC | signoff `--early` |
 | Key port budget | 45% in and out | in the SDC, passes | signoff `--early` |
 | Result port budget | 40% | in the SDC, passes | signoff `--early` |
@@ -36,7 +37,7 @@ from the RTL, constraints and flow of this commit.
 | SLVT share, base | at most 35% of cells | 1 cell of 64,951 (0.0%) | runs/cts_3 |
 | Starting utilization | 52% | 52.1% of the L at the floorplan, 54.1% after the clock tree | runs/placed_4, runs/cts_3 |
 | Global routing | no overflow | 0 | runs/cts_3 |
-| Detailed routing | no violation | 22,882 markers after the first pass, not finished | runs/route_1 |
+| Detailed routing | no violation | 22,882 markers after the first pass, 3,554 after the first repair pass, not finished | runs/route_1 |
 | Static IR drop | 3% per rail | not measured yet | |
 | Routing layers | signals M1 to M7, power M8 and M9 | set in the flow, checked at placement | scripts/check_floorplan.tcl |
 | Cells | about 48,000 | 57,832 synthesized, 64,951 after the clock tree | runs/lanes.rst, runs/cts_3 |
@@ -47,8 +48,8 @@ Closed: the specification and review table, the reference model, the RTL of ever
 coverage, the constraints of both modes, and the flow from synthesis through placement with eight stitched scan chains, the
 early sign-off and the floorplan and chain check, all in CI. The clock tree clocks every SRAM 75 to 138 ps ahead of the
 registers at the fast corner, and all 2,064 SRAM inputs meet hold there with no hold buffer on their nets (runs/cts_3). The
-project's scan shift simulation passes through all eight chains, and the four-state reset simulation passes on the
-synthesized netlist. Open: detailed routing, fill and GDS, the whole sign-off run with its IR-drop and power figures, gate-level
+project's scan shift simulation passes through all eight chains of the placed design, with the return from shift of review
+case R9, and the four-state reset simulation passes on the synthesized netlist (`make scan-sim`, `make reset-sim`). Open: detailed routing, fill and GDS, the whole sign-off run with its IR-drop and power figures, gate-level
 runs of the bench on the final netlist, RTL freeze, and the ECO. Open items that stand for the project's own checks are listed in
 `signoff/pending`.
 
