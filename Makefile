@@ -42,7 +42,7 @@ define openroad_stage
 endef
 
 # synthesis
-ORFS_DIR := $(ROOT)/$(FLOW_DIR)/orfs
+ORFS_DIR := $(abspath $(FLOW_DIR))/orfs
 ORFS_RESULTS := $(ORFS_DIR)/results/asap7/perlite/base
 ORFS_ARGS := -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_DIR) \
   PERLITE_ROOT=$(ROOT) RTL_FILES="$(addprefix $(ROOT)/,$(RTL_FILES))" \
