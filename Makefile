@@ -42,15 +42,20 @@ define openroad_stage
 endef
 
 # synthesis
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS_DIR := $(abspath $(FLOW_DIR))/orfs
 ORFS_RESULTS := $(ORFS_DIR)/results/asap7/perlite/base
 ORFS_ARGS := -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_DIR) \
   PERLITE_ROOT=$(ROOT) RTL_FILES="$(addprefix $(ROOT)/,$(RTL_FILES))" \
   YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
+  DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
+# The synthesis key holds the options that change the netlist, not the folders, so that a build
+# folder can move without a new synthesis.
+SYNTH_KEY_ARGS := NUM_CORES=$(THREADS) DONT_USE_CELLS=$(SYNTH_DONT_USE) $(shell yosys -V) FLOW_HOME=$(FLOW_HOME)
 
 $(STAMPS)/synth.key: FORCE
-	$(call update_key,$(RTL_FILES) flow/config.mk,$(RTL_FILES) '$(ORFS_ARGS)')
+	$(call update_key,$(RTL_FILES) flow/config.mk,$(RTL_FILES) '$(SYNTH_KEY_ARGS)')
 
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth.key
 	@mkdir -p $(LOGS)

@@ -18,27 +18,6 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the core is an L: a box of width/height = aspect_ratio with its north-east quarter notched out,
-# so the L covers three quarters of the box.
-foreach lib [[ord::get_db] getLibs] {
-  set site_master [$lib findSite $site]
-  if {$site_master ne "NULL"} break
-}
-set site_width [expr {[$site_master getWidth] / double($micron)}]
-set row_height [expr {[$site_master getHeight] / double($micron)}]
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set box_height [expr {sqrt(4.0 * $core_area / (3.0 * $aspect_ratio))}]
-set box_width [expr {$aspect_ratio * $box_height}]
-
-# the rail pitch is two rows, so heights are kept to even row counts
-set core_height [snap $box_height [expr {2 * $row_height}]]
-set core_width [snap $box_width $site_width]
-set notch_height [snap [expr {$core_height / 2}] [expr {2 * $row_height}]]
-set notch_width [snap [expr {$core_width / 2}] $site_width]
-
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_width}]
@@ -57,8 +36,7 @@ initialize_floorplan -die_area $die -core_area $core -site $site
 source $platform/openRoad/make_tracks.tcl
 
 set l_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, target core %.1f um2 at %.2f" \
-  $cell_area $macro_area $core_area $utilization]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: box %.3f x %.3f um, notch %.3f x %.3f um, L %.1f um2, utilization %.3f" \
   $core_width $core_height $notch_width $notch_height $l_area [expr {($cell_area + $macro_area) / $l_area}]]
 puts "floorplan: die corners [join [lmap value $die {format %.3f $value}] { }]"

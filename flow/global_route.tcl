@@ -8,7 +8,9 @@ file mkdir $flow_dir/reports
 
 # global route
 set_routing_layers -signal $global_route_layers -clock $clock_layers
-set_global_routing_layer_adjustment $global_route_layers $global_route_adjustment
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "before repair"

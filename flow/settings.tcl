@@ -8,8 +8,14 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
 set site asap7sc7p5t
 
 # floorplan
+# The outline is fixed at RTL freeze. It was sized from the frozen netlist after scan, cells and
+# macros at 52% starting utilization, as a 1.3:1 box with its north-east quarter notched out.
 set utilization 0.52
 set aspect_ratio 1.3
+set core_width 290.196
+set core_height 223.020
+set notch_width 145.098
+set notch_height 111.780
 set core_margin 1.08
 
 # macros
@@ -57,10 +63,11 @@ set root_delay_buffer BUFx4_ASAP7_75t_L
 set aclk_delay_buffer BUFx2_ASAP7_75t_L
 
 # routing stages
-# signals route on M2 to M7 and reach cell pins on M1; every layer gives up a quarter of its
-# tracks in global routing
+# signals route on M2 to M7 and reach cell pins on M1. Global routing leaves most of M2 and
+# nearly half of M3 to pin access, where route_1's first detailed pass left two thirds of its
+# markers, and takes the long wires higher, where M5 to M7 were 2 to 15% used.
 set global_route_layers M2-M7
-set global_route_adjustment 0.25
+set global_route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set detail_route_bottom_layer M2
 set timing_hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
