@@ -20,7 +20,7 @@ export PERLITE_ROOT := $(ROOT)
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place route gds clock-report cell-report final-clock-report signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route gds handoff clock-report cell-report final-clock-report signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
 all: place
 
 # stage keys
@@ -50,9 +50,10 @@ ORFS_ARGS := -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(OR
   YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-# The synthesis key holds the options that change the netlist, not the folders, so that a build
-# folder can move without a new synthesis.
-SYNTH_KEY_ARGS := NUM_CORES=$(THREADS) DONT_USE_CELLS=$(SYNTH_DONT_USE) $(shell yosys -V) FLOW_HOME=$(FLOW_HOME)
+# The synthesis key holds the options that change the netlist, not the folders or the thread
+# count, so that a build folder can move without a new synthesis. Netlists synthesized at 2 and
+# at 8 threads were equal to the byte.
+SYNTH_KEY_ARGS := DONT_USE_CELLS=$(SYNTH_DONT_USE) $(shell yosys -V) FLOW_HOME=$(FLOW_HOME)
 
 $(STAMPS)/synth.key: FORCE
 	$(call update_key,$(RTL_FILES) flow/config.mk,$(RTL_FILES) '$(SYNTH_KEY_ARGS)')
@@ -137,27 +138,52 @@ $(FINAL).gds: $(FINAL).odb $(KLAYOUT_TECH)
 
 gds: $(FINAL).gds
 
+# hand-off views
+# Each corner's Liberty view is written in a session of its own, and the slow one also writes
+# the abstract LEF. The netlist, SDC, SPEF and DEF come from the finish stage.
+HANDOFF := $(FLOW_DIR)/handoff
+HANDOFF_VIEWS := $(HANDOFF)/perlite_slow.lib $(HANDOFF)/perlite_fast.lib $(HANDOFF)/perlite.lef
+
+$(STAMPS)/handoff.key: $(STAMPS)/finish.key FORCE
+	$(call update_key,$(STAMPS)/finish.key flow/handoff.tcl flow/settings.tcl $(TIMING_INPUTS),)
+
+$(HANDOFF_VIEWS) &: $(STAMPS)/handoff.key $(FINAL).gds
+	@mkdir -p $(LOGS)
+	rm -rf $(HANDOFF)
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner /usr/bin/time -f "handoff_$$corner %e s" -a -o $(TIMES) \
+	    openroad -no_init -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$$corner.log; \
+	done
+	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; done
+
+handoff: $(HANDOFF_VIEWS)
+
+# reports and checks
+# These read the databases as they stand and never start the flow, because the thread count is
+# part of the synthesis key and a report run at another count would rebuild every stage.
+REPORT_THREADS ?= 4
+
 # clock tree figures at both corners
-clock-report: $(FLOW_DIR)/$(ODB_cts_repair).odb
-	CLOCK_DB=$(ODB_cts_repair) openroad -no_init -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 \
+clock-report:
+	CLOCK_DB=$(ODB_cts_repair) openroad -no_init -threads $(REPORT_THREADS) -exit scripts/clock_report.tcl 2>&1 \
 	  | tee $(LOGS)/clock_report_cts.log
 
 # checks on the placed design
 PLACED := $(FLOW_DIR)/3_3_placed.odb
 
-check-floorplan: $(PLACED)
-	openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+check-floorplan:
+	openroad -no_init -threads $(REPORT_THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-early: $(PLACED)
+early:
 	signoff run signoff/perlite.toml --early $(PLACED) --out build/signoff-early
 
-image: $(PLACED)
-	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/image.tcl 2>&1 | tee $(LOGS)/image.log
+image:
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(REPORT_THREADS) -exit flow/image.tcl 2>&1 | tee $(LOGS)/image.log
 	mkdir -p runs
 	$(PYTHON_EXE) flow/shrink_image.py $(FLOW_DIR)/placed_large.png runs/placed.png 800
 
 ci-flow: place
-	openroad -no_init -threads $(THREADS) -exit flow/check.tcl 2>&1 | tee $(LOGS)/check.log
+	openroad -no_init -threads $(REPORT_THREADS) -exit flow/check.tcl 2>&1 | tee $(LOGS)/check.log
 	$(MAKE) check-floorplan early
 
 # reference model and generated bench inputs
@@ -191,16 +217,16 @@ signoff: $(FINAL).gds
 	$(MAKE) slvt SLVT_DB=$(FINAL).odb || failed="$$failed slvt"; \
 	$(MAKE) cell-report || failed="$$failed cell-report"; \
 	$(MAKE) final-clock-report || failed="$$failed final-clock-report"; \
-	PLACED_DB=$(FINAL).odb openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
+	PLACED_DB=$(FINAL).odb openroad -no_init -threads $(REPORT_THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan_final.log || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
-cell-report: $(FINAL).odb
-	openroad -no_init -threads $(THREADS) -exit scripts/cell_report.tcl 2>&1 | tee $(LOGS)/cell_report.log
+cell-report:
+	openroad -no_init -threads $(REPORT_THREADS) -exit scripts/cell_report.tcl 2>&1 | tee $(LOGS)/cell_report.log
 
-final-clock-report: $(FINAL).odb
-	CLOCK_DB=6_final openroad -no_init -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 \
+final-clock-report:
+	CLOCK_DB=6_final openroad -no_init -threads $(REPORT_THREADS) -exit scripts/clock_report.tcl 2>&1 \
 	  | tee $(LOGS)/clock_report_final.log
 
 clean-flow:

@@ -289,12 +289,12 @@ Outline
 ~~~~~~~
 
 The block is an L: a box of 1.3 to 1, wider than tall, with its north-east quarter notched out for the connection-tracking
-block, so the L covers three quarters of the box. Its core area is the standard-cell area after scan plus the macro area,
-divided by the starting utilization of 52%. The floorplan stage computes it from the synthesized netlist, so the outline
-follows the netlist until RTL freeze, when it is fixed.
+block, so the L covers three quarters of the box. Its core area is the standard-cell area after scan plus the macro area of
+the frozen netlist, divided by the starting utilization of 52%. The outline is fixed at RTL freeze, and the floorplan stage
+draws the dimensions below. The floorplan check fails when the netlist no longer fills the L to 52% within one point.
 
 =============================================== ======================================
-Figure (run placed_4)                           Value
+Figure (frozen netlist, run route_2)            Value
 =============================================== ======================================
 standard cells after scan                       7,960 um2
 macros (6 x 256x128, 6 x 256x64, 3 x 64x256)    17,308.6 um2
@@ -302,6 +302,7 @@ core area of the L at 52%                       48,593 um2 wanted, 48,500.5 um2 
 core box                                        290.196 x 223.020 um
 notch                                           145.098 x 111.780 um
 die, with a 1.08 um margin                      292.356 x 225.180 um, six corners
+die area                                        49,613.7 um2 (bounding box 65,832.7 um2)
 =============================================== ======================================
 
 Widths are rounded to the 0.054 um site and heights to pairs of rows, so the drawn L is a little smaller than the wanted area.

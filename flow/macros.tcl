@@ -102,8 +102,10 @@ set column_x [list 0 [expr {$way_width + $channel_width}] [expr {2 * $way_width 
 set column_of {a,key0 0 a,key1 1 a,rest 2 b,rest 3 b,key0 4 b,key1 5}
 set orientation_of {0 MY 1 R0 2 MY 3 R0 4 MY 5 R0}
 
+# The rest column is flush with the core edge that the arm stands on, and its second macro
+# sits rest_gap beyond the key columns' far edge.
 proc place_arm {lanes sides x_start y_start rounding} {
-  global macros column_x column_of orientation_of key_height rest_height
+  global macros column_x column_of orientation_of key_height rest_height rest_gap
   foreach lane $lanes side $sides {
     foreach role {key0 key1} {
       set column [dict get $column_of $side,$role]
@@ -112,9 +114,15 @@ proc place_arm {lanes sides x_start y_start rounding} {
     }
     set column [dict get $column_of $side,rest]
     set x [expr {$x_start + [lindex $column_x $column]}]
-    place [dict get $macros $lane rest0] $x [expr {$y_start + $key_height - $rest_height}] \
-      [dict get $orientation_of $column] $rounding
-    place [dict get $macros $lane rest1] $x $y_start [dict get $orientation_of $column] $rounding
+    if {$rounding eq "down"} {
+      set rest0_y [expr {$y_start + $key_height - $rest_height}]
+      set rest1_y [expr {$rest0_y - $rest_gap - $rest_height}]
+    } else {
+      set rest1_y $y_start
+      set rest0_y [expr {$rest1_y + $rest_height + $rest_gap}]
+    }
+    place [dict get $macros $lane rest0] $x $rest0_y [dict get $orientation_of $column] $rounding
+    place [dict get $macros $lane rest1] $x $rest1_y [dict get $orientation_of $column] $rounding
   }
 }
 

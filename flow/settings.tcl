@@ -23,6 +23,9 @@ set core_margin 1.08
 set channel_width 16.2
 set min_channel_width 10.8
 set macro_halo 1.08
+# the stacked rest macros keep six M4 tracks apart, because their lowest pin lies 0.048 um
+# above the macro's edge and its wire broke M4 spacing to an abutting macro (run route_2).
+set rest_gap 0.288
 set pin_keepout 2.16
 set min_row_width 10.0
 
