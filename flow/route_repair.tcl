@@ -1,0 +1,103 @@
+set input_db 5_2_route
+source flow/load.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+file mkdir $flow_dir/reports
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/5_2_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_2_route.spef
+}
+read_constraints
+puts "before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# cells and connections before repair
+proc connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [connections $net]
+  }
+}
+
+# repair on extracted parasitics
+# New nets have no extracted parasitics, so the resizer estimates them from placement.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $timing_setup_margin
+set fast_buffers [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
+set_dont_use $fast_buffers
+repair_timing -hold -hold_margin $timing_hold_margin -allow_setup_violations
+unset_dont_use $fast_buffers
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# legalize only new and resized cells
+set changed_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed_cells $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# new routes for the nets whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      set moved 1
+      break
+    }
+  }
+  if {$moved || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [connections $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "route_repair: [llength $changed_cells] cells new or changed, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_route_repair.rpt
+
+set_routing_layers -signal $detail_route_bottom_layer-$top_signal_layer -clock $clock_layers
+detailed_route -output_drc $flow_dir/reports/route_repair_drc.rpt -verbose 1
+
+write_db $flow_dir/5_3_route_repair.odb
