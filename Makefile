@@ -17,6 +17,7 @@ LOGS := $(FLOW_DIR)/logs
 TIMES := $(FLOW_DIR)/times.txt
 
 export PERLITE_ROOT := $(ROOT)
+export FLOW_HOME
 export FLOW_DIR
 export THREADS
 

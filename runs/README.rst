@@ -124,22 +124,6 @@ typical-only views and are estimates.
      - n/a
      - n/a
      - n/a
-
-The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
-
-Later runs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Stage reached
-     - WNS (ps)
-     - TNS (ps)
-     - Hold WNS (ps)
-     - Overflow
-     - DRC count
-     - Area (um2)
    * - `rebuild_1 <rebuild_1.rst>`_
      - global route and its repair, rebuilt from committed files
      - +0.2
@@ -148,3 +132,21 @@ Later runs:
      - 0 (router)
      - not routed
      - 26,295
+   * - `route_2 <route_2.rst>`_
+     - global route and its repair
+     - +0.6
+     - 0
+     - +9.7
+     - 0 (router)
+     - not routed
+     - 26,291
+   * - `route_2 <route_2.rst>`_
+     - GDS and a whole sign-off run
+     - +22.5 (sign-off)
+     - 0
+     - -12.6 (sign-off, slow corner)
+     - 0 (router)
+     - 3 router markers, 0 judged DRC
+     - 26,106 (sign-off, cells and macros)
+
+The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
