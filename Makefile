@@ -70,7 +70,7 @@ synth: $(FLOW_DIR)/1_synth.v
 
 # openroad stages, each reading the previous stage's database
 STAGES := scan floorplan macros pins taps grid global_place scan_stitch repair detail_place \
-  cts cts_repair global_route detail_route route_repair finish
+  cts cts_repair global_route detail_route finish
 ODB_scan := 2_1_scan
 ODB_floorplan := 2_2_floorplan
 ODB_macros := 2_3_macros
@@ -85,7 +85,6 @@ ODB_cts := 4_1_cts
 ODB_cts_repair := 4_2_cts_repair
 ODB_global_route := 5_1_global_route
 ODB_detail_route := 5_2_route
-ODB_route_repair := 5_3_route_repair
 ODB_finish := 6_final
 
 define stage_rules
@@ -112,12 +111,11 @@ $(eval $(call stage_rules,cts,detail_place,$(TIMING_INPUTS)))
 $(eval $(call stage_rules,cts_repair,cts,$(TIMING_INPUTS)))
 $(eval $(call stage_rules,global_route,cts_repair,$(TIMING_INPUTS)))
 $(eval $(call stage_rules,detail_route,global_route))
-$(eval $(call stage_rules,route_repair,detail_route,$(TIMING_INPUTS)))
-$(eval $(call stage_rules,finish,route_repair))
+$(eval $(call stage_rules,finish,detail_route))
 
 floorplan: grid
 place: detail_place
-route: route_repair
+route: detail_route
 
 # gds
 # The layer map and the LEF paths come from the platform's KLayout technology, rewritten so that
@@ -249,7 +247,7 @@ SCAN_DB ?= $(FLOW_DIR)/3_1b_scan_stitch.odb
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 RESET_NETLIST ?= $(FLOW_DIR)/1_synth.v
 SLVT_DB ?= $(PLACED)
-SLVT_MAX ?= 25
+SLVT_MAX ?= 35
 
 .PHONY: scan-sim reset-sim slvt
 

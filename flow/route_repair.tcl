@@ -1,14 +1,14 @@
+# parasitics of the routed wires
+# extract_parasitics drops the router's patches from the database in memory, so the wires are
+# extracted in a session of their own and this one reads the database untouched.
+exec openroad -no_init -threads $::env(THREADS) -exit flow/route_extract.tcl >@ stdout 2>@ stderr
+
 set input_db 5_2_route
 source flow/load.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 file mkdir $flow_dir/reports
-
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/5_2_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/5_2_route.spef
 }

@@ -148,5 +148,13 @@ typical-only views and are estimates.
      - 0 (router)
      - 3 router markers, 0 judged DRC
      - 26,106 (sign-off, cells and macros)
+   * - `route_3 <route_3.rst>`_
+     - detailed route; the repair after it was stopped
+     - +20.7 (OpenROAD extraction)
+     - 0
+     - -23.8 (OpenROAD extraction)
+     - 0 (router)
+     - 0 router markers
+     - 26,259 (global route)
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.

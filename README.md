@@ -6,7 +6,7 @@ best matching rule (hit, 15-bit rule ID, 16-bit priority) with the key's tag to 
 read over a 32-bit AXI4-Lite port. The block is one flat level in ASAP7 with an L-shaped outline and 15 SRAM macros, to be
 signed off at a 1,040 ps clock and then brought to 1,000 ps by a timing ECO on the routed database.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the
 integration notes in [doc/integration.rst](doc/integration.rst), the design review in
@@ -15,43 +15,43 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 
 ## Status
 
-The design is not signed off. The RTL, the bench and the flow through global routing are complete at full size. Detailed
-routing, the GDS and the whole sign-off run have not finished, and the ECO to 1,000 ps has not been started. Setup and hold
-below are from OpenROAD with the SDC of the func mode and estimated parasitics, not from sign-off's extraction. Figures that
-involve the SRAMs rest on their typical-only views and are estimates. The figures come from the runs named in each row, made
-from the RTL, constraints and flow of this commit.
+The design is not signed off. The RTL is frozen (since commit fa677da, see the specification), and the outline is fixed:
+a die of 292.356 x 225.180 um with its north-east quarter (145.098 x 111.780 um) notched out, 49,613.7 um2. The flow reaches
+a routed database and a GDS. The whole sign-off run (`signoff run signoff/perlite.toml`, both modes, slow, typical and fast
+corners) ran on run route_2, made from commit 34f7c1c, and failed on routing, slack, electrical and record, each listed in
+`signoff/pending`. Its figures are below. Figures that involve the SRAMs rest on their typical-only views and are estimates.
+The ECO to 1,000 ps has not been started.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, self-checking bench | all runs pass | 10 of 10 pass | signoff `--only design,bench` |
-| Sustained rate | at most 2.0 cycles per key | 2.000 at 1,040 ps | bench `+test=workload` |
-| Coverage | 90% lines and branches | 100% and 100% | signoff `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff `--only mutants` |
-| Clock period, base, setup | 1,040 ps, slack at least 0 | +0.2 ps after global route and repair | runs/cts_3, runs/rebuild_1 |
-| Hold, fast corner | slack at least 0 | +9.6 ps after global route and repair | runs/cts_3, runs/rebuild_1 |
-| Netlist structure and clock crossings | nothing unlisted | pass on the global route | runs/rebuild_1 |
-| Setup and hold uncertainty | 3% of the period, 8 ps | 31.2 and 62.4 ps, 8 ps in the SDC | signoff `--early` |
-| Key port budget | 45% in and out | in the SDC, passes | signoff `--early` |
-| Result port budget | 40% | in the SDC, passes | signoff `--early` |
-| AXI4-Lite budget | 50% of its period | in the SDC, passes | signoff `--early` |
-| SLVT share, base | at most 35% of cells | 1 cell of 64,951 (0.0%) | runs/cts_3 |
-| Starting utilization | 52% | 52.1% of the L at the floorplan, 54.1% after the clock tree | runs/placed_4, runs/cts_3 |
-| Global routing | no overflow | 0 | runs/cts_3 |
-| Detailed routing | no violation | 22,882 markers after the first pass, 3,554 after the first repair pass, not finished | runs/route_1 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow, checked at placement | scripts/check_floorplan.tcl |
-| Cells | about 48,000 | 57,832 synthesized, 64,951 after the clock tree | runs/lanes.rst, runs/cts_3 |
+| Function, self-checking bench | all runs pass | 10 of 10 pass, and on both netlists from four starts | sign-off, route_2 |
+| Sustained rate | at most 2.0 cycles per key | 2.000 at 1,040 ps | sign-off, route_2 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off, route_2 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off, route_2 |
+| Equivalence and RTL match | proved | pass (24 of 28,381 points by random cycles) | sign-off, route_2 |
+| Clock period, base, setup | 1,040 ps, slack at least 0 | +22.5 ps | sign-off, route_2 |
+| Hold | slack at least 0 | -12.6 ps slow, -7.7 ps fast (open) | sign-off, route_2 |
+| Slew | 320 ps | 60 pins over, worst 386.5 ps (open) | sign-off, route_2 |
+| Registers at ports | 5% of the period from their mean | 51.7 ps of 52 ps | sign-off, route_2 |
+| Clock skew, latency, slew | clock slew at most 60 ps | 116.7 ps, 622 ps, 33.6 ps | sign-off, route_2 |
+| Detailed routing | no marker | 3 in route_2 (open); 0 from the router in route_3, not signed off | route_2, route_3 |
+| DRC, LVS | no class beyond a stock block's | pass | sign-off, route_2 |
+| Static IR drop | 3% per rail | 1.15% (estimate) | sign-off, route_2 |
+| Power | reported | 91.1 mW, SRAMs 75.6 mW (estimate) | sign-off, route_2 |
+| SLVT share, base | at most 35% of cells | 1 cell (0.0%) | runs/cts_3 |
+| Starting utilization | 52% | 52.1% of the L | route_2 floorplan |
+| Routing layers | signals M1 to M7, power M8 and M9 | pass | sign-off, route_2 |
+| Cells | about 48,000 | 57,817 synthesized, 65,343 placed | sign-off, route_2 |
+| Scan shift through every chain | pass | pass on route_2's final netlist | `make scan-sim` |
+| Four-state reset simulation | no unknown control output | pass on route_2's final netlist | `make reset-sim` |
 | Clock period, ECO | 1,000 ps | not started | |
 | ECO limits | 5% of instances, 1% of area | not started | |
 
-Closed: the specification and review table, the reference model, the RTL of every unit, the testbench with mutants and
-coverage, the constraints of both modes, and the flow from synthesis through placement with eight stitched scan chains, the
-early sign-off and the floorplan and chain check, all in CI. The clock tree clocks every SRAM 75 to 138 ps ahead of the
-registers at the fast corner, and all 2,064 SRAM inputs meet hold there with no hold buffer on their nets (runs/cts_3). The
-project's scan shift simulation passes through all eight chains of the placed design, with the return from shift of review
-case R9, and the four-state reset simulation passes on the synthesized netlist (`make scan-sim`, `make reset-sim`). Open: detailed routing, fill and GDS, the whole sign-off run with its IR-drop and power figures, gate-level
-runs of the bench on the final netlist, RTL freeze, and the ECO. Open items that stand for the project's own checks are listed in
-`signoff/pending`.
+Closed: the specification, review table, reference model, RTL, testbench with mutants and coverage, constraints of both
+modes, scan, clock trees, routing to GDS, and every function, logic, crossing, layout and deck check of sign-off. Open: hold
+and slew after routing, which need the repair stage after detailed routing (`flow/route_repair.tcl`, out of the make chain
+until it runs clean, runs/route_3); a sign-off run on a database with the rest macros apart; the record file; and the ECO.
+`make handoff` writes the abstract LEF and the Liberty views, and has not run on a final database yet.
 
 ## Tools
 
@@ -68,7 +68,7 @@ creates a plain folder when it is missing.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
-| `make route`, `make gds` | clock tree, routing, fill and GDS |
+| `make route`, `make gds`, `make handoff` | clock tree, routing, fill and GDS; abstract LEF and Liberty views |
 | `make signoff` | the whole sign-off run and the project's own checks on the final database |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
 
