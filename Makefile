@@ -70,7 +70,7 @@ synth: $(FLOW_DIR)/1_synth.v
 
 # openroad stages, each reading the previous stage's database
 STAGES := scan floorplan macros pins taps grid global_place scan_stitch repair detail_place \
-  cts cts_repair global_route detail_route finish
+  cts cts_repair global_route detail_route route_repair finish
 ODB_scan := 2_1_scan
 ODB_floorplan := 2_2_floorplan
 ODB_macros := 2_3_macros
@@ -85,6 +85,7 @@ ODB_cts := 4_1_cts
 ODB_cts_repair := 4_2_cts_repair
 ODB_global_route := 5_1_global_route
 ODB_detail_route := 5_2_route
+ODB_route_repair := 5_3_route_repair
 ODB_finish := 6_final
 
 define stage_rules
@@ -111,11 +112,12 @@ $(eval $(call stage_rules,cts,detail_place,$(TIMING_INPUTS)))
 $(eval $(call stage_rules,cts_repair,cts,$(TIMING_INPUTS)))
 $(eval $(call stage_rules,global_route,cts_repair,$(TIMING_INPUTS)))
 $(eval $(call stage_rules,detail_route,global_route))
-$(eval $(call stage_rules,finish,detail_route))
+$(eval $(call stage_rules,route_repair,detail_route,$(TIMING_INPUTS) flow/route_extract.tcl))
+$(eval $(call stage_rules,finish,route_repair))
 
 floorplan: grid
 place: detail_place
-route: detail_route
+route: route_repair
 
 # gds
 # The layer map and the LEF paths come from the platform's KLayout technology, rewritten so that

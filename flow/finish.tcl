@@ -1,4 +1,4 @@
-set input_db 5_2_route
+set input_db 5_3_route_repair
 source flow/load.tcl
 set block [ord::get_db_block]
 

@@ -20,7 +20,7 @@ report_tns -max
 report_tns -min
 
 # repair on routed parasitics
-repair_design
+repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
@@ -29,7 +29,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $timing_setup_margin
 set fast_buffers [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
 set_dont_use $fast_buffers
-repair_timing -hold -hold_margin $timing_hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
 unset_dont_use $fast_buffers
 set_dont_use [get_lib_cells $dont_use_cells]
 global_route -start_incremental

@@ -42,7 +42,7 @@ foreach net [$block getNets] {
 # repair on extracted parasitics
 # New nets have no extracted parasitics, so the resizer estimates them from placement.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $routed_slew_margin
 repair_timing -setup -setup_margin $timing_setup_margin
 set fast_buffers [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
 set_dont_use $fast_buffers
@@ -97,7 +97,41 @@ foreach net [$block getNets] {
 puts "route_repair: [llength $changed_cells] cells new or changed, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_route_repair.rpt
 
-set_routing_layers -signal $detail_route_bottom_layer-$top_signal_layer -clock $clock_layers
-detailed_route -output_drc $flow_dir/reports/route_repair_drc.rpt -verbose 1
+# route the opened nets
+# With nothing changed the routed wires stand as they are. The router can stop on a pin of an
+# untouched net that has lost its access point (DRT-1231); that net's wires are then taken up
+# too and the route is run again, at most three times.
+if {$rerouted > 0} {
+  set_routing_layers -signal $detail_route_bottom_layer-$top_signal_layer -clock $clock_layers
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $flow_dir/reports/route_repair_drc.rpt -verbose 1} message]} {
+      break
+    }
+    set opened 0
+    if {$attempt < 3 && [string match *DRT-1231* $message]} {
+      foreach {all inst term} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
+        set db_inst [$block findInst $inst]
+        if {$db_inst eq "NULL"} {
+          continue
+        }
+        set iterm [$db_inst findITerm $term]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr opened
+        }
+      }
+    }
+    if {$opened == 0} {
+      error "route_repair: detailed routing failed: $message"
+    }
+    puts "route_repair: attempt $attempt stopped on a pin without access; $opened more nets opened"
+  }
+} else {
+  puts "route_repair: no net changed, the routed wires stand"
+}
 
 write_db $flow_dir/5_3_route_repair.odb

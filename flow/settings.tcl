@@ -73,4 +73,12 @@ set global_route_layers M2-M7
 set global_route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set detail_route_bottom_layer M2
 set timing_hold_margin 10
+# Global routing's estimate read hold 32.5 ps better and setup 19 ps worse than the routed
+# wires' extraction in run route_3 (+8.76 against -23.77 ps), and three nets that routing
+# lengthened missed the slew limit in route_2. The repair on the global route therefore keeps
+# a wider hold margin and a slew margin (percent of the limit), and the stage after detailed
+# routing repairs what is left on the extracted wires.
+set route_hold_margin 20
+set route_slew_margin 20
+set routed_slew_margin 5
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
