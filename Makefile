@@ -223,6 +223,7 @@ signoff: $(FINAL).gds
 	signoff run signoff/perlite.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || failed="$$failed signoff"; \
 	$(MAKE) scan-sim SCAN_DB=$(FINAL).odb || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL).odb || failed="$$failed reset-sim"; \
+	$(MAKE) dft-selftest SCAN_DB=$(FINAL).odb || failed="$$failed dft-selftest"; \
 	$(MAKE) slvt SLVT_DB=$(FINAL).odb || failed="$$failed slvt"; \
 	$(MAKE) cell-report || failed="$$failed cell-report"; \
 	$(MAKE) final-clock-report || failed="$$failed final-clock-report"; \
@@ -251,13 +252,17 @@ RESET_NETLIST ?= $(FLOW_DIR)/1_synth.v
 SLVT_DB ?= $(PLACED)
 SLVT_MAX ?= 35
 
-.PHONY: scan-sim reset-sim slvt
+.PHONY: scan-sim reset-sim slvt dft-selftest
 
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim $(SCAN_DB) $(SCAN_CHAINS) --work $(DFT_DIR)/scan_shift_sim
 
 reset-sim:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xsim $(RESET_NETLIST) --work $(DFT_DIR)/reset_xsim
+
+# both simulations on damaged copies of the netlist, where each must fail
+dft-selftest:
+	FLOW_HOME=$(FLOW_HOME) scripts/dft_selftest $(SCAN_DB) $(SCAN_CHAINS) --work $(DFT_DIR)/selftest
 
 slvt:
 	SLVT_MAX=$(SLVT_MAX) openroad -no_init -threads 4 -db $(SLVT_DB) -exit scripts/slvt_share.tcl
