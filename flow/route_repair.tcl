@@ -1,6 +1,8 @@
 # parasitics of the routed wires
 # extract_parasitics drops the router's patches from the database in memory, so the wires are
 # extracted in a session of their own and this one reads the database untouched.
+source flow/settings.tcl
+file delete -force $flow_dir/5_2_route.spef
 exec openroad -no_init -threads $::env(THREADS) -exit flow/route_extract.tcl >@ stdout 2>@ stderr
 
 set input_db 5_2_route
