@@ -94,3 +94,22 @@ Gate-level runs
 ``signoff run signoff/perlite.toml --only gatesim`` runs every bench run on the synthesized netlist from three random starts and
 from all ones. All ten runs pass on the three-lane netlist of ``make synth``. The same runs on the final netlist have not been
 made, since there is no routed database yet, so the check itself fails on the missing file.
+
+Design-for-test simulations
+---------------------------
+
+Three scripts of the project's own check the scan chains and the reset on a netlist written from a database. They are
+Icarus Verilog runs of the kit's cell models, with 10 ps on each register output, and each ends with a PASS or FAIL line:
+
+- ``make scan-sim`` (``scripts/scan_shift_sim``): shifts a random pattern through all eight chains at once, compares every
+  bit at ``scan_out`` and every flop's content against the chain order that the stitching stage wrote, then leaves random
+  chain contents, applies both resets and checks review case R9: no SRAM enabled, the AXI valid outputs low, STATUS and
+  LIST_COUNT zero.
+- ``make reset-sim`` (``scripts/reset_xsim``): starts from every register unknown, applies both resets and fails on any
+  unknown control output (``key_ready``, ``res_valid`` and the five AXI handshake outputs) in the cycles after them.
+- ``make dft-selftest`` (``scripts/dft_selftest``): runs both on damaged copies of the netlist and passes only when each
+  fails there on a simulated mismatch. The copies break chain 0 (its second flop reads the chain's input, so the first
+  drops out) and unreset the ``s_axi_bvalid`` register (it loads its own output).
+
+``make signoff`` runs all three on the final database.
+
