@@ -76,11 +76,15 @@ if {abs($notch_width - 0.5) > 0.02 || abs($notch_height - 0.5) > 0.02} {
   fail "the notch is not the north-east quarter"
 }
 
-# placed utilization, cells, taps and macros over the rows and macros
+# placed utilization, cells, taps and macros over the rows and macros; fill cells of a
+# finished database are left out, since they only cover what the others leave free
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
