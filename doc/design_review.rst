@@ -47,7 +47,7 @@ The last column names the bench run (``+test=NAME``), flow run or check that cov
      - The SRAM clock offset was stated only at the slow corner, and at the fast corner the SRAM inputs would miss hold.
      - medium
      - At least 55 ps at the fast corner after derates.
-     - ``scripts/clock_report.tcl`` after the tree: every SRAM input meets hold at the fast corner, none has a hold buffer (``runs/cts_3``)
+     - ``scripts/clock_report.tcl`` after the tree: every SRAM input meets hold at the fast corner, none has a hold buffer (``runs/cts_3``; on the final database, ``make final-clock-report``: 2,064 inputs, worst 65.8 ps, 0 hold buffers, ``runs/route_4``)
    * - R7
      - An oldest-first arbiter never gave a table write a slot under full load.
      - medium

@@ -34,7 +34,8 @@ RTL freeze
 
 The RTL is frozen as it stands since commit fa677da. The first whole sign-off run on a routed database (run route_2) passed
 every function and logic check, and its misses were all in the layout, so it called for no RTL change. From here on a change
-to the RTL needs a reason from a report, a review or a failing test, and its run is recorded. The outline under Physical
+to the RTL needs a reason from a report, a review or a failing test, and its run is recorded. Run route_4 then passed the
+whole sign-off at 1,040 ps with the frozen RTL. The outline under Physical
 design is fixed with the RTL. The ECO to 1,000 ps works on the routed database and leaves the RTL unchanged.
 
 Lookup function

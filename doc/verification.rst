@@ -92,8 +92,8 @@ Gate-level runs
 ---------------
 
 ``signoff run signoff/perlite.toml --only gatesim`` runs every bench run on the synthesized netlist from three random starts and
-from all ones. All ten runs pass on the three-lane netlist of ``make synth``. The same runs on the final netlist have not been
-made, since there is no routed database yet, so the check itself fails on the missing file.
+from all ones. All ten runs pass on the three-lane netlist of ``make synth``, and in the whole sign-off run of route_4 on both
+the synthesized and the final netlist (20 of 20 items).
 
 Design-for-test simulations
 ---------------------------
@@ -111,5 +111,7 @@ Icarus Verilog runs of the kit's cell models, with 10 ps on each register output
   fails there on a simulated mismatch. The copies break chain 0 (its second flop reads the chain's input, so the first
   drops out) and unreset the ``s_axi_bvalid`` register (it loads its own output).
 
-``make signoff`` runs all three on the final database.
+``make signoff`` runs all three on the final database. In run route_4 (``runs/route_4.rst``) the scan shift and reset
+simulations passed on the final netlist, and the self-test saw chain 0's ``scan_out`` wrong from the 1,229th shift on and
+``s_axi_bvalid`` unknown after both resets, so it passed.
 

@@ -156,5 +156,29 @@ typical-only views and are estimates.
      - 0 (router)
      - 0 router markers
      - 26,259 (global route)
+   * - `route_4 <route_4.rst>`_
+     - global route and its repair (20 ps hold margin)
+     - +2.8
+     - 0
+     - +13.8
+     - 0 (router)
+     - not routed
+     - 26,638
+   * - `route_4 <route_4.rst>`_
+     - repair after routing, first attempt (stopped in the router)
+     - +18.1 (OpenROAD extraction)
+     - 0
+     - -28.5 (OpenROAD extraction, scan_en tree only)
+     - 0 (router)
+     - 691 router markers after the incremental pass
+     - 26,638 (global route)
+   * - `route_4 <route_4.rst>`_
+     - GDS and a whole sign-off run
+     - +18.1 (sign-off)
+     - 0
+     - +5.8 (sign-off, fast corner)
+     - 0 (router)
+     - 0 router markers, 0 judged DRC
+     - 26,454 (sign-off, cells and macros)
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.

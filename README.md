@@ -15,43 +15,52 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 
 ## Status
 
-The design is not signed off. The RTL is frozen (since commit fa677da, see the specification), and the outline is fixed:
-a die of 292.356 x 225.180 um with its north-east quarter (145.098 x 111.780 um) notched out, 49,613.7 um2. The flow reaches
-a routed database and a GDS. The whole sign-off run (`signoff run signoff/perlite.toml`, both modes, slow, typical and fast
-corners) ran on run route_2, made from commit 34f7c1c, and failed on routing, slack, electrical and record, each listed in
-`signoff/pending`. Its figures are below. Figures that involve the SRAMs rest on their typical-only views and are estimates.
-The ECO to 1,000 ps has not been started.
+The base design is signed off at 1,040 ps: `make signoff` from a clean checkout of commit 3881ed6 gave SIGNOFF PASS
+(28 checks passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), and the project's own scripts passed.
+The RTL is frozen (since commit fa677da, see the specification), and the outline is fixed: a die of
+292.356 x 225.180 um with its north-east quarter (145.098 x 111.780 um) notched out, 49,613.7 um2. The flow reaches a
+routed database and a GDS. The figures below come from run route_4 ([runs/route_4.rst](runs/route_4.rst)): the flow from
+an empty build folder, and `make signoff` (the whole `signoff run signoff/perlite.toml`, both modes, slow, typical and
+fast corners, and the project's own scripts) from a clean checkout of commit 3881ed6. Figures that involve the SRAMs
+rest on their typical-only views and are estimates. The ECO to 1,000 ps has not been started.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, self-checking bench | all runs pass | 10 of 10 pass, and on both netlists from four starts | sign-off, route_2 |
-| Sustained rate | at most 2.0 cycles per key | 2.000 at 1,040 ps | sign-off, route_2 |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off, route_2 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off, route_2 |
-| Equivalence and RTL match | proved | pass (24 of 28,381 points by random cycles) | sign-off, route_2 |
-| Clock period, base, setup | 1,040 ps, slack at least 0 | +22.5 ps | sign-off, route_2 |
-| Hold | slack at least 0 | -12.6 ps slow, -7.7 ps fast (open) | sign-off, route_2 |
-| Slew | 320 ps | 60 pins over, worst 386.5 ps (open) | sign-off, route_2 |
-| Registers at ports | 5% of the period from their mean | 51.7 ps of 52 ps | sign-off, route_2 |
-| Clock skew, latency, slew | clock slew at most 60 ps | 116.7 ps, 622 ps, 33.6 ps | sign-off, route_2 |
-| Detailed routing | no marker | 3 in route_2 (open); 0 from the router in route_3, not signed off | route_2, route_3 |
-| DRC, LVS | no class beyond a stock block's | pass | sign-off, route_2 |
-| Static IR drop | 3% per rail | 1.15% (estimate) | sign-off, route_2 |
-| Power | reported | 91.1 mW, SRAMs 75.6 mW (estimate) | sign-off, route_2 |
-| SLVT share, base | at most 35% of cells | 1 cell (0.0%) | runs/cts_3 |
-| Starting utilization | 52% | 52.1% of the L | route_2 floorplan |
-| Routing layers | signals M1 to M7, power M8 and M9 | pass | sign-off, route_2 |
-| Cells | about 48,000 | 57,817 synthesized, 65,343 placed | sign-off, route_2 |
-| Scan shift through every chain | pass | pass on route_2's final netlist | `make scan-sim` |
-| Four-state reset simulation | no unknown control output | pass on route_2's final netlist | `make reset-sim` |
+| Function, self-checking bench | all runs pass | 10 of 10 pass, and on both netlists from four starts | sign-off, route_4 |
+| Sustained rate | at most 2.0 cycles per key | 2.000 at 1,040 ps | sign-off, route_4 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off, route_4 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off, route_4 |
+| Equivalence and RTL match | proved | pass (24 of 28,381 points by random cycles) | sign-off, route_4 |
+| Clock period, base, setup | 1,040 ps, slack at least 0 | +18.1 ps | sign-off, route_4 |
+| Hold | slack at least 0 | +5.8 ps | sign-off, route_4 |
+| Slew, capacitance | Liberty's and the SDC's limits | no pin over | sign-off, route_4 |
+| Registers at ports | 5% of the period from their mean | 32.2 ps of 52 ps | sign-off, route_4 |
+| Clock skew, latency, slew | clock slew at most 60 ps | 107.3 ps, 627.5 ps, 41.8 ps | sign-off, route_4 |
+| SRAM clock offset, SRAM input hold | hold met with no buffer | 74 to 96 ps ahead (fast), worst 65.8 ps, 0 buffers | `make final-clock-report`, route_4 |
+| Detailed routing | no marker | 0 | sign-off, route_4 |
+| DRC, LVS | no class beyond a stock block's | pass (DRC on 138 of 690 windows) | sign-off, route_4 |
+| Static IR drop | 3% per rail | 1.58% (estimate) | sign-off, route_4 |
+| Power | reported | 91.1 mW, SRAMs 75.6 mW (estimate) | sign-off, route_4 |
+| SLVT share, base | at most 35% of cells | 18 cells (0.0%) | `make slvt`, route_4 |
+| Starting utilization | 52% | 52.1% of the L | route_4 floorplan |
+| Utilization over the L, final | reported | 54.9% (cells, taps, macros; no fill) | `make check-floorplan`, route_4 |
+| Routing layers | signals M1 to M7, power M8 and M9 | pass | sign-off, route_4 |
+| Cells | about 48,000 | 57,817 synthesized, 70,119 placed (10,944 hold buffers) | sign-off, route_4 |
+| Scan shift through every chain | pass | pass on the final netlist | `make scan-sim`, route_4 |
+| Four-state reset simulation | no unknown control output | pass on the final netlist | `make reset-sim`, route_4 |
+| Both simulations fail on damaged netlists | fail | both fail | `make dft-selftest`, route_4 |
 | Clock period, ECO | 1,000 ps | not started | |
 | ECO limits | 5% of instances, 1% of area | not started | |
 
 Closed: the specification, review table, reference model, RTL, testbench with mutants and coverage, constraints of both
-modes, scan, clock trees, routing to GDS, and every function, logic, crossing, layout and deck check of sign-off. Open: hold
-and slew after routing, which need the repair stage after detailed routing (`flow/route_repair.tcl`, out of the make chain
-until it runs clean, runs/route_3); a sign-off run on a database with the rest macros apart; the record file; and the ECO.
-`make handoff` writes the abstract LEF and the Liberty views, and has not run on a final database yet.
+modes, scan, clock trees, routing to GDS, the repair after routing, and the whole sign-off of the base at 1,040 ps. Open: the ECO to 1,000 ps
+(`signoff/pending`), and the planned cell count of the locked limits, which differs from the requirements (pending).
+Weaknesses found and not yet mended: the hold margin of 20 ps at global route added 5,516 hold buffers, where the routed
+wires needed far fewer (runs/route_4); an incremental detailed route on the routed database stalled at about 680 M1 and M2
+markers, cause not found, which the ECO will meet. `make handoff` wrote the abstract LEF and the slow and fast Liberty
+views from route_4's final database, each corner in a session of its own (`res_valid` 739 ps after the clock at the slow
+corner and 427 ps at the fast one, at the smallest load); the views carry no derates, so hold at the outputs reads
+optimistic to the top, and the LEF is the bounding box with the notch as an obstruction.
 
 ## Tools
 
