@@ -77,8 +77,9 @@ creates a plain folder when it is missing.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
-| `make route`, `make gds`, `make handoff` | clock tree, routing, fill and GDS; abstract LEF and Liberty views |
+| `make route`, `make gds`, `make handoff` | clock tree, routing and the repair after it; fill and GDS; abstract LEF and Liberty views |
 | `make signoff` | the whole sign-off run and the project's own checks on the final database |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
+| `make dft-selftest` | both simulations on damaged copies of the netlist, where each must fail |
 
 A stage of the flow is redone only when the content of its inputs changes. `.ci/run` calls `make ci`.
