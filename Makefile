@@ -21,7 +21,7 @@ export FLOW_HOME
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place route gds handoff routed-image clock-report cell-report final-clock-report signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route gds eco-gds handoff routed-image clock-report cell-report final-clock-report signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
 all: place
 
 # stage keys
@@ -70,7 +70,7 @@ synth: $(FLOW_DIR)/1_synth.v
 
 # openroad stages, each reading the previous stage's database
 STAGES := scan floorplan macros pins taps grid global_place scan_stitch repair detail_place \
-  cts cts_repair global_route detail_route route_repair finish
+  cts cts_repair global_route detail_route route_repair finish eco
 ODB_scan := 2_1_scan
 ODB_floorplan := 2_2_floorplan
 ODB_macros := 2_3_macros
@@ -87,6 +87,7 @@ ODB_global_route := 5_1_global_route
 ODB_detail_route := 5_2_route
 ODB_route_repair := 5_3_route_repair
 ODB_finish := 6_final
+ODB_eco := 7_eco
 
 define stage_rules
 $(STAMPS)/$(1).key: $(STAMPS)/$(2).key FORCE
@@ -115,6 +116,10 @@ $(eval $(call stage_rules,detail_route,global_route))
 $(eval $(call stage_rules,route_repair,detail_route,$(TIMING_INPUTS) flow/route_extract.tcl))
 $(eval $(call stage_rules,finish,route_repair))
 
+# the timing ECO to 1,000 ps, a round on the routed database
+ECO_SDC_FILES := $(sort $(wildcard eco/*.sdc))
+$(eval $(call stage_rules,eco,finish,$(TIMING_INPUTS) $(ECO_SDC_FILES) flow/eco_apply.tcl))
+
 floorplan: grid
 place: detail_place
 route: route_repair
@@ -132,14 +137,20 @@ $(KLAYOUT_TECH): $(STAMPS)/finish.key
 	  $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	  $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
 
-$(FINAL).gds: $(FINAL).odb $(KLAYOUT_TECH)
-	/usr/bin/time -f 'gds %e s' -a -o $(TIMES) \
-	  env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=perlite -rd in_def=$(FINAL).def \
+define gds_rule
+$(1).gds: $(1).odb $(KLAYOUT_TECH)
+	/usr/bin/time -f '$(2) %e s' -a -o $(TIMES) \
+	  env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=perlite -rd in_def=$(1).def \
 	  -rd in_files="$(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	  -rd seal_file= -rd out_file=$$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/$(2).log
+endef
+ECO_FINAL := $(FLOW_DIR)/7_eco
+$(eval $(call gds_rule,$(FINAL),gds))
+$(eval $(call gds_rule,$(ECO_FINAL),eco_gds))
 
 gds: $(FINAL).gds
+eco-gds: $(ECO_FINAL).gds
 
 # hand-off views
 # Each corner's Liberty view is written in a session of its own, and the slow one also writes
@@ -214,13 +225,17 @@ ci: model-check
 	$(MAKE) ci-flow
 
 # sign-off
-# The command's whole run, then the project's own checks on the final database. Every check
-# runs even when an earlier one fails, and the target fails if any did.
+# The command's whole run on the base and on the ECO, then the project's own checks on both
+# final databases. Every check runs even when an earlier one fails, and the target fails if
+# any did.
 SIGNOFF_OUT := build/signoff/perlite
+SIGNOFF_ECO_OUT := build/signoff/perlite_eco
 SIGNOFF_ARGS ?=
-signoff: $(FINAL).gds
+signoff: $(FINAL).gds $(ECO_FINAL).gds
 	@failed=""; \
 	signoff run signoff/perlite.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || failed="$$failed signoff"; \
+	signoff run signoff/perlite_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff_eco.log \
+	  || failed="$$failed signoff-eco"; \
 	$(MAKE) scan-sim SCAN_DB=$(FINAL).odb || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL).odb || failed="$$failed reset-sim"; \
 	$(MAKE) dft-selftest SCAN_DB=$(FINAL).odb || failed="$$failed dft-selftest"; \
@@ -229,6 +244,11 @@ signoff: $(FINAL).gds
 	$(MAKE) final-clock-report || failed="$$failed final-clock-report"; \
 	PLACED_DB=$(FINAL).odb openroad -no_init -threads $(REPORT_THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan_final.log || failed="$$failed check-floorplan"; \
+	$(MAKE) scan-sim SCAN_DB=$(ECO_FINAL).odb DFT_DIR=build/dft/eco || failed="$$failed eco-scan-sim"; \
+	$(MAKE) reset-sim RESET_NETLIST=$(ECO_FINAL).odb DFT_DIR=build/dft/eco || failed="$$failed eco-reset-sim"; \
+	$(MAKE) slvt SLVT_DB=$(ECO_FINAL).odb || failed="$$failed eco-slvt"; \
+	PLACED_DB=$(ECO_FINAL).odb openroad -no_init -threads $(REPORT_THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(LOGS)/check_floorplan_eco.log || failed="$$failed eco-check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 

@@ -399,3 +399,23 @@ The ECO keeps the base's uncertainty because its configuration includes the base
 most 700 ps of logic and wire at the slow corner, so the 1,000 ps ECO leaves about 230 ps for the register, the uncertainty
 and the clock skew. A long hop is one full cycle for at most 300 um of buffered wire on M5 to M7, which covers the longest hop
 of this outline, from the hub to the far end of the north arm.
+
+Timing ECO
+~~~~~~~~~~
+
+The ECO raises the core clock to 1,000 ps (``aclk`` to 2,000 ps) on the routed base database, ``6_final.odb``. The RTL, the
+flow's stages and the base constraints are unchanged, so ``make`` rebuilds the base exactly, and the ECO's constraints are
+kept apart in ``eco/``. Only the functional mode's clocks move. Shift mode runs at the tester's rate as before.
+
+A round may resize, swap the threshold of, buffer or move cells. The outline, pins, macros, power grid and clock-tree
+structure are frozen, and a clock buffer may only be resized. At most 5% of the base's placed cells (3,505 of 70,119) may
+change, and at most 1% of its cell area (91.45 um2) may be added. The ECO's sign-off configuration,
+``signoff/perlite_eco.toml``, holds the same limits as the base, the ECO's own goals for these two bounds and the period,
+and a frozen table against the base database.
+
+The first round swaps thresholds only. A cell's LVT, SLVT and RVT twins share their outline and pin shapes and differ only in
+the implant layers, so a swap in place leaves every wire and via valid and needs no routing. The swaps are chosen by the
+resizer on the base's extracted wires, with a setup margin of 10 ps at the slow corner, and are applied to the untouched base
+database in a session of their own. The stage then checks that every change is a swap in place, that every routed net keeps
+its wires, and that hold is met in both modes at the fast corner, and stops otherwise. Because a swap to SLVT only speeds a
+cell up, a hold miss is not repaired inside the round: it would call for buffers and a routed change.

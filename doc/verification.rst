@@ -115,3 +115,13 @@ Icarus Verilog runs of the kit's cell models, with 10 ps on each register output
 simulations passed on the final netlist, and the self-test saw chain 0's ``scan_out`` wrong from the 1,229th shift on and
 ``s_axi_bvalid`` unknown after both resets, so it passed.
 
+
+Timing ECO
+----------
+
+Each ECO round is signed off by ``signoff run signoff/perlite_eco.toml`` on its own database. That run proves the ECO's
+netlist equivalent to the frozen RTL and to the synthesized netlist (equiv and rtl), runs every bench run on the final netlist
+(gatesim), runs the sustained workload at 1,000 ps for power, and compares the layout with the base (frozen). In run eco_1
+(``runs/eco_1.rst``) all of these passed, with the same 24 of 28,381 compare points resting on random cycles as in the base,
+and ``make scan-sim``, ``make reset-sim`` and ``make slvt`` passed on the ECO's database. The design-for-test self-test was
+not repeated on the ECO, because its scripts and the chains are the base's.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at the core clock of 1,040 ps. Slack is at the slow corner
+Each row is one run of the flow at the core clock of 1,040 ps, or of the ECO at 1,000 ps. Slack is at the slow corner
 with the 5% and 10% derates, the setup uncertainty and scan flops in, and with ideal clocks
 before the clock tree. Hold at placement is only a pointer, since the tree is not built. From
 the clock tree on, clocks are propagated, the port budgets count from the registers' mean
@@ -178,6 +178,14 @@ typical-only views and are estimates.
      - 0
      - +5.8 (sign-off, fast corner)
      - 0 (router)
+     - 0 router markers, 0 judged DRC
+     - 26,454 (sign-off, cells and macros)
+   * - `eco_1 <eco_1.rst>`_
+     - ECO at 1,000 ps, GDS and a whole sign-off run
+     - +11.2 (sign-off)
+     - 0
+     - +5.8 (sign-off, fast corner)
+     - not routed again
      - 0 router markers, 0 judged DRC
      - 26,454 (sign-off, cells and macros)
 

@@ -12,3 +12,18 @@ perlite,setup_slack_ns,0.018061
 perlite,synth_cells,57817
 perlite,timed_endpoints,39474
 perlite,wire_length_um,592249
+perlite_eco,bench_cycles_per_key,2
+perlite_eco,cell_area_um2,9145.06
+perlite_eco,core_area_um2,64719.5
+perlite_eco,die_area_um2,65832.7
+perlite_eco,eco_added_area_um2,-0.00286
+perlite_eco,eco_changed_cells,32
+perlite_eco,excepted_endpoints,0
+perlite_eco,exceptions,2
+perlite_eco,hold_slack_ns,0.005849
+perlite_eco,period_ns,1
+perlite_eco,power_mw,93.2637
+perlite_eco,setup_slack_ns,0.011193
+perlite_eco,synth_cells,57817
+perlite_eco,timed_endpoints,39474
+perlite_eco,wire_length_um,592249

@@ -15,14 +15,17 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 
 ## Status
 
-The base design is signed off at 1,040 ps: `make signoff` from a clean checkout of commit 3881ed6 gave SIGNOFF PASS
+Both revisions are signed off. The base at 1,040 ps: `make signoff` from a clean checkout of commit 3881ed6 gave SIGNOFF PASS
 (28 checks passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), and the project's own scripts passed.
+The ECO at 1,000 ps: `signoff run signoff/perlite_eco.toml` on the ECO's database gave SIGNOFF PASS (29 checks passed,
+the frozen check against the base among them; antenna, rebuilt, levels, faults and record not applicable), run eco_1
+([runs/eco_1.rst](runs/eco_1.rst)). Its first round swaps 32 cells to SLVT in place and reroutes nothing.
 The RTL is frozen (since commit fa677da, see the specification), and the outline is fixed: a die of
-292.356 x 225.180 um with its north-east quarter (145.098 x 111.780 um) notched out, 49,613.7 um2. The flow reaches a
-routed database and a GDS. The figures below come from run route_4 ([runs/route_4.rst](runs/route_4.rst)): the flow from
-an empty build folder, and `make signoff` (the whole `signoff run signoff/perlite.toml`, both modes, slow, typical and
-fast corners, and the project's own scripts) from a clean checkout of commit 3881ed6. Figures that involve the SRAMs
-rest on their typical-only views and are estimates. The ECO to 1,000 ps has not been started.
+292.356 x 225.180 um with its north-east quarter (145.098 x 111.780 um) notched out, 49,613.7 um2. The base figures below
+come from run route_4 ([runs/route_4.rst](runs/route_4.rst)): the flow from an empty build folder, and `make signoff` (the
+whole `signoff run signoff/perlite.toml`, both modes, slow, typical and fast corners, and the project's own scripts) from a
+clean checkout of commit 3881ed6. The ECO's figures come from run eco_1 on that database. Figures that involve the SRAMs
+rest on their typical-only views and are estimates.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,18 +52,28 @@ rest on their typical-only views and are estimates. The ECO to 1,000 ps has not 
 | Scan shift through every chain | pass | pass on the final netlist | `make scan-sim`, route_4 |
 | Four-state reset simulation | no unknown control output | pass on the final netlist | `make reset-sim`, route_4 |
 | Both simulations fail on damaged netlists | fail | both fail | `make dft-selftest`, route_4 |
-| Clock period, ECO | 1,000 ps | not started | |
-| ECO limits | 5% of instances, 1% of area | not started | |
+| Clock period, ECO, setup | 1,000 ps, slack at least 0 | +11.2 ps | sign-off, eco_1 |
+| Hold, ECO | slack at least 0 | +5.8 ps | sign-off, eco_1 |
+| ECO limits | 5% of instances, 1% of area | 32 cells (0.05%), 0.0 um2 | sign-off goals, eco_1 |
+| ECO frozen items | outline, pins, macros, grid, clock tree | unchanged, and every wire | sign-off frozen, eco_1 |
+| Sustained rate, ECO | at most 2.0 cycles per key | 2.000 at 1,000 ps | sign-off, eco_1 |
+| SLVT share, ECO | at most 35% of cells | 50 cells (0.1%) | `make slvt`, eco_1 |
+| Power, ECO | reported | 93.3 mW (estimate) | sign-off, eco_1 |
 
 Closed: the specification, review table, reference model, RTL, testbench with mutants and coverage, constraints of both
-modes, scan, clock trees, routing to GDS, the repair after routing, and the whole sign-off of the base at 1,040 ps. Open: the ECO to 1,000 ps
-(`signoff/pending`), and the planned cell count of the locked limits, which differs from the requirements (pending).
+modes, scan, clock trees, routing to GDS, the repair after routing, the whole sign-off of the base at 1,040 ps, and the ECO
+to 1,000 ps with its sign-off. Open: the planned cell count of the locked limits, which differs from the requirements
+(`signoff/pending`), and a `make signoff` of both revisions from one clean checkout that holds the ECO, which has not yet
+been run; the ECO's sign-off above ran in the working build folder.
 Weaknesses found and not yet mended: the hold margin of 20 ps at global route added 5,516 hold buffers, where the routed
 wires needed far fewer (runs/route_4); an incremental detailed route on the routed database stalled at about 680 M1 and M2
-markers, cause not found, which the ECO will meet. `make handoff` wrote the abstract LEF and the slow and fast Liberty
+markers, cause not found, which a later ECO round that adds buffers will meet. The resizer's own threshold swaps, with the
+incremental global route open, take up the wires of the nets on the swapped cells, so the ECO applies its swaps in a
+session of its own (runs/eco_1). `make handoff` wrote the abstract LEF and the slow and fast Liberty
 views from route_4's final database, each corner in a session of its own (`res_valid` 739 ps after the clock at the slow
 corner and 427 ps at the fast one, at the smallest load); the views carry no derates, so hold at the outputs reads
-optimistic to the top, and the LEF is the bounding box with the notch as an obstruction.
+optimistic to the top, and the LEF is the bounding box with the notch as an obstruction. No Liberty view is written for
+the ECO; its netlist, DEF, SPEF, SDC and GDS are written by `make eco eco-gds`.
 
 ## Tools
 
@@ -78,7 +91,8 @@ creates a plain folder when it is missing.
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
 | `make route`, `make gds`, `make handoff` | clock tree, routing and the repair after it; fill and GDS; abstract LEF and Liberty views |
-| `make signoff` | the whole sign-off run and the project's own checks on the final database |
+| `make eco`, `make eco-gds` | the timing ECO to 1,000 ps on the routed database, and its GDS |
+| `make signoff` | the whole sign-off run of the base and of the ECO, and the project's own checks on both final databases |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
 | `make dft-selftest` | both simulations on damaged copies of the netlist, where each must fail |
 
