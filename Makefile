@@ -21,7 +21,7 @@ export FLOW_HOME
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place route gds eco-gds handoff routed-image clock-report cell-report final-clock-report signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
 all: place
 
 # stage keys
@@ -158,19 +158,35 @@ eco-gds: $(ECO_FINAL).gds
 HANDOFF := $(FLOW_DIR)/handoff
 HANDOFF_VIEWS := $(HANDOFF)/perlite_slow.lib $(HANDOFF)/perlite_fast.lib $(HANDOFF)/perlite.lef
 
+define write_handoff
+	@mkdir -p $(LOGS)
+	rm -rf $(3)
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DB=$(1) HANDOFF_SDC=$(2) HANDOFF_DIR=$(3) \
+	    /usr/bin/time -f "handoff_$(1)_$$corner %e s" -a -o $(TIMES) \
+	    openroad -no_init -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$(1)_$$corner.log; \
+	done
+	@for view in $(4); do test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; done
+endef
+
 $(STAMPS)/handoff.key: $(STAMPS)/finish.key FORCE
 	$(call update_key,$(STAMPS)/finish.key flow/handoff.tcl flow/settings.tcl $(TIMING_INPUTS),)
 
 $(HANDOFF_VIEWS) &: $(STAMPS)/handoff.key $(FINAL).gds
-	@mkdir -p $(LOGS)
-	rm -rf $(HANDOFF)
-	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner /usr/bin/time -f "handoff_$$corner %e s" -a -o $(TIMES) \
-	    openroad -no_init -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$$corner.log; \
-	done
-	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; done
+	$(call write_handoff,6_final,constraints/perlite_flow.sdc,$(HANDOFF),$(HANDOFF_VIEWS))
+
+# the ECO's views come from its functional constraints, with scan_en held at 0
+ECO_HANDOFF := $(FLOW_DIR)/handoff_eco
+ECO_HANDOFF_VIEWS := $(ECO_HANDOFF)/perlite_slow.lib $(ECO_HANDOFF)/perlite_fast.lib $(ECO_HANDOFF)/perlite.lef
+
+$(STAMPS)/eco_handoff.key: $(STAMPS)/eco.key FORCE
+	$(call update_key,$(STAMPS)/eco.key flow/handoff.tcl flow/settings.tcl $(TIMING_INPUTS) $(ECO_SDC_FILES),)
+
+$(ECO_HANDOFF_VIEWS) &: $(STAMPS)/eco_handoff.key $(ECO_FINAL).gds
+	$(call write_handoff,7_eco,eco/perlite_func.sdc,$(ECO_HANDOFF),$(ECO_HANDOFF_VIEWS))
 
 handoff: $(HANDOFF_VIEWS)
+eco-handoff: $(ECO_HANDOFF_VIEWS)
 
 # reports and checks
 # These read the databases as they stand and never start the flow, because the thread count is

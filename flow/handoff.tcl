@@ -17,20 +17,24 @@ foreach vt {LVT SLVT RVT} {
 foreach macro $macro_masters {
   read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
 }
-read_db $flow_dir/6_final.odb
-read_spef -corner $corner $flow_dir/6_final.spef
+# the base by default, or the ECO's database with its own constraints
+set final [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "6_final"}]
+set sdc_file [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "constraints/perlite_flow.sdc"}]
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$flow_dir/handoff"}]
+read_db $flow_dir/$final.odb
+read_spef -corner $corner $flow_dir/$final.spef
 
 # constraints without port drivers
 # write_timing_model would count the clock port's driving cell into every arc, and a driving
 # cell cannot be removed once set, so set_driving_cell does nothing in this session.
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc constraints/perlite_flow.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # views
-file mkdir $flow_dir/handoff
-write_timing_model -scene $corner -library_name perlite_$corner -cell_name perlite $flow_dir/handoff/perlite_$corner.lib
+file mkdir $handoff_dir
+write_timing_model -scene $corner -library_name perlite_$corner -cell_name perlite $handoff_dir/perlite_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef $flow_dir/handoff/perlite.lef
+  write_abstract_lef $handoff_dir/perlite.lef
 }

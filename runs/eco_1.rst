@@ -90,5 +90,6 @@ rate of the sustained workload        2.000 cycles      2.000 cycles per key
 ===================================== ================= =================
 
 The scan shift simulation, the four-state reset simulation and the SLVT share passed on the ECO's database as well. Not run
-on it: the clock report (the tree is frozen and the frozen check compared it) and the hand-off Liberty views, which are
-written for the base only.
+on it: the clock report, because the tree is frozen and the frozen check compared it. ``make eco-handoff`` wrote the
+ECO's LEF and Liberty views; ``res_valid`` leaves 739 ps after the clock at the slow corner and 427 ps at the fast one, as in
+the base.

@@ -72,8 +72,9 @@ incremental global route open, take up the wires of the nets on the swapped cell
 session of its own (runs/eco_1). `make handoff` wrote the abstract LEF and the slow and fast Liberty
 views from route_4's final database, each corner in a session of its own (`res_valid` 739 ps after the clock at the slow
 corner and 427 ps at the fast one, at the smallest load); the views carry no derates, so hold at the outputs reads
-optimistic to the top, and the LEF is the bounding box with the notch as an obstruction. No Liberty view is written for
-the ECO; its netlist, DEF, SPEF, SDC and GDS are written by `make eco eco-gds`.
+optimistic to the top, and the LEF is the bounding box with the notch as an obstruction. `make eco-handoff` writes the
+same views for the ECO from its functional constraints (`scan_en` held at 0); `res_valid` is unchanged by the round. The
+ECO's netlist, DEF, SPEF, SDC and GDS are written by `make eco eco-gds`.
 
 ## Tools
 
@@ -91,7 +92,7 @@ creates a plain folder when it is missing.
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
 | `make route`, `make gds`, `make handoff` | clock tree, routing and the repair after it; fill and GDS; abstract LEF and Liberty views |
-| `make eco`, `make eco-gds` | the timing ECO to 1,000 ps on the routed database, and its GDS |
+| `make eco`, `make eco-gds`, `make eco-handoff` | the timing ECO to 1,000 ps on the routed database, its GDS, and its LEF and Liberty views |
 | `make signoff` | the whole sign-off run of the base and of the ECO, and the project's own checks on both final databases |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
 | `make dft-selftest` | both simulations on damaged copies of the netlist, where each must fail |
