@@ -93,3 +93,7 @@ The scan shift simulation, the four-state reset simulation and the SLVT share pa
 on it: the clock report, because the tree is frozen and the frozen check compared it. ``make eco-handoff`` wrote the
 ECO's LEF and Liberty views; ``res_valid`` leaves 739 ps after the clock at the slow corner and 427 ps at the fast one, as in
 the base.
+
+``make signoff`` then ran from a clean checkout of commit e0ffdd8 on the same build folder, whose stage keys matched, so no
+stage ran again. Both configurations gave SIGNOFF PASS with the figures above (the ECO's record check compared them with
+``runs/signoff.csv`` and passed), and the project's own scripts passed on both databases.

@@ -15,16 +15,18 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 
 ## Status
 
-Both revisions are signed off. The base at 1,040 ps: `make signoff` from a clean checkout of commit 3881ed6 gave SIGNOFF PASS
-(28 checks passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), and the project's own scripts passed.
-The ECO at 1,000 ps: `signoff run signoff/perlite_eco.toml` on the ECO's database gave SIGNOFF PASS (29 checks passed,
-the frozen check against the base among them; antenna, rebuilt, levels, faults and record not applicable), run eco_1
-([runs/eco_1.rst](runs/eco_1.rst)). Its first round swaps 32 cells to SLVT in place and reroutes nothing.
+Both revisions are signed off. `make signoff` from a clean checkout of commit e0ffdd8 ran the whole
+`signoff run signoff/perlite.toml` on the base at 1,040 ps and `signoff run signoff/perlite_eco.toml` on the ECO at
+1,000 ps, both modes at the slow, typical and fast corners, and gave SIGNOFF PASS for each (base: 28 checks passed; lock,
+frozen, antenna, rebuilt, levels and faults not applicable; ECO: 29 passed, the frozen check against the base among them;
+lock, antenna, rebuilt, levels and faults not applicable), and the project's own scripts passed on both final databases
+("signoff: every check passed"). The lock was not applicable beside a bare clone; `signoff lock` in the working copy gave
+LOCK PASS. The ECO's first round swaps 32 cells to SLVT in place and reroutes nothing ([runs/eco_1.rst](runs/eco_1.rst)).
 The RTL is frozen (since commit fa677da, see the specification), and the outline is fixed: a die of
 292.356 x 225.180 um with its north-east quarter (145.098 x 111.780 um) notched out, 49,613.7 um2. The base figures below
-come from run route_4 ([runs/route_4.rst](runs/route_4.rst)): the flow from an empty build folder, and `make signoff` (the
-whole `signoff run signoff/perlite.toml`, both modes, slow, typical and fast corners, and the project's own scripts) from a
-clean checkout of commit 3881ed6. The ECO's figures come from run eco_1 on that database. Figures that involve the SRAMs
+come from run route_4 ([runs/route_4.rst](runs/route_4.rst)), the flow from an empty build folder, whose stage keys equal
+those of commit e0ffdd8, so that checkout rebuilt nothing; the ECO's figures come from run eco_1 on that database. Both
+were read from the sign-off run above. Figures that involve the SRAMs
 rest on their typical-only views and are estimates.
 
 | Target (requirements) | Limit | Measured | Run |
@@ -63,8 +65,7 @@ rest on their typical-only views and are estimates.
 Closed: the specification, review table, reference model, RTL, testbench with mutants and coverage, constraints of both
 modes, scan, clock trees, routing to GDS, the repair after routing, the whole sign-off of the base at 1,040 ps, and the ECO
 to 1,000 ps with its sign-off. Open: the planned cell count of the locked limits, which differs from the requirements
-(`signoff/pending`), and a `make signoff` of both revisions from one clean checkout that holds the ECO, which has not yet
-been run; the ECO's sign-off above ran in the working build folder.
+(`signoff/pending`).
 Weaknesses found and not yet mended: the hold margin of 20 ps at global route added 5,516 hold buffers, where the routed
 wires needed far fewer (runs/route_4); an incremental detailed route on the routed database stalled at about 680 M1 and M2
 markers, cause not found, which a later ECO round that adds buffers will meet. The resizer's own threshold swaps, with the
