@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# a ceiling at twice the estimate of about 48,000 cells, since synthesis settings alone move the count by half
 cells = 96000
 
 # clocks
@@ -64,3 +65,9 @@ fakeram7_64x256 = 2.0
 [[goal]]
 figure = "bench_cycles_per_key"
 max = 2.0
+
+# outline, fixed at RTL freeze: a 292.356 x 225.180 um die box with its north-east quarter notched out
+[[goal]]
+figure = "die_area_um2"
+min = 65832
+max = 65833
