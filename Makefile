@@ -70,7 +70,7 @@ synth: $(FLOW_DIR)/1_synth.v
 
 # openroad stages, each reading the previous stage's database
 STAGES := scan floorplan macros pins taps grid global_place scan_stitch repair detail_place \
-  cts cts_repair global_route detail_route route_repair finish eco
+  cts scan_restitch cts_repair global_route detail_route route_repair finish eco
 ODB_scan := 2_1_scan
 ODB_floorplan := 2_2_floorplan
 ODB_macros := 2_3_macros
@@ -82,6 +82,7 @@ ODB_scan_stitch := 3_1b_scan_stitch
 ODB_repair := 3_2_repair
 ODB_detail_place := 3_3_placed
 ODB_cts := 4_1_cts
+ODB_scan_restitch := 4_1b_scan_restitch
 ODB_cts_repair := 4_2_cts_repair
 ODB_global_route := 5_1_global_route
 ODB_detail_route := 5_2_route
@@ -106,14 +107,15 @@ $(eval $(call stage_rules,pins,macros))
 $(eval $(call stage_rules,taps,pins))
 $(eval $(call stage_rules,grid,taps))
 $(eval $(call stage_rules,global_place,grid,$(TIMING_INPUTS)))
-$(eval $(call stage_rules,scan_stitch,global_place))
+$(eval $(call stage_rules,scan_stitch,global_place,flow/scan_domains.tcl))
 $(eval $(call stage_rules,repair,scan_stitch,$(TIMING_INPUTS)))
 $(eval $(call stage_rules,detail_place,repair,$(TIMING_INPUTS)))
 $(eval $(call stage_rules,cts,detail_place,$(TIMING_INPUTS)))
-$(eval $(call stage_rules,cts_repair,cts,$(TIMING_INPUTS)))
-$(eval $(call stage_rules,global_route,cts_repair,$(TIMING_INPUTS)))
+$(eval $(call stage_rules,scan_restitch,cts,$(TIMING_INPUTS) flow/scan_domains.tcl))
+$(eval $(call stage_rules,cts_repair,scan_restitch,$(TIMING_INPUTS) flow/repair_hold.tcl))
+$(eval $(call stage_rules,global_route,cts_repair,$(TIMING_INPUTS) flow/route_rc.tcl flow/repair_hold.tcl))
 $(eval $(call stage_rules,detail_route,global_route))
-$(eval $(call stage_rules,route_repair,detail_route,$(TIMING_INPUTS) flow/route_extract.tcl))
+$(eval $(call stage_rules,route_repair,detail_route,$(TIMING_INPUTS) flow/route_extract.tcl flow/repair_hold.tcl))
 $(eval $(call stage_rules,finish,route_repair))
 
 # the timing ECO to 1,000 ps, a round on the routed database
@@ -282,7 +284,7 @@ clean-flow:
 # Each check runs on the files as they stand and fails when one is missing, so that it never
 # starts the flow.
 DFT_DIR ?= build/dft
-SCAN_DB ?= $(FLOW_DIR)/3_1b_scan_stitch.odb
+SCAN_DB ?= $(FLOW_DIR)/4_1b_scan_restitch.odb
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 RESET_NETLIST ?= $(FLOW_DIR)/1_synth.v
 SLVT_DB ?= $(PLACED)

@@ -2,6 +2,19 @@ set input_db 3_3_placed
 source flow/load.tcl
 set block [ord::get_db_block]
 
+# clock tree
+# the srams are clocked ahead of the registers so that their 50 ps input hold is met without
+# hold buffers; the offset is the wanted margin at the fast corner, derates in.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_offset 70
+set sram_clock_step 20
+set sram_clock_buffer BUFx16f_ASAP7_75t_SL
+set sram_trunk_step 130
+set sram_delay_buffer BUFx2_ASAP7_75t_L
+set root_delay_buffer BUFx4_ASAP7_75t_L
+set aclk_delay_buffer BUFx2_ASAP7_75t_L
+
 # sram clock pins
 # The tree builder would put the srams on the macro tree of the clock gates and balance it
 # against the registers. They are taken off the clock for the register trees and get trees of
@@ -21,7 +34,7 @@ foreach inst [$block getInsts] {
 # the tree builder's own wire repair would take SLVT buffers, so SLVT is held back until the tree stands.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets
 
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $dont_use_cells]
@@ -87,12 +100,11 @@ proc register_mean {clock corner} {
 }
 
 # sram trees
-# The srams of a lane's ways, and each descriptor sram, form a group behind one buffer near the
-# group's middle, and each sram has a buffer of its own in front of its clock pin. A trunk of buffers every sram_trunk_step um brings the clock there from a feed
-# point on the register tree, which starts at the clock port and moves down the tree for as long
-# as the group stays sram_clock_offset ahead of the registers at the fast corner, where the offset
-# is smallest. Offsets count from the registers' early arrival to the srams' late one, so that the
-# derates are in them.
+# The srams of a lane's ways, and each descriptor sram, form a group. A trunk of buffers every
+# sram_trunk_step um brings the clock from the port to the group's middle, and each sram has a
+# buffer of its own in front of its clock pin, driven by the trunk's last buffer. Offsets count
+# from the registers' early arrival to the srams' late one at the fast corner, where the offset is
+# smallest, so that the derates are in them.
 proc register_early {corner} {
   sta::worst_slack_cmd min
   sta::worst_slack_cmd max
@@ -105,6 +117,8 @@ proc register_early {corner} {
   return [expr {$total / $count}]
 }
 proc group_offset {group corner early} {
+  sta::worst_slack_cmd min
+  sta::worst_slack_cmd max
   set least 1e9
   foreach pin [dict get $::groups $group] {
     set late [arrival [get_pins "[[$pin getInst] getName]/clk"] $corner max]
@@ -142,7 +156,6 @@ proc insert_before {loads master name x y} {
   [$buffer findITerm A] connect $net
   return [$buffer findITerm A]
 }
-
 set groups {}
 foreach pin $sram_clock_pins {
   set name [[$pin getInst] getName]
@@ -156,8 +169,11 @@ set port_box [[$block findBTerm clk] getBBox]
 set start_x [$port_box xMin]
 set start_y [expr {[[$block getCoreArea] yMin] + 2 * $micron}]
 set step [expr {$sram_trunk_step * $micron}]
-set feeds {}
+set gap [expr {round(($macro_halo + $pin_keepout) * $micron)}]
+set heads {}
+set delays {}
 foreach group [dict keys $groups] {
+  dict set delays $group {}
   set x_sum 0
   set y_sum 0
   foreach pin [dict get $groups $group] {
@@ -169,43 +185,24 @@ foreach group [dict keys $groups] {
   set middle_x [expr {$x_sum / $count}]
   set middle_y [expr {$y_sum / $count}]
 
-  # the group buffer stands in the channel in front of the pin nearest the group's middle
+  # the trunk ends in the channel in front of the pin nearest the group's middle
   set nearest 1e12
   foreach pin [dict get $groups $group] {
     lassign [$pin getAvgXY] - x y
     set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
     if {$distance < $nearest} {
       set nearest $distance
-      set gap [expr {round(($macro_halo + $pin_keepout) * $micron)}]
       set group_x [expr {[[$pin getInst] getOrient] eq "MY" ? $x + $gap : $x - $gap}]
       set group_y $y
     }
   }
 
-  set group_buffer [place_buffer sram_clock_${group} $group_x $group_y]
-  set group_net [clock_net sram_clock_$group]
-  [$group_buffer findITerm Y] connect $group_net
-
-  # each sram's own buffer in front of its clock pin keeps the pins' load off the group's wire
-  set leaf 0
-  foreach pin [dict get $groups $group] {
-    lassign [$pin getAvgXY] - x y
-    set gap [expr {round(($macro_halo + $pin_keepout) * $micron)}]
-    set leaf_x [expr {[[$pin getInst] getOrient] eq "MY" ? $x + $gap : $x - $gap}]
-    set leaf_buffer [place_buffer sram_leaf_${group}_$leaf $leaf_x $y]
-    [$leaf_buffer findITerm A] connect $group_net
-    set leaf_net [clock_net sram_leaf_${group}_$leaf]
-    [$leaf_buffer findITerm Y] connect $leaf_net
-    $pin connect $leaf_net
-    incr leaf
-  }
-
-  # trunk along x, then along y
+  # trunk along x, then along y, with its last buffer at the group
   set length [expr {abs($group_x - $start_x) + abs($group_y - $start_y)}]
-  set stages [expr {max(1, int(ceil($length / double($step))))}]
+  set stages [expr {int(ceil($length / double($step))) + 1}]
   set previous ""
   for {set i 0} {$i < $stages} {incr i} {
-    set along [expr {$i * $length / double($stages)}]
+    set along [expr {$i * $length / double($stages - 1)}]
     set run_x [expr {abs($group_x - $start_x)}]
     if {$along <= $run_x} {
       set x [expr {$start_x + ($group_x > $start_x ? $along : -$along)}]
@@ -221,13 +218,25 @@ foreach group [dict keys $groups] {
       [$buffer findITerm A] connect $net
     } else {
       [$buffer findITerm A] connect $clock_net
-      dict set feeds $group [$buffer findITerm A]
+      dict set heads $group [$buffer findITerm A]
     }
     set previous $buffer
   }
-  set net [clock_net sram_trunk_${group}_end]
-  [$previous findITerm Y] connect $net
-  [$group_buffer findITerm A] connect $net
+  set group_net [clock_net sram_clock_$group]
+  [$previous findITerm Y] connect $group_net
+
+  # each sram's own buffer in front of its clock pin keeps the pins' load off the trunk's wire
+  set leaf 0
+  foreach pin [dict get $groups $group] {
+    lassign [$pin getAvgXY] - x y
+    set leaf_x [expr {[[$pin getInst] getOrient] eq "MY" ? $x + $gap : $x - $gap}]
+    set leaf_buffer [place_buffer sram_leaf_${group}_$leaf $leaf_x $y]
+    [$leaf_buffer findITerm A] connect $group_net
+    set leaf_net [clock_net sram_leaf_${group}_$leaf]
+    [$leaf_buffer findITerm Y] connect $leaf_net
+    $pin connect $leaf_net
+    incr leaf
+  }
 }
 
 # trunk buffers that fell on a macro go to the nearest free site, and so do the tree's buffers
@@ -235,10 +244,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # register tree delay
-# The far way groups lie about 400 um of wire from the clock port, as far as the farthest
-# registers, so no trunk reaches them the offset ahead of the registers' mean. Buffers are put
-# in series at the register trees' root, after the trunks branch off, until the latest group
-# is ahead by the offset.
+# A group that is still short of the offset with its trunk straight from the port is brought
+# ahead by buffers in series at the register trees' root, after the trunks branch off.
 set root_loads {}
 foreach iterm [$clock_net getITerms] {
   if {![string match sram_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
@@ -256,7 +263,7 @@ while {1} {
   if {$least >= $sram_clock_offset} {
     break
   }
-  if {$root_delays >= 12} {
+  if {$root_delays >= 6} {
     error [format "cts: the srams are only %.1f ps ahead after %d delay buffers" $least $root_delays]
   }
   set root_loads [list [insert_before $root_loads $root_delay_buffer clk_root_delay_$root_delays $root_x $root_y]]
@@ -265,75 +272,41 @@ while {1} {
 }
 puts [format "cts: %d delay buffers at the register trees' root, srams at least %.1f ps ahead" $root_delays $least]
 
-# feed points
-# Every group whose offset is a step over the wanted one moves one net down the register tree.
-# A move that leaves the group short of the offset is taken back and the group stays there.
-# Loads on the root's delay buffers slow the register trees, so all groups are looked at again
-# after every round.
-proc next_net {feed} {
-  lassign [$feed getAvgXY] - feed_x feed_y
-  set best ""
-  set best_distance 1e12
-  foreach iterm [[$feed getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "A" || ![string match BUF* [[$inst getMaster] getName]] ||
-        [string match sram_* [$inst getName]]} {
+# sram trunk delay
+# A group more than a step over the offset gets delay buffers at its trunk's head, one a round.
+# The step is longer than a delay buffer at the fast corner, so no group falls under the offset.
+# The register trees do not change, so their arrival is read once.
+set early [register_early fast]
+set open [dict keys $groups]
+while {[llength $open]} {
+  set added {}
+  foreach group $open {
+    if {[group_offset $group fast $early] < $sram_clock_offset + $sram_clock_step} {
       continue
     }
-    set child [[$inst findITerm Y] getNet]
-    if {$child eq "NULL"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - x y
-    set distance [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
-    if {$distance < $best_distance} {
-      set best $child
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-set settled {}
-while {1} {
-  set early [register_early fast]
-  set moved {}
-  foreach group [dict keys $groups] {
-    if {[dict exists $settled $group] || [group_offset $group fast $early] < $sram_clock_offset + $sram_clock_step} {
-      continue
-    }
-    set feed [dict get $feeds $group]
-    set next [next_net $feed]
-    if {$next eq ""} {
-      dict set settled $group 1
-      continue
-    }
-    dict set previous_net $group [$feed getNet]
-    $feed disconnect
-    $feed connect $next
-    lappend moved $group
-  }
-  if {![llength $moved]} {
-    break
+    set head [dict get $heads $group]
+    lassign [$head getAvgXY] - x y
+    set index [llength [dict get $delays $group]]
+    set head [insert_before [list $head] $sram_delay_buffer sram_delay_${group}_$index $x $y]
+    dict set heads $group $head
+    dict lappend delays $group $head
+    lappend added $group
   }
   estimate_parasitics -placement
-  set early [register_early fast]
-  foreach group $moved {
+  foreach group $added {
     if {[group_offset $group fast $early] < $sram_clock_offset} {
-      set feed [dict get $feeds $group]
-      $feed disconnect
-      $feed connect [dict get $previous_net $group]
-      dict set settled $group 1
+      error [format "cts: srams of %s fell to %.1f ps ahead with a delay buffer" $group [group_offset $group fast $early]]
     }
   }
-  estimate_parasitics -placement
+  set open $added
 }
 detailed_placement
 estimate_parasitics -placement
 set early [register_early fast]
+set early_slow [register_early slow]
 foreach group [dict keys $groups] {
-  puts [format "cts: srams of %s fed from %s" $group [[[dict get $feeds $group] getNet] getName]]
-  puts [format "cts: srams of %s %.1f ps ahead of the registers at the fast corner" $group \
-    [group_offset $group fast $early]]
+  puts [format "cts: srams of %s behind %d trunk delay buffers, %.1f ps ahead of the registers at the fast corner, %.1f at the slow one" \
+    $group [llength [dict get $delays $group]] [group_offset $group fast $early] [group_offset $group slow $early_slow]]
 }
 
 # aclk against clk

@@ -1,4 +1,4 @@
-set input_db 4_1_cts
+set input_db 4_1b_scan_restitch
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -23,12 +23,9 @@ if {[sta::worst_slack_cmd max] < $timing_setup_margin * 1e-12} {
   estimate_parasitics -placement
 }
 
-# hold, with RVT buffers
-set fast_buffers [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
-set_dont_use $fast_buffers
-repair_timing -hold -hold_margin $timing_hold_margin -allow_setup_violations
-unset_dont_use $fast_buffers
-set_dont_use [get_lib_cells $dont_use_cells]
+# hold
+source flow/repair_hold.tcl
+repair_hold_by_mode $timing_hold_margin
 
 # legal places for the new cells
 detailed_placement

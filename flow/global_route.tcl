@@ -1,5 +1,11 @@
 set input_db 4_2_cts_repair
 source flow/load.tcl
+
+# global route estimate
+# The layer values are fitted on a routed database's extraction, and the margin is the hold
+# difference that remained after the fit (runs/rc_calibration.rst).
+source flow/route_rc.tcl
+set route_hold_margin 10
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -27,11 +33,8 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/congesti
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $timing_setup_margin
-set fast_buffers [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
-set_dont_use $fast_buffers
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
-unset_dont_use $fast_buffers
-set_dont_use [get_lib_cells $dont_use_cells]
+source flow/repair_hold.tcl
+repair_hold_by_mode $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt

@@ -47,25 +47,11 @@ global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin
 repair_timing -setup -setup_margin $timing_setup_margin
 
-# hold in each mode as sign-off times it
-# The flow's constraints leave scan_en free, so that the repair before routing saw the shift
-# paths. Sign-off holds it at 0 in func and at 1 in shift, and so never times scan_en's own
-# tree; the first repair after routing (run route_4) put six hold buffers on that tree alone
-# and the router then stalled at 680 markers. Hold is therefore repaired here with scan_en at
-# each mode's value, and with no margin: this extraction read hold within 0.3 ps of sign-off's
-# in route_2, and each rerouted net costs a pass of the router over the whole block.
-set routed_hold_margin 0
-set fast_buffers [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
-set_dont_use $fast_buffers
-foreach {mode scan_enable} {func 0 shift 1} {
-  set_case_analysis $scan_enable [get_ports scan_en]
-  puts "route_repair: hold in mode $mode"
-  report_worst_slack -min
-  repair_timing -hold -hold_margin $routed_hold_margin -allow_setup_violations
-}
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $fast_buffers
-set_dont_use [get_lib_cells $dont_use_cells]
+# hold on the extracted wires
+# No margin: this extraction read hold within 0.3 ps of sign-off's in route_2, and each rerouted
+# net costs a pass of the router over the whole block.
+source flow/repair_hold.tcl
+repair_hold_by_mode 0
 
 # legalize only new and resized cells
 set changed_cells {}

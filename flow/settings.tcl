@@ -53,18 +53,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set place_density 0.60
 set timing_setup_margin 0
 
-# clock tree
-# the srams are clocked ahead of the registers so that their 50 ps input hold is met without
-# hold buffers; the offset is the wanted margin at the fast corner, derates in.
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set sram_clock_offset 70
-set sram_clock_step 25
-set sram_clock_buffer BUFx12_ASAP7_75t_L
-set sram_trunk_step 80
-set root_delay_buffer BUFx4_ASAP7_75t_L
-set aclk_delay_buffer BUFx2_ASAP7_75t_L
-
 # routing stages
 # signals route on M2 to M7 and reach cell pins on M1. Global routing leaves most of M2 and
 # nearly half of M3 to pin access, where route_1's first detailed pass left two thirds of its
@@ -73,12 +61,9 @@ set global_route_layers M2-M7
 set global_route_adjustments {M2 0.60 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set detail_route_bottom_layer M2
 set timing_hold_margin 10
-# Global routing's estimate read hold 32.5 ps better and setup 19 ps worse than the routed
-# wires' extraction in run route_3 (+8.76 against -23.77 ps), and three nets that routing
-# lengthened missed the slew limit in route_2. The repair on the global route therefore keeps
-# a wider hold margin and a slew margin (percent of the limit), and the stage after detailed
-# routing repairs what is left on the extracted wires.
-set route_hold_margin 20
+# three nets that routing lengthened missed the slew limit in route_2, so the repair on the
+# global route keeps a slew margin (percent of the limit), and the stage after detailed routing
+# repairs what is left on the extracted wires.
 set route_slew_margin 20
 set routed_slew_margin 5
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
