@@ -21,7 +21,7 @@ export FLOW_HOME
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report rc-calibration signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
 all: place
 
 # stage keys
@@ -274,6 +274,25 @@ cell-report:
 final-clock-report:
 	CLOCK_DB=6_final openroad -no_init -threads $(REPORT_THREADS) -exit scripts/clock_report.tcl 2>&1 \
 	  | tee $(LOGS)/clock_report_final.log
+
+# global route estimate against the extraction of the routed wires
+# This writes flow/route_rc.tcl from the databases in FLOW_DIR, then estimates again with it.
+RC_DIR := $(FLOW_DIR)/rc_calibration
+RC_RUN ?= route_4
+
+rc-calibration:
+	mkdir -p $(RC_DIR)
+	RC_DB=5_1_global_route RC_OUT=$(RC_DIR)/estimate openroad -no_init -threads $(REPORT_THREADS) \
+	  -exit scripts/rc_calibrate.tcl > $(LOGS)/rc_estimate.log 2>&1
+	RC_DB=5_2_route RC_SPEF=$(FLOW_DIR)/5_2_route.spef RC_OUT=$(RC_DIR)/extracted openroad -no_init \
+	  -threads $(REPORT_THREADS) -exit scripts/rc_calibrate.tcl > $(LOGS)/rc_extracted.log 2>&1
+	$(PYTHON_EXE) scripts/rc_fit.py --estimate $(RC_DIR)/estimate --extracted $(RC_DIR)/extracted \
+	  --spef $(FLOW_DIR)/5_2_route.spef --source "run $(RC_RUN) (5_1_global_route.odb, 5_2_route.odb and 5_2_route.spef)" \
+	  --write flow/route_rc.tcl | tee $(LOGS)/rc_fit.log
+	RC_DB=5_1_global_route RC_FILE=flow/route_rc.tcl RC_OUT=$(RC_DIR)/calibrated openroad -no_init \
+	  -threads $(REPORT_THREADS) -exit scripts/rc_calibrate.tcl > $(LOGS)/rc_calibrated.log 2>&1
+	$(PYTHON_EXE) scripts/rc_compare.py $(RC_DIR)/estimate $(RC_DIR)/extracted | tee $(LOGS)/rc_compare.log
+	$(PYTHON_EXE) scripts/rc_compare.py $(RC_DIR)/calibrated $(RC_DIR)/extracted | tee -a $(LOGS)/rc_compare.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
