@@ -107,16 +107,15 @@ foreach inst [$block getInsts] {
     }
     $paths finish
   }
-  if {[dict exists $found fast min] && [dict exists $found slow max]} {
-    puts $channel [format "%s %.3f %.3f" [$inst getName]/CLK [dict get $found fast min] [dict get $found slow max]]
+  if {![dict exists $found fast min] || ![dict exists $found slow max]} {
+    error "rc_calibrate: [$inst getName]/CLK has no propagated clock"
   }
+  puts $channel [format "%s %.3f %.3f" [$inst getName]/CLK [dict get $found fast min] [dict get $found slow max]]
 }
 close $channel
 
-# wire length by layer
-if {$spef eq ""} {
-  report_wire_length -net [get_nets *] -global_route -verbose -file $output.wires
-} else {
+# routed length by layer
+if {$spef ne ""} {
   report_wire_length -net [get_nets *] -detailed_route -verbose -file $output.wires
 }
 
