@@ -299,8 +299,8 @@ def main():
     if arguments.write:
         c_calibrated, r_calibrated, via_scale = results[arguments.nets]
         with open(arguments.write, "w") as handle:
-            handle.write(f"# written by scripts/rc_fit.py (make rc-calibration) from {arguments.source},"
-                         f" {arguments.nets} nets\n")
+            handle.write(f"# written by scripts/rc_fit.py (make rc-calibration), fitted on {arguments.nets} nets\n")
+            handle.write(f"# from {arguments.source}\n")
             for index, layer in enumerate(LAYERS):
                 handle.write(f"set_layer_rc -layer {layer} -resistance {r_calibrated[index]:.5e}"
                              f" -capacitance {c_calibrated[index]:.5e}\n")
