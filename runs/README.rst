@@ -188,5 +188,16 @@ typical-only views and are estimates.
      - not routed again
      - 0 router markers, 0 judged DRC
      - 26,454 (sign-off, cells and macros)
+   * - `rc_calibration <rc_calibration.rst>`_
+     - route_4's global route estimated again with ``flow/route_rc.tcl`` (outside the flow)
+     - +22.3
+     - not read
+     - +0.8 (fast corner, ``scan_en`` free)
+     - 0 (router)
+     - not routed
+     - 26,638 (global route)
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
+
+The calibration of global routing's parasitic estimate against the extraction is recorded in
+`rc_calibration <rc_calibration.rst>`_.
