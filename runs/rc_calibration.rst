@@ -66,7 +66,9 @@ The estimate's wires are also longer and heavier than the routed ones. Over the 
 both, the estimate uses 540,595 um of wire and the router laid 476,283 um. A quarter of the estimate's length sits on
 M2 where the router used 15%, and the extraction's M2 resistance is 30 ohm/um against the 46 ohm/um of the kit's
 table. The estimate's total capacitance was 1.149 times the extraction's and its total resistance 1.217 times. On clock
-nets the factors were 1.300 and 1.256.
+nets the factors were 1.300 and 1.256. Pin access is not what the estimate misses. Neither side has any wire on M1,
+because the router reaches the pins from M2 through V1, and the estimate counts 658,982 vias against the router's
+666,619.
 
 The ``set_wire_rc -clock -layer M5`` line in ``flow/load.tcl`` has no effect on this estimate. The estimate of every
 net, clock nets included, equals the sum of its per-layer lengths times the layer table, to within 1% at the 10th and
