@@ -196,6 +196,14 @@ typical-only views and are estimates.
      - 0 (router)
      - not routed
      - 26,638 (global route)
+   * - `rc_calibration <rc_calibration.rst>`_, trial
+     - global route and its repair with ``flow/route_rc.tcl`` and a 10 ps hold margin (outside the flow)
+     - +4.4
+     - 0
+     - +10.0
+     - 0 (router)
+     - not routed
+     - 26,259
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

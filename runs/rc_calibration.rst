@@ -166,6 +166,42 @@ The margin holds only with ``flow/route_rc.tcl`` sourced in ``flow/global_route.
 The calibrated session above sourced it at that point and then read the constraints on the placement estimate, as the
 stage does.
 
+Trial of the global route stage
+-------------------------------
+
+The stage was run once outside the flow on route_4's ``4_2_cts_repair.odb``, from a copy of ``flow/global_route.tcl``
+kept in the scratch folder with two lines added after ``source flow/load.tcl``::
+
+  source flow/route_rc.tcl
+  set route_hold_margin 10
+
+Its log::
+
+  before repair
+  worst slack max 4.42
+  worst slack min -18.85
+  [INFO RSZ-0038] Inserted 18 buffers in 9 nets.
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 340 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 340 hold buffers.
+  worst slack max 4.42
+  worst slack min 9.99
+  Design area 26259 um^2 41% utilization.
+
+============================== ================== ==================
+Global route stage             route_4            Trial
+============================== ================== ==================
+hold margin                    20 ps              10 ps, calibrated
+worst setup before repair      -55.89 ps          +4.42 ps
+worst hold before repair       -23.64 ps          -18.85 ps
+hold buffers added             5,516              340
+worst setup, hold after        +2.83, +13.78 ps   +4.42, +9.99 ps
+design area                    26,638 um2         26,259 um2
+stage time                     2,443 s, 8 threads 240 s, 4 threads
+============================== ================== ==================
+
+The trial's database was not routed, so the hold that its routed wires read is not known.
+
 Checks on bad input
 -------------------
 
@@ -182,8 +218,9 @@ With a SPEF that does not exist, in the session and in the fit, and with an empt
 Not checked
 -----------
 
-The flow was not run again with these values, so the number of hold buffers that the narrower margin saves, and the
-hold that the routed wires then read, are not known. The values were fitted and tested on one database, route_4's, and
+The flow was not run past global routing with these values. Detailed routing of the trial, its extraction and the
+repair after routing were not run, because the router needs about 30 GB and 75 minutes, so the hold that the routed
+wires read with 340 hold buffers in place of 5,516 is not known. The values were fitted and tested on one database, route_4's, and
 were not tried on another placement. The remaining clock arrival error and the clock ports' nets were not traced
 further. The comparison used the flow's constraints with ``scan_en`` free, not sign-off's two modes, and one SPEF for
 both corners, as the flow reads it. The ECO database was not examined.
