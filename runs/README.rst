@@ -190,3 +190,5 @@ typical-only views and are estimates.
      - 26,454 (sign-off, cells and macros)
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
+
+Where route_4's clock insertion delay goes is recorded in `clock_tree_1 <clock_tree_1.rst>`_.
