@@ -1,7 +1,11 @@
 source flow/settings.tcl
-
-set final_db [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$flow_dir/6_final.odb"}]
-read_db $final_db
+set input_db [expr {[info exists ::env(CELL_DB)] ? $::env(CELL_DB) : "6_final"}]
+set final_db $flow_dir/$input_db.odb
+if {![file exists $final_db]} {
+  error "cell report: $final_db is missing"
+}
+source flow/load.tcl
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set failures {}
@@ -79,6 +83,484 @@ set unfilled [expr {($row_area - $occupied) / double($micron * $micron)}]
 puts [format "row area not covered by a cell: %.2f um2" $unfilled]
 if {$unfilled > 0.01} {
   fail [format "%.2f um2 of the rows hold no cell" $unfilled]
+}
+
+# parasitics for the hold paths
+# a routed database is timed on the spef that the flow wrote beside it
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set spef $flow_dir/$input_db.spef
+  if {![file exists $spef]} {
+    error "cell report: $input_db is routed but $spef is missing"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_constraints
+sta::worst_slack_cmd min
+
+# liberty arcs
+# the pins that a combinational arc joins to a pin, on its output side (to) or input side (from)
+proc arc_pins {master pin_name side} {
+  if {![info exists ::arc_pins($master,$pin_name,$side)]} {
+    set pins {}
+    set cell [sta::find_liberty_cell $master]
+    if {$cell ne "NULL"} {
+      set other [expr {$side eq "to" ? "from" : "to"}]
+      foreach arc_set [$cell timing_arc_sets] {
+        if {[$arc_set role] eq "combinational" && [[$arc_set $other] bus_name] eq $pin_name} {
+          lappend pins [[$arc_set $side] bus_name]
+        }
+      }
+    }
+    set ::arc_pins($master,$pin_name,$side) [lsort -unique $pins]
+  }
+  return $::arc_pins($master,$pin_name,$side)
+}
+
+proc sequential {master} {
+  if {![info exists ::sequential($master)]} {
+    set ::sequential($master) 0
+    set cell [sta::find_liberty_cell $master]
+    if {$cell ne "NULL"} {
+      foreach arc_set [$cell timing_arc_sets] {
+        if {[string match "*Clk to Q" [$arc_set role]]} {
+          set ::sequential($master) 1
+        }
+      }
+    }
+  }
+  return $::sequential($master)
+}
+
+proc buffer {master} {
+  set cell [sta::find_liberty_cell $master]
+  return [expr {$cell ne "NULL" && [$cell is_buffer]}]
+}
+
+# clock trees traced from the clock ports
+# a cell passes the clock on when its liberty has a combinational arc from the pin the clock
+# enters. Cells that every register of a tree passes form its root chain (the delay buffers), and
+# a cell with its output left open is a dummy load of the tree builder.
+set clock_cells {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "clock [get_name $clock] has no net at [get_full_name $source]"
+      continue
+    }
+    set order {}
+    set children {}
+    set registers_below {}
+    set queue [list [list [$bterm getNet] ""]]
+    while {[llength $queue]} {
+      lassign [lindex $queue 0] net parent
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![$iterm isInputSignal] || [dict exists $clock_cells $name]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set outputs {}
+        if {![[$inst getMaster] isBlock]} {
+          set outputs [arc_pins $master [[$iterm getMTerm] getName] to]
+        }
+        if {![llength $outputs]} {
+          if {$parent ne "" && ![[$inst getMaster] isBlock] && [sequential $master]} {
+            dict incr registers_below $parent
+          }
+          continue
+        }
+        set output [[$inst findITerm [lindex $outputs 0]] getNet]
+        if {$output eq "NULL"} {
+          dict set clock_cells $name "clock dummy load"
+        } elseif {[buffer $master] || [[sta::find_liberty_cell $master] is_inverter]} {
+          dict set clock_cells $name "clock buffer"
+          lappend queue [list $output $name]
+        } else {
+          dict set clock_cells $name "clock gate"
+          lappend queue [list $output $name]
+        }
+        lappend order $name
+        dict lappend children $parent $name
+      }
+    }
+    foreach name [lreverse $order] {
+      if {[dict exists $children $name]} {
+        foreach child [dict get $children $name] {
+          if {[dict exists $registers_below $child]} {
+            dict incr registers_below $name [dict get $registers_below $child]
+          }
+        }
+      }
+    }
+    if {![dict exists $children ""]} {
+      continue
+    }
+    set total [tcl::mathop::+ 0 {*}[lmap child [dict get $children ""] {
+      expr {[dict exists $registers_below $child] ? [dict get $registers_below $child] : 0}
+    }]]
+    if {[dict exists $registers_below ""]} {
+      incr total [dict get $registers_below ""]
+    }
+    set name ""
+    set chain {}
+    while {[dict exists $children $name]} {
+      set next ""
+      foreach child [dict get $children $name] {
+        if {[dict exists $registers_below $child] && [dict get $registers_below $child] == $total &&
+            [dict get $clock_cells $child] eq "clock buffer"} {
+          set next $child
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      dict set clock_cells $next "clock root chain"
+      lappend chain $next
+      set name $next
+    }
+    puts [format "clock %s from port %s: %d cells, %d registers, root chain of %d cells" [get_name $clock] \
+      [get_full_name $source] [llength $order] $total [llength $chain]]
+  }
+}
+
+# kinds
+# hold buffers are told apart by name. repair_timing -hold names its buffers hold<n>, and the
+# flow lets it use RVT cells only, so a cell of that name must be an RVT buffer. Every other
+# buffer outside the clock trees was put in by design or timing repair, port buffers included.
+set cell_kind {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[$master isBlock] || $type eq "CORE_WELLTAP" || $type eq "CORE_SPACER"} {
+    continue
+  }
+  set name [$inst getName]
+  set master_name [$master getName]
+  if {[dict exists $clock_cells $name]} {
+    set kind [dict get $clock_cells $name]
+  } elseif {[regexp {^hold\d+$} $name]} {
+    if {![buffer $master_name] || ![string match *_R $master_name]} {
+      fail "$name is named as a hold buffer but is a $master_name"
+      continue
+    }
+    set kind "hold buffer"
+  } elseif {[sequential $master_name]} {
+    set kind flop
+  } elseif {[buffer $master_name]} {
+    set kind "repair buffer"
+  } else {
+    set kind logic
+  }
+  dict set cell_kind $name $kind
+  set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  dict set instance_area $name $area
+}
+
+# hold buffer classes
+# each hold buffer is classed by the hold path through it with the least slack. The path is
+# followed forward to its end and back to its start, one pin at a time, taking the pin of least
+# hold slack. An end on a scan input (SI, SE) is scan, on an SRAM pin is sram, and a path that
+# ends on an output port or starts on an input port is port. Any other end is a register's data
+# pin (D, or a clock gate's enable).
+proc hold_slack {pin} {
+  set object [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
+  set slack [get_property $object slack_min]
+  if {$slack eq "" || ![string is double $slack] || abs($slack) > 1e6} {
+    return ""
+  }
+  return $slack
+}
+
+proc least_slack {pins} {
+  set best ""
+  set best_slack ""
+  foreach pin $pins {
+    set slack [hold_slack $pin]
+    if {$slack ne "" && ($best_slack eq "" || $slack < $best_slack)} {
+      set best $pin
+      set best_slack $slack
+    }
+  }
+  return $best
+}
+
+proc path_end {iterm} {
+  for {set step 0} {$step < 1000} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set candidates {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend candidates [$bterm getName]
+      }
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend candidates "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    }
+    set pin [least_slack $candidates]
+    if {$pin eq ""} {
+      return ""
+    }
+    if {[string first / $pin] < 0} {
+      return port
+    }
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return sram
+    }
+    set outputs [arc_pins [$master getName] [file tail $pin] to]
+    if {![llength $outputs]} {
+      return [expr {[file tail $pin] in {SI SE} ? "scan" : "register"}]
+    }
+    set output [least_slack [lmap output $outputs {string cat [$inst getName]/$output}]]
+    if {$output eq ""} {
+      return ""
+    }
+    set iterm [$inst findITerm [file tail $output]]
+  }
+  return ""
+}
+
+proc path_start {iterm} {
+  for {set step 0} {$step < 1000} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return sram
+    }
+    if {[sequential [$master getName]]} {
+      return register
+    }
+    set inputs [arc_pins [$master getName] [[$driver getMTerm] getName] from]
+    set input [least_slack [lmap input $inputs {string cat [$inst getName]/$input}]]
+    if {$input eq ""} {
+      return ""
+    }
+    set iterm [$inst findITerm [file tail $input]]
+  }
+  return ""
+}
+
+set hold_class {}
+set hold_path {}
+dict for {name kind} $cell_kind {
+  if {$kind ne "hold buffer"} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set output ""
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set end [path_end $output]
+  set start [path_start $input]
+  if {$end eq "" || $start eq ""} {
+    fail "hold buffer $name has no hold path to class it by"
+    continue
+  }
+  if {$end in {scan sram}} {
+    set class $end
+  } elseif {$end eq "port" || $start eq "port"} {
+    set class port
+  } else {
+    set class register
+  }
+  dict set hold_class $name $class
+  dict set hold_path $name [list $start $end]
+}
+
+# units
+# a flat name keeps the RTL hierarchy as its prefix, grouped at the first level, or at the first
+# two below a generate array (g_lane[1].u_lane_back). Cells whose names lost the hierarchy in
+# synthesis or repair take the unit that most of their loads have, and failing that the unit of
+# their driver. Clock tree cells are a group of their own.
+proc unit_of_name {name} {
+  set parts [split [string map {\\ {}} $name] .]
+  if {[llength $parts] < 2} {
+    return ""
+  }
+  set first [lindex $parts 0]
+  if {[string match {*\[*\]} $first] && [llength $parts] > 2} {
+    return "$first.[lindex $parts 1]"
+  }
+  return $first
+}
+
+set unit {}
+set pending {}
+dict for {name kind} $cell_kind {
+  if {[string match "clock *" $kind]} {
+    dict set unit $name "clock trees"
+    continue
+  }
+  set prefix [unit_of_name $name]
+  if {$prefix ne ""} {
+    dict set unit $name $prefix
+    continue
+  }
+  set loads {}
+  set drivers {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [[$load getInst] getName]
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend drivers [[$driver getInst] getName]
+      }
+    }
+  }
+  dict set pending $name [list $loads $drivers]
+}
+foreach side {0 1 0 1} {
+  while {[dict size $pending]} {
+    set assigned 0
+    dict for {name neighbours} $pending {
+      set votes {}
+      foreach neighbour [lindex $neighbours $side] {
+        if {[dict exists $unit $neighbour] && [dict get $unit $neighbour] ne "clock trees"} {
+          dict incr votes [dict get $unit $neighbour]
+        }
+      }
+      if {![dict size $votes]} {
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $votes]] 0]
+      dict set unit $name $best
+      dict unset pending $name
+      incr assigned
+    }
+    if {$assigned == 0} {
+      break
+    }
+  }
+}
+dict for {name neighbours} $pending {
+  dict set unit $name "top level"
+}
+
+# tables
+proc add {table key column area} {
+  upvar $table rows
+  dict incr rows($key) $column
+  dict incr rows($key) cells
+  set old [expr {[dict exists $rows($key) area] ? [dict get $rows($key) area] : 0.0}]
+  dict set rows($key) area [expr {$old + $area}]
+}
+set kind_order {flop logic "repair buffer" "hold buffer" "clock root chain" "clock buffer" "clock gate" "clock dummy load"}
+dict for {name kind} $cell_kind {
+  if {$kind ni $kind_order} {
+    fail "$name is of kind $kind, which the report does not list"
+  }
+  add by_kind $kind count [dict get $instance_area $name]
+  add by_unit [dict get $unit $name] $kind [dict get $instance_area $name]
+  if {[dict exists $hold_class $name]} {
+    add by_class [dict get $hold_class $name] [lindex [dict get $hold_path $name] 0] [dict get $instance_area $name]
+  }
+}
+
+puts "cells by kind, taps and fill aside:"
+puts [format "  %-18s %7s %11s" kind cells "area (um2)"]
+set total_cells 0
+set total_area 0.0
+foreach kind $kind_order {
+  if {![info exists by_kind($kind)]} {
+    puts [format "  %-18s %7d %11.1f" $kind 0 0]
+    continue
+  }
+  puts [format "  %-18s %7d %11.1f" $kind [dict get $by_kind($kind) cells] [dict get $by_kind($kind) area]]
+  incr total_cells [dict get $by_kind($kind) cells]
+  set total_area [expr {$total_area + [dict get $by_kind($kind) area]}]
+}
+puts [format "  %-18s %7d %11.1f" total $total_cells $total_area]
+set other_rvt 0
+dict for {name kind} $cell_kind {
+  if {$kind eq "repair buffer" && [string match *_R [[[$block findInst $name] getMaster] getName]]} {
+    incr other_rvt
+  }
+}
+puts "RVT buffers outside the clock trees and not named as hold buffers: $other_rvt"
+if {$total_cells != $logic} {
+  fail "kinds hold $total_cells cells, the threshold count $logic"
+}
+
+puts "hold buffers by class, and where their paths start:"
+puts [format "  %-9s %7s %11s %9s %9s %9s" class cells "area (um2)" register sram port]
+foreach class {scan register port sram} {
+  if {![info exists by_class($class)]} {
+    puts [format "  %-9s %7d %11.1f %9d %9d %9d" $class 0 0 0 0 0]
+    continue
+  }
+  set row $by_class($class)
+  set starts {}
+  foreach start {register sram port} {
+    lappend starts [expr {[dict exists $row $start] ? [dict get $row $start] : 0}]
+  }
+  puts [format "  %-9s %7d %11.1f %9d %9d %9d" $class [dict get $row cells] [dict get $row area] {*}$starts]
+}
+
+puts "cells by unit:"
+set columns {flop logic "repair buffer" "hold buffer"}
+puts [format "  %-26s %7s %10s %7s %7s %7s %7s %7s" unit cells "area (um2)" flops logic repair hold clock]
+foreach key [lsort -dictionary [array names by_unit]] {
+  set row $by_unit($key)
+  set values {}
+  foreach column $columns {
+    lappend values [expr {[dict exists $row $column] ? [dict get $row $column] : 0}]
+  }
+  set clock 0
+  foreach column {"clock root chain" "clock buffer" "clock gate" "clock dummy load"} {
+    if {[dict exists $row $column]} {
+      incr clock [dict get $row $column]
+    }
+  }
+  puts [format "  %-26s %7d %10.1f %7d %7d %7d %7d %7d" $key [dict get $row cells] [dict get $row area] {*}$values $clock]
 }
 
 if {[llength $failures] > 0} {
