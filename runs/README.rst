@@ -191,4 +191,5 @@ typical-only views and are estimates.
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 
-Where route_4's clock insertion delay goes is recorded in `clock_tree_1 <clock_tree_1.rst>`_.
+Where route_4's clock insertion delay goes is recorded in `clock_tree_1 <clock_tree_1.rst>`_, and where its cells and
+hold buffers go in `cells_1 <cells_1.rst>`_.
