@@ -5,7 +5,6 @@ if {![file exists $final_db]} {
   error "cell report: $final_db is missing"
 }
 source flow/load.tcl
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set failures {}
@@ -105,6 +104,7 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
+set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 sta::worst_slack_cmd min
