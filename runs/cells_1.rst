@@ -3,7 +3,7 @@ cells_1: where route_4's cells go
 
 The final database of run route_4 (``6_final``) holds 70,119 standard cells with 9,145 um2 of area, beside 6,335
 taps, the fill and 15 SRAMs. This record splits those cells by kind and by unit, and the hold buffers by what they
-protect. The figures come from ``scripts/cell_report.tcl`` as of commit fa85220, run at 4 threads on ``6_final`` as
+protect. The figures come from ``scripts/cell_report.tcl`` as of commit 8ef50b1, run at 4 threads on ``6_final`` as
 it stands, with ``6_final.spef`` read for both corners so that the hold paths can be followed. The run took about
 95 s, most of it to read the SPEF. Counts of hold buffers that start at an SRAM output rest on the SRAMs'
 typical-only views and are estimates.
