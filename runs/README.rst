@@ -209,3 +209,6 @@ The choice of three lanes from the first synthesis is recorded in `lanes <lanes.
 
 The calibration of global routing's parasitic estimate against the extraction is recorded in
 `rc_calibration <rc_calibration.rst>`_.
+
+Where route_4's clock insertion delay goes is recorded in `clock_tree_1 <clock_tree_1.rst>`_, and where its cells and
+hold buffers go in `cells_1 <cells_1.rst>`_.
