@@ -3,16 +3,20 @@ source flow/load.tcl
 set block [ord::get_db_block]
 
 # clock tree
-# the srams are clocked ahead of the registers so that their 50 ps input hold is met without
-# hold buffers; the offset is the wanted margin at the fast corner, derates in.
+# The srams are clocked ahead of the registers so that their 50 ps input hold is met without
+# hold buffers; the offset is the wanted margin at the fast corner, derates in. Their one view
+# reads the same at every corner while the trees slow down, so the offset grows at the slow
+# corner and eats the hold of their read paths. The trunks are SLVT, which reaches the far groups
+# with the fewest delay buffers at the root, and those are SLVT too, whose delay grows least from
+# the fast to the slow corner. A group's own delay buffers are RVT, whose delay grows most.
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_offset 70
 set sram_clock_step 20
 set sram_clock_buffer BUFx16f_ASAP7_75t_SL
 set sram_trunk_step 130
-set sram_delay_buffer BUFx2_ASAP7_75t_L
-set root_delay_buffer BUFx4_ASAP7_75t_L
+set sram_delay_buffer BUFx2_ASAP7_75t_R
+set root_delay_buffer BUFx4_ASAP7_75t_SL
 set aclk_delay_buffer BUFx2_ASAP7_75t_L
 
 # sram clock pins
@@ -156,6 +160,19 @@ proc insert_before {loads master name x y} {
   [$buffer findITerm A] connect $net
   return [$buffer findITerm A]
 }
+# the reverse of insert_before, for a buffer with one load, whose load is returned
+proc remove_before {input} {
+  set buffer [$input getInst]
+  set net [$input getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set load [lindex [lsearch -all -inline -not -exact [$output getITerms] [$buffer findITerm Y]] 0]
+  odb::dbInst_destroy $buffer
+  $load disconnect
+  $load connect $net
+  odb::dbNet_destroy $output
+  return $load
+}
+
 set groups {}
 foreach pin $sram_clock_pins {
   set name [[$pin getInst] getName]
@@ -243,9 +260,12 @@ foreach group [dict keys $groups] {
 detailed_placement
 estimate_parasitics -placement
 
-# register tree delay
-# A group that is still short of the offset with its trunk straight from the port is brought
-# ahead by buffers in series at the register trees' root, after the trunks branch off.
+# offsets
+# Every group ends between the offset and a step above it at the fast corner. A group more than a
+# step over gets a delay buffer at its trunk's head. A group under the offset gives back its last
+# delay buffer, and when it has none, a buffer in series at the register trees' root, after the
+# trunks branch off, brings every group ahead. Legalizing new buffers can move the tree's own, so
+# every round is timed on legal places.
 set root_loads {}
 foreach iterm [$clock_net getITerms] {
   if {![string match sram_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
@@ -254,59 +274,63 @@ foreach iterm [$clock_net getITerms] {
 }
 lassign [[lindex $root_loads 0] getAvgXY] - root_x root_y
 set root_delays 0
-while {1} {
-  set early [register_early fast]
-  set least 1e9
-  foreach group [dict keys $groups] {
-    set least [expr {min($least, [group_offset $group fast $early])}]
+set added 0
+for {set round 1} {1} {incr round} {
+  if {$round > 40} {
+    error "cts: the sram offsets do not settle in 40 rounds"
   }
-  if {$least >= $sram_clock_offset} {
+  set early [register_early fast]
+  set short {}
+  set long {}
+  foreach group [dict keys $groups] {
+    set offset [group_offset $group fast $early]
+    if {$offset < $sram_clock_offset} {
+      lappend short $group
+    } elseif {$offset >= $sram_clock_offset + $sram_clock_step} {
+      lappend long $group
+    }
+  }
+  if {[llength $short]} {
+    set root_needed 0
+    foreach group $short {
+      if {[llength [dict get $delays $group]]} {
+        dict set heads $group [remove_before [dict get $heads $group]]
+        dict set delays $group [lrange [dict get $delays $group] 0 end-1]
+      } else {
+        set root_needed 1
+      }
+    }
+    if {$root_needed} {
+      if {$root_delays >= 6} {
+        error "cts: the srams are short of the offset after $root_delays delay buffers at the root"
+      }
+      set root_loads [list [insert_before $root_loads $root_delay_buffer clk_root_delay_$root_delays $root_x $root_y]]
+      incr root_delays
+    }
+  } elseif {[llength $long]} {
+    foreach group $long {
+      set head [dict get $heads $group]
+      lassign [$head getAvgXY] - x y
+      set head [insert_before [list $head] $sram_delay_buffer sram_delay_${group}_$added $x $y]
+      incr added
+      dict set heads $group $head
+      dict lappend delays $group $head
+    }
+  } else {
     break
   }
-  if {$root_delays >= 6} {
-    error [format "cts: the srams are only %.1f ps ahead after %d delay buffers" $least $root_delays]
-  }
-  set root_loads [list [insert_before $root_loads $root_delay_buffer clk_root_delay_$root_delays $root_x $root_y]]
-  incr root_delays
+  detailed_placement
   estimate_parasitics -placement
 }
-puts [format "cts: %d delay buffers at the register trees' root, srams at least %.1f ps ahead" $root_delays $least]
-
-# sram trunk delay
-# A group more than a step over the offset gets delay buffers at its trunk's head, one a round.
-# The step is longer than a delay buffer at the fast corner, so no group falls under the offset.
-# The register trees do not change, so their arrival is read once.
-set early [register_early fast]
-set open [dict keys $groups]
-while {[llength $open]} {
-  set added {}
-  foreach group $open {
-    if {[group_offset $group fast $early] < $sram_clock_offset + $sram_clock_step} {
-      continue
-    }
-    set head [dict get $heads $group]
-    lassign [$head getAvgXY] - x y
-    set index [llength [dict get $delays $group]]
-    set head [insert_before [list $head] $sram_delay_buffer sram_delay_${group}_$index $x $y]
-    dict set heads $group $head
-    dict lappend delays $group $head
-    lappend added $group
-  }
-  estimate_parasitics -placement
-  foreach group $added {
-    if {[group_offset $group fast $early] < $sram_clock_offset} {
-      error [format "cts: srams of %s fell to %.1f ps ahead with a delay buffer" $group [group_offset $group fast $early]]
-    }
-  }
-  set open $added
-}
-detailed_placement
-estimate_parasitics -placement
+puts "cts: sram offsets settled in $round rounds, $root_delays delay buffers at the register trees' root"
 set early [register_early fast]
 set early_slow [register_early slow]
 foreach group [dict keys $groups] {
   puts [format "cts: srams of %s behind %d trunk delay buffers, %.1f ps ahead of the registers at the fast corner, %.1f at the slow one" \
     $group [llength [dict get $delays $group]] [group_offset $group fast $early] [group_offset $group slow $early_slow]]
+  if {[group_offset $group fast $early] < $sram_clock_offset} {
+    error "cts: srams of $group are less than $sram_clock_offset ps ahead once placed"
+  }
 }
 
 # aclk against clk
