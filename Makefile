@@ -153,37 +153,49 @@ gds: $(FINAL).gds
 eco-gds: $(ECO_FINAL).gds
 
 # hand-off views
-# Each corner's Liberty view is written in a session of its own, and the slow one also writes
-# the abstract LEF. The netlist, SDC, SPEF and DEF come from the finish stage.
-HANDOFF := $(FLOW_DIR)/handoff
-HANDOFF_VIEWS := $(HANDOFF)/perlite_slow.lib $(HANDOFF)/perlite_fast.lib $(HANDOFF)/perlite.lef
+# Each corner's Liberty view and each mode's SDC are written in an openroad session of its own,
+# and the slow session also writes the LEF. The netlist, DEF, SPEF and GDS are copies of the
+# stage's own views. The kit's extraction rules hold one RC corner, so both SPEF files come
+# from one extraction.
+HANDOFF_NAMES := perlite.gds perlite.lef perlite_slow.lib perlite_fast.lib perlite.v perlite_slow.spef \
+  perlite_fast.spef perlite_func.sdc perlite_shift.sdc perlite.def
+HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_lef.py scripts/check_lef.tcl flow/settings.tcl $(TIMING_INPUTS)
 
 define write_handoff
 	@mkdir -p $(LOGS)
-	rm -rf $(3)
-	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DB=$(1) HANDOFF_SDC=$(2) HANDOFF_DIR=$(3) \
-	    /usr/bin/time -f "handoff_$(1)_$$corner %e s" -a -o $(TIMES) \
-	    openroad -no_init -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$(1)_$$corner.log; \
+	rm -rf $(4)
+	for view in slow fast func shift; do \
+	  HANDOFF_VIEW=$$view HANDOFF_DB=$(1) HANDOFF_SDC_FUNC=$(2) HANDOFF_SDC_SHIFT=$(3) HANDOFF_DIR=$(4) HANDOFF_REVISION=$(5) \
+	    /usr/bin/time -f "handoff_$(1)_$$view %e s" -a -o $(TIMES) \
+	    openroad -no_init -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$(1)_$$view.log; \
 	done
-	@for view in $(4); do test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; done
+	cp $(FLOW_DIR)/$(1).gds $(4)/perlite.gds
+	cp $(FLOW_DIR)/$(1).v $(4)/perlite.v
+	cp $(FLOW_DIR)/$(1).def $(4)/perlite.def
+	for corner in slow fast; do cp $(FLOW_DIR)/$(1).spef $(4)/perlite_$$corner.spef; done
+	@for name in $(HANDOFF_NAMES); do test -s $(4)/$$name || { echo "handoff: $(4)/$$name is missing or empty"; exit 1; }; done
+	HANDOFF_LEF=$(4)/perlite.lef HANDOFF_DEF=$(4)/perlite.def \
+	  openroad -no_init -threads $(THREADS) -exit scripts/check_lef.tcl 2>&1 | tee $(LOGS)/check_lef_$(1).log
 endef
 
+HANDOFF := $(FLOW_DIR)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
+
 $(STAMPS)/handoff.key: $(STAMPS)/finish.key FORCE
-	$(call update_key,$(STAMPS)/finish.key flow/handoff.tcl flow/settings.tcl $(TIMING_INPUTS),)
+	$(call update_key,$(STAMPS)/finish.key $(HANDOFF_INPUTS),6_final base constraints/perlite_func.sdc constraints/perlite_shift.sdc)
 
 $(HANDOFF_VIEWS) &: $(STAMPS)/handoff.key $(FINAL).gds
-	$(call write_handoff,6_final,constraints/perlite_flow.sdc,$(HANDOFF),$(HANDOFF_VIEWS))
+	$(call write_handoff,6_final,constraints/perlite_func.sdc,constraints/perlite_shift.sdc,$(HANDOFF),base)
 
-# the ECO's views come from its functional constraints, with scan_en held at 0
+# the ECO moves only the functional clocks
 ECO_HANDOFF := $(FLOW_DIR)/handoff_eco
-ECO_HANDOFF_VIEWS := $(ECO_HANDOFF)/perlite_slow.lib $(ECO_HANDOFF)/perlite_fast.lib $(ECO_HANDOFF)/perlite.lef
+ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_NAMES))
 
 $(STAMPS)/eco_handoff.key: $(STAMPS)/eco.key FORCE
-	$(call update_key,$(STAMPS)/eco.key flow/handoff.tcl flow/settings.tcl $(TIMING_INPUTS) $(ECO_SDC_FILES),)
+	$(call update_key,$(STAMPS)/eco.key $(HANDOFF_INPUTS) $(ECO_SDC_FILES),7_eco eco eco/perlite_func.sdc constraints/perlite_shift.sdc)
 
 $(ECO_HANDOFF_VIEWS) &: $(STAMPS)/eco_handoff.key $(ECO_FINAL).gds
-	$(call write_handoff,7_eco,eco/perlite_func.sdc,$(ECO_HANDOFF),$(ECO_HANDOFF_VIEWS))
+	$(call write_handoff,7_eco,eco/perlite_func.sdc,constraints/perlite_shift.sdc,$(ECO_HANDOFF),eco)
 
 handoff: $(HANDOFF_VIEWS)
 eco-handoff: $(ECO_HANDOFF_VIEWS)
