@@ -161,10 +161,12 @@ for {set level $bottom} {$level <= $top} {incr level} {
     }
   }
   set open 0
+  set points 0
   foreach part $inside {
     lassign $part x0 y0 x1 y1
     for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
       for {set y [expr {$y0 + $step / 2}]} {$y < $y1} {incr y $step} {
+        incr points
         set key [expr {$x / $bin}],[expr {$y / $bin}]
         set covered 0
         if {[dict exists $bins $key]} {
@@ -183,10 +185,10 @@ for {set level $bottom} {$level <= $top} {incr level} {
     }
   }
   if {$open} {
-    puts "FAIL M$level: $open of the L's sample points have no obstruction"
+    puts "FAIL M$level: $open of $points points of the L have no obstruction"
     incr failures
   } else {
-    puts "M$level: the L is obstructed"
+    puts "M$level: $points points of the L obstructed"
   }
 }
 
