@@ -200,6 +200,40 @@ $(ECO_HANDOFF_VIEWS) &: $(STAMPS)/eco_handoff.key $(ECO_FINAL).gds
 handoff: $(HANDOFF_VIEWS)
 eco-handoff: $(ECO_HANDOFF_VIEWS)
 
+# port timing of the liberty views against the netlist and its routed wires
+# A small top drives and loads the ports as the block's constraints do. The netlist is timed
+# with the block's derates and without them, and the view as it stands and with the same
+# derates set in the top. The tables are read as the hand-off folder stands, so a missing view
+# fails here and never starts the flow.
+PORTS_DIR := $(FLOW_DIR)/handoff_ports
+PORT_RUNS := netlist:1:netlist netlist:0:netlist_plain liberty:0:liberty liberty:1:liberty_derated
+
+define compare_ports
+	@mkdir -p $(PORTS_DIR)/$(1) $(LOGS)
+	for corner in slow fast; do \
+	  for run in $(PORT_RUNS); do \
+	    IFS=: read view derate name <<< "$$run"; \
+	    PORT_VIEW=$$view PORT_DERATE=$$derate PORT_CORNER=$$corner HANDOFF_DIR=$(2) PORT_CLOCKS=$(3) \
+	      PORT_OUT=$(PORTS_DIR)/$(1)/$${name}_$$corner.txt \
+	      sta -no_init -threads $(REPORT_THREADS) -exit scripts/port_timing.tcl > $(LOGS)/ports_$(1)_$${name}_$$corner.log 2>&1 \
+	      || { tail -5 $(LOGS)/ports_$(1)_$${name}_$$corner.log; exit 1; }; \
+	  done; \
+	  for pair in netlist_plain:liberty netlist:liberty netlist:liberty_derated; do \
+	    IFS=: read reference name <<< "$$pair"; \
+	    echo "$(1), $$corner corner, $$name against $$reference"; \
+	    $(PYTHON_EXE) scripts/port_compare.py $(PORTS_DIR)/$(1)/$${reference}_$$corner.txt \
+	      $(PORTS_DIR)/$(1)/$${name}_$$corner.txt | tee $(PORTS_DIR)/$(1)/$${name}_$${reference}_$$corner.txt; \
+	  done; \
+	done
+endef
+
+.PHONY: handoff-ports eco-handoff-ports
+handoff-ports:
+	$(call compare_ports,base,$(HANDOFF),constraints/clocks_func.sdc)
+
+eco-handoff-ports:
+	$(call compare_ports,eco,$(ECO_HANDOFF),eco/clocks_func.sdc)
+
 # reports and checks
 # These read the databases as they stand and never start the flow, because the thread count is
 # part of the synthesis key and a report run at another count would rebuild every stage.
