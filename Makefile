@@ -203,8 +203,9 @@ eco-handoff: $(ECO_HANDOFF_VIEWS)
 # port timing of the liberty views against the netlist and its routed wires
 # A small top drives and loads the ports as the block's constraints do. The netlist is timed
 # with the block's derates and without them, and the view as it stands and with the same
-# derates set in the top. The tables are read as the hand-off folder stands, so a missing view
-# fails here and never starts the flow.
+# derates set in the top. Each mode's written SDC is then read back on the netlist and SPEF.
+# The hand-off folder is read as it stands, so a missing view fails here and never starts the
+# flow.
 PORTS_DIR := $(FLOW_DIR)/handoff_ports
 PORT_RUNS := netlist:1:netlist netlist:0:netlist_plain liberty:0:liberty liberty:1:liberty_derated
 
@@ -224,6 +225,11 @@ define compare_ports
 	    $(PYTHON_EXE) scripts/port_compare.py $(PORTS_DIR)/$(1)/$${reference}_$$corner.txt \
 	      $(PORTS_DIR)/$(1)/$${name}_$$corner.txt | tee $(PORTS_DIR)/$(1)/$${name}_$${reference}_$$corner.txt; \
 	  done; \
+	done
+	for mode in func shift; do \
+	  HANDOFF_DIR=$(2) SDC_MODE=$$mode sta -no_init -threads $(REPORT_THREADS) -exit scripts/sdc_timing.tcl \
+	    > $(LOGS)/sdc_$(1)_$$mode.log 2>&1 || { tail -5 $(LOGS)/sdc_$(1)_$$mode.log; exit 1; }; \
+	  grep '^sdc_timing:' $(LOGS)/sdc_$(1)_$$mode.log; \
 	done
 endef
 
