@@ -1,8 +1,8 @@
 source flow/settings.tcl
 
 # one view a session
-# With both corners loaded, write_timing_model gives the fast view the slow corner's
-# clock-to-output, so a Liberty session reads only the corner that it writes. A mode's SDC is
+# with both corners loaded, write_timing_model gives the fast view the slow corner's
+# clock-to-output, so a liberty session reads only the corner that it writes. A mode's SDC is
 # written with both corners, as the flow times it.
 set view $::env(HANDOFF_VIEW)
 set final $::env(HANDOFF_DB)
@@ -33,7 +33,7 @@ set ::clock_tree_built 1
 file mkdir $handoff_dir
 
 # mode constraints
-# The port budgets are counted from a register near the clock's mean arrival, which the SDC
+# the port budgets are counted from a register near the clock's mean arrival, which the SDC
 # finds on the built tree, so the written file names that register's clock pin.
 if {$view in {func shift}} {
   read_sdc $::env(HANDOFF_SDC_[string toupper $view])
@@ -49,7 +49,7 @@ proc set_driving_cell {args} {}
 read_sdc $::env(HANDOFF_SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-# scan_en is left free, so that the view holds the shift paths beside the functional ones.
+# scan_en is left free, so that the view holds the shift paths beside the functional ones
 unset_case_analysis [get_ports scan_en]
 
 # liberty and abstract

@@ -3,7 +3,7 @@ import re
 import sys
 from decimal import Decimal
 
-# The abstract from write_abstract_lef is generated, so it is redrawn here on every run and
+# the abstract from write_abstract_lef is generated, so it is redrawn here on every run and
 # never edited by hand. LEF gives a macro a rectangular SIZE only, and the kit's technology
 # LEF leaves its OVERLAP layer commented out, so the L is described by obstructions alone.
 
