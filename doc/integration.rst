@@ -1,10 +1,44 @@
 Perlite-ACL integration notes
 =============================
 
-Perlite-ACL is delivered as one flat hard block with a fixed L-shaped outline. The DPU uses two copies, one for each 200G
-pipeline. The north-east quarter of the bounding box is left out of the block for the connection-tracking block, so the
-outline has six corners. Keys arrive from the parser on the west edge, results leave for the action stage on the east edge
-below the notch, and the AXI4-Lite port, the clocks and the scan ports are on the south edge.
+Perlite-ACL is delivered as one flat hard block, ``perlite``, with a fixed L-shaped outline. The DPU uses two copies, one for
+each 200G pipeline. The north-east quarter of the bounding box is left out of the block for the connection-tracking block, so
+the outline has six corners. Keys arrive from the parser on the west edge, results leave for the action stage on the east edge
+below the notch, and the AXI4-Lite port, the clocks and the scan ports are on the south edge. The block ships in two
+revisions, the base at a 1,040 ps core clock and the timing ECO at 1,000 ps, with the same outline, pins, macros, power grid
+and clock tree.
+
+Unless a figure names another source, it comes from run route_4 (the base, ``6_final.odb``) or run eco_1 (the ECO,
+``7_eco.odb``). The hand-off views and their checks come from run handoff_1 on those databases. Figures that involve the
+SRAMs rest on their typical-only views and are estimates. The clock latencies and scan chain lengths belong to route_4 and
+change with any rebuild of the base.
+
+Views
+-----
+
+``make handoff`` writes the base's views into ``handoff/`` of the build folder, and ``make eco-handoff`` writes the ECO's into
+``handoff_eco/``. Both folders hold the same file names. Each target fails when a view is missing or empty, or when the LEF
+check below fails.
+
+================================= ========================================================================================
+File                              Contents and origin
+================================= ========================================================================================
+``perlite.gds``                   layout, streamed by KLayout from the final DEF with the kit's cell layouts and fill. The
+                                  SRAMs are references without layout, because the kit has none.
+``perlite.lef``                   abstract from ``write_abstract_lef``, with its obstructions redrawn over the L by
+                                  ``flow/handoff_lef.py`` (see Outline and notch)
+``perlite_slow.lib``,             timing views from ``write_timing_model`` on the final database and its extracted wires,
+``perlite_fast.lib``              each corner in an openroad session of its own (see Port timing)
+``perlite.v``                     netlist from the final database, with tap and fill cells and without supply connections
+``perlite_slow.spef``,            extracted wires of the routed block (OpenRCX). The kit's extraction rules hold one RC
+``perlite_fast.spef``             corner, so both files come from the same extraction.
+``perlite_func.sdc``,             each mode's constraints, read on the final database with the clock tree built and written
+``perlite_shift.sdc``             by ``write_sdc``, so that they stand alone
+``perlite.def``                   placement and routing
+================================= ========================================================================================
+
+Each Liberty view is written in a session that reads only its own corner. With both corners loaded, ``write_timing_model``
+gave the fast view the slow corner's clock-to-output.
 
 Clocks
 ------
@@ -17,46 +51,219 @@ Port            SDC clock           Base period  ECO period   Source
                                                               aligned with ``clk``
 =============== =================== ============ ============ =================================================
 
-The two clocks must come from one divider with balanced insertion to the block's pins, because every path between them is
-timed as a synchronous path of one ``clk`` period and no synchronizer is used. The skew between the two pins counts against
-that budget. In scan shift both clocks run at 10 ns.
+Every path between the two clocks is timed as a synchronous path of one ``clk`` period, and no synchronizer is used. The two
+clocks must therefore come from one divider with their rising edges aligned at the block's pins. The block was signed off with
+both edges at time zero at its pins, so any skew between ``clk`` and ``s_axi_aclk`` at the pins is taken from the slack of the
+crossing paths. The AXI4-Lite port is captured and launched by ``aclk`` registers only, so the top must time it on
+``s_axi_aclk``, not on ``clk``. In scan shift both clocks run at 10 ns.
 
-Resets
-------
+The block's own trees add the latencies below from each clock pin to the register clock pins (``make final-clock-report`` on
+route_4). The ECO leaves the clock tree as it is, which its sign-off's frozen check confirmed, so they hold for eco_1 too.
 
-Both resets are synchronous and active low. ``rst_n`` is timed on ``clk`` and must arrive within 30% of the period after the
-clock edge, because it fans out to every core register and also reaches ``key_ready`` through one gate. ``s_axi_aresetn`` is
-timed on ``aclk`` with the AXI4-Lite budget. Either
-reset may be applied alone at any time, and the effect of each is given in spec.rst. After a scan shift both resets must be
-applied.
+====== ======== ====== ========= ======== ======== =========
+Clock  Corner   Sinks  Mean (ps) Min (ps) Max (ps) Skew (ps)
+====== ======== ====== ========= ======== ======== =========
+clk    slow     8,598  582.7     526.4    633.7    107.3
+clk    fast     8,598  334.1     302.4    382.2    79.8
+aclk   slow     130    627.5     622.7    632.6    9.9
+aclk   fast     130    350.2     345.4    354.6    9.2
+====== ======== ====== ========= ======== ======== =========
 
-Port budgets
-------------
+The ``aclk`` tree is balanced to the ``clk`` tree at the crossing registers, and its mean arrival is 44.8 ps (slow) and 16.1 ps
+(fast) later than that of ``clk``. The SRAM clock pins are clocked ahead of the registers, by 123.4 to 185.9 ps at the slow
+corner and 73.9 to 95.7 ps at the fast corner, so that the SRAMs' input hold is met without hold buffers.
 
-The budgets are counted from the mean clock arrival at the block's registers. Input and output delays are fractions of the
-period of the clock that times the port.
+Port timing
+-----------
+
+The block's SDC counts its port budgets from the mean clock arrival at its registers. In the written SDC each input and output
+delay therefore names the clock pin of the register nearest that mean.
 
 ============== ================== =================== =================== ==========================
 Ports          Clock              External share      Inside the block    Inside, ECO
 ============== ================== =================== =================== ==========================
 ``key_*``      ``clk``            45%                 572 ps              550 ps
+``rst_n``      ``clk``            30%                 728 ps              700 ps
 ``res_*``      ``clk``            40%                 624 ps              600 ps
 ``s_axi_*``    ``aclk``           50%                 1,040 ps            1,000 ps
+``scan_*``     ``clk``, ``aclk``  50%                 520 ps, 1,040 ps    500 ps, 1,000 ps
 ============== ================== =================== =================== ==========================
 
-Every input is driven by a ``BUFx2`` and every output drives 4 fF, and 10 fF on the AXI4-Lite port.
+Every input is driven by a ``BUFx2`` and every output drives 4 fF, and 10 fF on the AXI4-Lite port. ``scan_in[7]`` and
+``scan_out[7]`` belong to ``aclk``, the other scan ports to ``clk``.
 
-Pins and supplies
+The Liberty views count from the clock edge at the block's clock pins instead. Their arcs include the block's clock tree, so an
+input needs a hold time of about 400 ps after the edge at ``clk`` at the slow corner, and an output changes about 740 ps after
+it. Both are met when the top balances its clock tree to the block's registers, not to its clock pins. The insertion delay that
+the top's clock tree must allow for is the ``max_clock_tree_path`` of each clock pin in the view.
+
+=========================== ============================================= =========================================
+Item                        In the Liberty views                          Left to the top
+=========================== ============================================= =========================================
+clock tree                  the block's propagated trees from ``clk`` and its own latency to the clock pins
+                            ``s_axi_aclk`` inside every arc, and a
+                            minimum and maximum clock tree path on each
+                            clock pin
+derates                     none                                          its own derates and the margins below
+clock uncertainty           none                                          its own
+early clock-to-output       the late arc stands for both                  the hold margin below
+input transition            setup and hold at an ideal transition         the margins below
+pin capacitance             the capacitance of each pin's net inside the  nothing, a timer adds it to the load
+                            block
+modes                       functional and shift paths, ``scan_en`` free  the case of ``scan_en`` in each mode
+corners                     slow (SS, 0.63 V, 100 C) and fast (FF,
+                            0.77 V, 0 C), with the SRAMs' typical view
+                            at both
+=========================== ============================================= =========================================
+
+The clock tree paths give the insertion delay of each clock pin (rising edge, run handoff_1). The minimum at ``clk`` is set
+by the SRAM clock pins, which are clocked ahead of the registers.
+
+============== ======== ========= =========
+Pin            Corner   Min (ps)  Max (ps)
+============== ======== ========= =========
+``clk``        slow     306.4     613.5
+``clk``        fast     192.6     376.1
+``s_axi_aclk`` slow     575.3     607.7
+``s_axi_aclk`` fast     327.9     347.6
+============== ======== ========= =========
+
+Run handoff_1 timed a small top around each view against the same top built from the netlist and SPEF with the block's
+derates. With the top's own derate of 5% on the view, the view flattered the top by at most the figures below, in both
+revisions alike. The top adds them as margin at the block's ports, or times the block's interfaces from the netlist, the SPEF
+and the written SDC.
+
+=============================== ========== ==========
+Check at the block's ports      Slow (ps)  Fast (ps)
+=============================== ========== ==========
+input setup                     50.2       31.4
+input hold                      49.4       25.9
+output, late arrival            0.9        0.0
+output, early arrival           61.3       32.8
+=============================== ========== ==========
+
+``make handoff-ports`` and ``make eco-handoff-ports`` repeat this comparison and read each mode's written SDC back on the
+netlist and SPEF. The functional SDC gave the sign-off slack again, +18.1 ps for setup and +5.8 ps for hold on route_4, and
++11.2 ps and +5.8 ps on eco_1.
+
+Resets
+------
+
+====================== ============= ================================ ========================================
+Port                   Clock         Active                           Clears
+====================== ============= ================================ ========================================
+``rst_n``              ``clk``       low, synchronous                 contexts, pipelines, sorted lists, staging
+                                                                      and control registers and counters, not
+                                                                      the SRAM contents
+``s_axi_aresetn``      ``aclk``      low, synchronous                 the AXI front end only
+====================== ============= ================================ ========================================
+
+The block has no reset synchronizer, so the top must assert and release each reset synchronously to its own clock, inside the
+budgets above. At power-up, and after every scan shift, both resets are asserted with both clocks running and are held for at
+least eight ``clk`` cycles, as the four-state reset simulation does (``make reset-sim``, passed on both final databases). They
+may be released in either order. Afterwards each reset may be applied alone at any time, with the effects given in spec.rst.
+The AXI reset must last at least two ``aclk`` edges, because the front end clears its ready and valid registers at the first
+edge and the rest at the second. The key port accepts a key at the first ``clk`` edge with ``rst_n`` high, and the AXI ready
+outputs rise within eight ``clk`` cycles of it.
+
+Scan
+----
+
+The block has full scan with eight chains of ``SDFHx1`` flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+``scan_en`` selects shift for every chain and also holds every clock gate open. In shift both clocks run at 10 ns (100 MHz)
+with ``scan_en`` at 1, and in functional operation ``scan_en`` must be held at 0. SRAM contents are lost in a shift, and both
+resets must follow it. The chain lengths below come from the floorplan check on route_4's final database, and the ECO's chains
+are the same.
+
+====== ====== ====== ==========================
+Chain  Clock  Flops  Data at ``scan_out``
+====== ====== ====== ==========================
+0, 1   clk    1,229  inverted
+2 to 6 clk    1,228  as shifted in
+7      aclk   130    as shifted in
+====== ====== ====== ==========================
+
+``SDFHx1`` has only an inverted output, so a chain of odd length inverts its data. A full load takes 1,229 shift cycles.
+
+Supplies and power grid
+-----------------------
+
+``VDD`` and ``VSS`` are pins on M9. Each has 14 straps, 1.6 um wide, at a 21.6 um pitch along the x axis (``VSS`` from
+x = 2.28 um, ``VDD`` from x = 5.48 um). The seven straps of each net west of the notch run the full height of the block, and
+the seven below the notch end at y = 112.4 um. Inside the block they feed straps on M7 and M8 at the same pitch, straps on M5
+and M6 at 5.4 um over the cells, and the rails on M1 and M2. Signals use M1 to M7 only. The top level must connect its grid
+to every strap.
+
+The static IR-drop limit of 3% per rail is the block's share. Run route_4 took 1.58% (estimate) of it, with ideal supplies on
+the M9 pins, at 91.1 mW (estimate) in the sustained workload. The ECO draws 93.3 mW (estimate) and passed the same check, whose
+figure was not recorded. The drop in the top level's grid up to the M9 pins adds to the block's own.
+
+Outline and notch
 -----------------
 
-============================================ ============================================
-Pins                                         Edge
-============================================ ============================================
-``key_*``, ``rst_n``                         west, lower half
-``res_*``                                    east, below the notch
-``s_axi_*``, ``clk``, ``scan_*``             south, west half
-``VDD``, ``VSS``                             M9 straps over the whole block
-============================================ ============================================
+The die is a polygon with six corners, and the notch is its north-east corner:
 
-Signals use M1 to M7. M8 and M9 are reserved for the power mesh, and the supply pins are on M9. The top level feeds the mesh
-from its bumps. The static IR-drop limit of 3% per rail is the block's share, so any drop in the top level's grid adds to it.
+=============================== ==============================================
+Item                            Block coordinates (um)
+=============================== ==============================================
+bounding box                    (0, 0) to (292.356, 225.180)
+notch                           (147.258, 113.400) to (292.356, 225.180)
+die corners                     (0, 0), (0, 225.180), (147.258, 225.180),
+                                (147.258, 113.400), (292.356, 113.400),
+                                (292.356, 0)
+=============================== ==============================================
+
+LEF gives a macro a rectangular size only, so ``SIZE`` is the bounding box. The kit's technology LEF leaves its ``OVERLAP`` layer
+commented out, so no overlap outline can be given, and the L is described by obstructions alone. M1 to M7 are obstructed over
+the whole L. M8, M9 and the implant and well layers keep the abstract's own shapes, cut to the L. No shape of the block,
+obstruction or pin, lies in the notch, and no pin lies on the notch walls.
+
+``scripts/check_lef.tcl`` reads the LEF back into OpenROAD with the kit's technology and cell LEFs and checks this. It fails on
+any shape in the notch, on a ``BUFx2`` in the middle of the notch that overlaps a shape on M1 to M9, on any point of the L left
+open on M1 to M7 (sampled every micron), and when two cells at opposite corners of the notch cannot be routed to each other.
+Run handoff_1 gave these results for both revisions, and for the abstract as route_4's hand-off had written it:
+
+=============================================== ====================== ============================================
+Check                                           LEF of this hand-off   abstract as written by ``write_abstract_lef``
+=============================================== ====================== ============================================
+layers with a shape in the notch                0                      20 (M1 to M9, Pad, implant and well layers)
+cell in the notch overlaps the block            on no layer            on M1 to M9
+points of the L open on M1 / M7                 0 / 0                  2,730 / 42,048 of 49,460
+route between cells in the notch                routed, 0 violations   global route fails (GRT-0116)
+=============================================== ====================== ============================================
+
+The top can route across the notch on every layer and place the connection-tracking block there. Note that a placer or
+placement check that takes the macro's size as its footprint sees the notch as taken. OpenROAD's ``check_placement`` reports a
+cell in the notch as an overlap with ``perlite`` (DPL-0005), so the cells and the block placed in the notch must be fixed and
+that overlap waived.
+
+What is not modelled
+--------------------
+
+- The SRAMs have a typical view only, which stands in at both corners. Sign-off derates it by 10%, but the Liberty views of
+  the block carry no derate, so every figure through an SRAM is an estimate.
+- The extraction has one RC corner, and no crosstalk or noise analysis was run.
+- The Liberty views hold timing only, with no power, leakage or pulse-width data.
+- IR drop was analysed with ideal supplies at the block's M9 pins and the typical SRAM power figures.
+- The kit has no antenna rules, so the LEF has no antenna data.
+
+Revisions
+---------
+
+================================== ================================= =================================
+Item                               Base                              ECO
+================================== ================================= =================================
+run and database                   route_4, ``6_final.odb``          eco_1, ``7_eco.odb``
+``clk`` and ``aclk`` periods       1,040 and 2,080 ps                1,000 and 2,000 ps
+shift clocks                       10 ns                             10 ns
+make target and folder             ``make handoff``, ``handoff/``    ``make eco-handoff``, ``handoff_eco/``
+Liberty library names              ``perlite_base_slow``,            ``perlite_eco_slow``,
+                                   ``perlite_base_fast``             ``perlite_eco_fast``
+SLVT cells                         18                                50
+================================== ================================= =================================
+
+The ECO swaps 32 cells to SLVT in place and leaves the outline, pins, macros, grid, clock tree and every wire as they are. Its
+views differ from the base's in the netlist, the DEF, the GDS and the implant shapes of the LEF, and in the clock periods of the
+functional SDC. No swapped cell lies on a port path, so its Liberty views differ from the base's only in the library name and,
+in the slow view, in one clock-tree value by 0.0001 ps. The library name and the ``create_clock`` period in ``perlite_func.sdc`` are therefore
+the plain way to tell the two revisions apart.

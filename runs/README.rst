@@ -188,5 +188,13 @@ typical-only views and are estimates.
      - not routed again
      - 0 router markers, 0 judged DRC
      - 26,454 (sign-off, cells and macros)
+   * - `handoff_1 <handoff_1.rst>`_
+     - hand-off views of route_4 and eco_1, LEF check and port timing of the Liberty views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.

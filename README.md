@@ -70,12 +70,14 @@ Weaknesses found and not yet mended: the hold margin of 20 ps at global route ad
 wires needed far fewer (runs/route_4); an incremental detailed route on the routed database stalled at about 680 M1 and M2
 markers, cause not found, which a later ECO round that adds buffers will meet. The resizer's own threshold swaps, with the
 incremental global route open, take up the wires of the nets on the swapped cells, so the ECO applies its swaps in a
-session of its own (runs/eco_1). `make handoff` wrote the abstract LEF and the slow and fast Liberty
-views from route_4's final database, each corner in a session of its own (`res_valid` 739 ps after the clock at the slow
-corner and 427 ps at the fast one, at the smallest load); the views carry no derates, so hold at the outputs reads
-optimistic to the top, and the LEF is the bounding box with the notch as an obstruction. `make eco-handoff` writes the
-same views for the ECO from its functional constraints (`scan_en` held at 0); `res_valid` is unchanged by the round. The
-ECO's netlist, DEF, SPEF, SDC and GDS are written by `make eco eco-gds`.
+session of its own (runs/eco_1).
+
+`make handoff` and `make eco-handoff` write one folder for each revision with the GDS, the LEF, slow and fast Liberty, the
+netlist, SPEF for each corner, the functional and shift SDC and the DEF (run handoff_1, [runs/handoff_1.rst](runs/handoff_1.rst)).
+The LEF obstructs only the L, so the top can route through the notch. The Liberty views include the block's clock tree but no
+derates and no early clock-to-output, so with its own 5% derate the top must allow up to 50.2 ps at the inputs and 61.3 ps on
+hold at the outputs at the slow corner ([doc/integration.rst](doc/integration.rst)). A placement check that goes by the LEF's
+size, as OpenROAD's does, still sees the notch as taken.
 
 ## Tools
 
@@ -92,8 +94,9 @@ creates a plain folder when it is missing.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
-| `make route`, `make gds`, `make handoff` | clock tree, routing and the repair after it; fill and GDS; abstract LEF and Liberty views |
-| `make eco`, `make eco-gds`, `make eco-handoff` | the timing ECO to 1,000 ps on the routed database, its GDS, and its LEF and Liberty views |
+| `make route`, `make gds`, `make handoff` | clock tree, routing and the repair after it; fill and GDS; the hand-off folder with every view and the LEF check |
+| `make eco`, `make eco-gds`, `make eco-handoff` | the timing ECO to 1,000 ps on the routed database, its GDS, and its hand-off folder |
+| `make handoff-ports`, `make eco-handoff-ports` | port timing of the Liberty views against the netlist and SPEF at both corners, and the written SDC read back |
 | `make signoff` | the whole sign-off run of the base and of the ECO, and the project's own checks on both final databases |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
 | `make dft-selftest` | both simulations on damaged copies of the netlist, where each must fail |
