@@ -155,40 +155,92 @@ gds: $(FINAL).gds
 eco-gds: $(ECO_FINAL).gds
 
 # hand-off views
-# Each corner's Liberty view is written in a session of its own, and the slow one also writes
-# the abstract LEF. The netlist, SDC, SPEF and DEF come from the finish stage.
-HANDOFF := $(FLOW_DIR)/handoff
-HANDOFF_VIEWS := $(HANDOFF)/perlite_slow.lib $(HANDOFF)/perlite_fast.lib $(HANDOFF)/perlite.lef
+# Each corner's Liberty view and each mode's SDC are written in an openroad session of its own,
+# and the slow session also writes the LEF. The netlist, DEF, SPEF and GDS are copies of the
+# stage's own views. The kit's extraction rules hold one RC corner, so both SPEF files come
+# from one extraction.
+HANDOFF_NAMES := perlite.gds perlite.lef perlite_slow.lib perlite_fast.lib perlite.v perlite_slow.spef \
+  perlite_fast.spef perlite_func.sdc perlite_shift.sdc perlite.def
+HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_lef.py scripts/check_lef.tcl flow/settings.tcl $(TIMING_INPUTS)
 
 define write_handoff
 	@mkdir -p $(LOGS)
-	rm -rf $(3)
-	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DB=$(1) HANDOFF_SDC=$(2) HANDOFF_DIR=$(3) \
-	    /usr/bin/time -f "handoff_$(1)_$$corner %e s" -a -o $(TIMES) \
-	    openroad -no_init -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$(1)_$$corner.log; \
+	rm -rf $(4)
+	for view in slow fast func shift; do \
+	  HANDOFF_VIEW=$$view HANDOFF_DB=$(1) HANDOFF_SDC_FUNC=$(2) HANDOFF_SDC_SHIFT=$(3) HANDOFF_DIR=$(4) HANDOFF_REVISION=$(5) \
+	    /usr/bin/time -f "handoff_$(1)_$$view %e s" -a -o $(TIMES) \
+	    openroad -no_init -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$(1)_$$view.log; \
 	done
-	@for view in $(4); do test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; done
+	cp $(FLOW_DIR)/$(1).gds $(4)/perlite.gds
+	cp $(FLOW_DIR)/$(1).v $(4)/perlite.v
+	cp $(FLOW_DIR)/$(1).def $(4)/perlite.def
+	for corner in slow fast; do cp $(FLOW_DIR)/$(1).spef $(4)/perlite_$$corner.spef; done
+	@for name in $(HANDOFF_NAMES); do test -s $(4)/$$name || { echo "handoff: $(4)/$$name is missing or empty"; exit 1; }; done
+	HANDOFF_LEF=$(4)/perlite.lef HANDOFF_DEF=$(4)/perlite.def \
+	  openroad -no_init -threads $(THREADS) -exit scripts/check_lef.tcl 2>&1 | tee $(LOGS)/check_lef_$(1).log
 endef
 
+HANDOFF := $(FLOW_DIR)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
+
 $(STAMPS)/handoff.key: $(STAMPS)/finish.key FORCE
-	$(call update_key,$(STAMPS)/finish.key flow/handoff.tcl flow/settings.tcl $(TIMING_INPUTS),)
+	$(call update_key,$(STAMPS)/finish.key $(HANDOFF_INPUTS),6_final base constraints/perlite_func.sdc constraints/perlite_shift.sdc)
 
 $(HANDOFF_VIEWS) &: $(STAMPS)/handoff.key $(FINAL).gds
-	$(call write_handoff,6_final,constraints/perlite_flow.sdc,$(HANDOFF),$(HANDOFF_VIEWS))
+	$(call write_handoff,6_final,constraints/perlite_func.sdc,constraints/perlite_shift.sdc,$(HANDOFF),base)
 
-# the ECO's views come from its functional constraints, with scan_en held at 0
+# the ECO moves only the functional clocks
 ECO_HANDOFF := $(FLOW_DIR)/handoff_eco
-ECO_HANDOFF_VIEWS := $(ECO_HANDOFF)/perlite_slow.lib $(ECO_HANDOFF)/perlite_fast.lib $(ECO_HANDOFF)/perlite.lef
+ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_NAMES))
 
 $(STAMPS)/eco_handoff.key: $(STAMPS)/eco.key FORCE
-	$(call update_key,$(STAMPS)/eco.key flow/handoff.tcl flow/settings.tcl $(TIMING_INPUTS) $(ECO_SDC_FILES),)
+	$(call update_key,$(STAMPS)/eco.key $(HANDOFF_INPUTS) $(ECO_SDC_FILES),7_eco eco eco/perlite_func.sdc constraints/perlite_shift.sdc)
 
 $(ECO_HANDOFF_VIEWS) &: $(STAMPS)/eco_handoff.key $(ECO_FINAL).gds
-	$(call write_handoff,7_eco,eco/perlite_func.sdc,$(ECO_HANDOFF),$(ECO_HANDOFF_VIEWS))
+	$(call write_handoff,7_eco,eco/perlite_func.sdc,constraints/perlite_shift.sdc,$(ECO_HANDOFF),eco)
 
 handoff: $(HANDOFF_VIEWS)
 eco-handoff: $(ECO_HANDOFF_VIEWS)
+
+# port timing of the liberty views against the netlist and its routed wires
+# A small top drives and loads the ports as the block's constraints do. The netlist is timed
+# with the block's derates and without them, and the view as it stands and with the same
+# derates set in the top. Each mode's written SDC is then read back on the netlist and SPEF.
+# The hand-off folder is read as it stands, so a missing view fails here and never starts the
+# flow.
+PORTS_DIR := $(FLOW_DIR)/handoff_ports
+PORT_RUNS := netlist:1:netlist netlist:0:netlist_plain liberty:0:liberty liberty:1:liberty_derated
+
+define compare_ports
+	@mkdir -p $(PORTS_DIR)/$(1) $(LOGS)
+	for corner in slow fast; do \
+	  for run in $(PORT_RUNS); do \
+	    IFS=: read view derate name <<< "$$run"; \
+	    PORT_VIEW=$$view PORT_DERATE=$$derate PORT_CORNER=$$corner HANDOFF_DIR=$(2) PORT_CLOCKS=$(3) \
+	      PORT_OUT=$(PORTS_DIR)/$(1)/$${name}_$$corner.txt \
+	      sta -no_init -threads $(REPORT_THREADS) -exit scripts/port_timing.tcl > $(LOGS)/ports_$(1)_$${name}_$$corner.log 2>&1 \
+	      || { tail -5 $(LOGS)/ports_$(1)_$${name}_$$corner.log; exit 1; }; \
+	  done; \
+	  for pair in netlist_plain:liberty netlist:liberty netlist:liberty_derated; do \
+	    IFS=: read reference name <<< "$$pair"; \
+	    echo "$(1), $$corner corner, $$name against $$reference"; \
+	    $(PYTHON_EXE) scripts/port_compare.py $(PORTS_DIR)/$(1)/$${reference}_$$corner.txt \
+	      $(PORTS_DIR)/$(1)/$${name}_$$corner.txt | tee $(PORTS_DIR)/$(1)/$${name}_$${reference}_$$corner.txt; \
+	  done; \
+	done
+	for mode in func shift; do \
+	  HANDOFF_DIR=$(2) SDC_MODE=$$mode sta -no_init -threads $(REPORT_THREADS) -exit scripts/sdc_timing.tcl \
+	    > $(LOGS)/sdc_$(1)_$$mode.log 2>&1 || { tail -5 $(LOGS)/sdc_$(1)_$$mode.log; exit 1; }; \
+	  grep '^sdc_timing:' $(LOGS)/sdc_$(1)_$$mode.log; \
+	done
+endef
+
+.PHONY: handoff-ports eco-handoff-ports
+handoff-ports:
+	$(call compare_ports,base,$(HANDOFF),constraints/clocks_func.sdc)
+
+eco-handoff-ports:
+	$(call compare_ports,eco,$(ECO_HANDOFF),eco/clocks_func.sdc)
 
 # reports and checks
 # These read the databases as they stand and never start the flow, because the thread count is

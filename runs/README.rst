@@ -205,6 +205,15 @@ typical-only views and are estimates.
      - not routed
      - 26,259
 
+   * - `handoff_1 <handoff_1.rst>`_
+     - hand-off views of route_4 and eco_1, LEF check and port timing of the Liberty views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 
 The calibration of global routing's parasitic estimate against the extraction is recorded in
