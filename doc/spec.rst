@@ -361,20 +361,38 @@ and 0.114 um). Signals route on M1 to M7.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` register tree is balanced across the L from a root in the hub. The SRAM clock pins are clocked ahead of the
-register tree's mean arrival, so that their 50 ps input hold (55 ps with the 10% derate) is met without hold buffers on their
-input pins. The offset is set to at least 70 ps at the fast corner with derates, which is about 100 ps at the slow corner. The
-paths into the SRAMs lose that time and the read paths gain it, which the D1 and B3 stages can afford. The ``aclk`` tree is
-balanced to the ``clk`` tree at the crossing registers. Clock wires are estimated and routed on M4 to M7.
+The ``clk`` register trees are built by the tree builder from the clock port, with the SRAM clock pins taken off the net and
+the levels balanced across the clock gates. The SRAMs form six groups: the four way macros of each lane, and each lane's
+descriptor macro. Each group has a trunk of its own from the clock port, with SLVT ``BUFx16f`` buffers at most 130 um apart,
+and a buffer in front of each SRAM clock pin.
+
+The SRAM clock pins are clocked ahead of the registers' mean early arrival, so that their 50 ps input hold (55 ps with the
+10% derate) is met without hold buffers on their input pins. Every group ends 70 to 90 ps ahead at the fast corner, derates
+in. A group further ahead takes RVT ``BUFx2`` delay buffers at its trunk's head. Only where a group cannot reach 70 ps
+straight from the port are SLVT ``BUFx4`` buffers put in series at the register trees' root, after the trunks branch off.
+The SRAMs' one view reads the same at every corner, while the trees slow down, so the offset is larger at the slow corner,
+and the SRAMs' read paths lose that much hold margin. RVT delays grow more than the register trees from the fast to the
+slow corner, and SLVT delays less, which keeps the slow-corner offset of the near groups close to 100 ps. The far way
+groups of lanes 1 and 2, whose clock pins lie more than 300 um of wire from the port, have no delay of their own and reach
+about 150 to 180 ps at the slow corner. The paths into the SRAMs lose the offset and the read paths gain it, which the D1
+and B3 stages can afford.
+
+The ``aclk`` tree is balanced to the ``clk`` tree by ``BUFx2`` buffers in series at its root. Clock wires are estimated and
+routed on M4 to M7.
 
 Scan and thresholds
 ~~~~~~~~~~~~~~~~~~~
 
-After synthesis every flop is swapped for the kit's ``SDFHx1`` scan flop, and after global placement the chains are stitched
-by location. The seven ``clk`` chains are balanced and the ``aclk`` flops form chain 7. ``SDFHx1`` has only an inverted output,
-so a chain of odd length inverts its data. LVT is used for the flops, the clock tree and most logic. SLVT is used only where
-repair needs it and is kept at or below 25% of cells in the base, leaving room under the specification's 35% for the ECO. RVT
-serves the hold buffers.
+After synthesis every flop is swapped for the kit's ``SDFHx1`` scan flop. After global placement the chains are stitched by
+location, so that placement and repair see them. Once the clock trees stand they are stitched again from the trees' leaves.
+The leaves of each clock are taken in a serpentine of their centres and cut into chains of balanced length, seven on
+``clk`` and one (chain 7) on ``aclk``. Within a chain the leaves follow from the latest clock arrival at the fast corner to
+the earliest, and the flops of a leaf follow each other, so every link between leaves launches no earlier than it captures
+and shift needs no hold buffers. No chain ends on the first register of a crossing. ``SDFHx1`` has only an inverted output,
+so a chain of odd length inverts its data. LVT is used for the flops, the clock tree and most logic. SLVT is used for the
+SRAM clock trunks and the register trees' root delay, and otherwise only where repair needs it, and is kept at or below 25%
+of cells in the base, leaving room under the specification's 35% for the ECO. RVT serves the hold buffers and the SRAM
+trunks' delay buffers.
 
 Timing budgets
 ~~~~~~~~~~~~~~
