@@ -15,6 +15,12 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 
 ## Status
 
+The flow has changed since the sign-off below: the scan chains are stitched again on the built clock tree, the SRAM clock
+trunks run from the port with fewer delay buffers at the register root, hold is repaired with `scan_en` at each mode's
+value, and global routing's estimate is calibrated on an extraction ([runs/rc_calibration.rst](runs/rc_calibration.rst)).
+The base is being rebuilt with these changes (run route_5, [runs/route_5.rst](runs/route_5.rst)), and the current main
+has not yet been signed off. The rest of this section describes the last signed-off revision, commit e0ffdd8.
+
 Both revisions are signed off. `make signoff` from a clean checkout of commit e0ffdd8 ran the whole
 `signoff run signoff/perlite.toml` on the base at 1,040 ps and `signoff run signoff/perlite_eco.toml` on the ECO at
 1,000 ps, both modes at the slow, typical and fast corners, and gave SIGNOFF PASS for each (base: 28 checks passed; lock,
