@@ -21,7 +21,7 @@ export FLOW_HOME
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report reroute-check signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
 all: place
 
 # stage keys
@@ -274,6 +274,19 @@ cell-report:
 final-clock-report:
 	CLOCK_DB=6_final openroad -no_init -threads $(REPORT_THREADS) -exit scripts/clock_report.tcl 2>&1 \
 	  | tee $(LOGS)/clock_report_final.log
+
+# detailed route of a few opened nets on a routed database, within a time bound
+# The router's first pass visits the whole block however few nets are open, so this check takes
+# about 26 GB and 40 minutes at 4 threads (run reroute_1) and must not overlap another route.
+REROUTE_DB ?= $(FLOW_DIR)/5_2_route.odb
+REROUTE_NETS ?= 8
+REROUTE_SECONDS ?= 3000
+
+reroute-check:
+	@mkdir -p $(LOGS)
+	REROUTE_DB=$(REROUTE_DB) REROUTE_NETS=$(REROUTE_NETS) REROUTE_SECONDS=$(REROUTE_SECONDS) REROUTE_DIR=$(FLOW_DIR)/reroute \
+	  timeout $$(($(REROUTE_SECONDS) + 600)) openroad -no_init -threads $(REPORT_THREADS) -exit scripts/reroute_check.tcl 2>&1 \
+	  | tee $(LOGS)/reroute_check.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
