@@ -188,5 +188,13 @@ typical-only views and are estimates.
      - not routed again
      - 0 router markers, 0 judged DRC
      - 26,454 (sign-off, cells and macros)
+   * - `reroute_1 <reroute_1.rst>`_
+     - detailed route again on route_4's routed database, no net or 8 nets opened (stopped in the router)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 659 router markers after the first pass, with no net changed
+     - 26,638 (global route, unchanged)
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
