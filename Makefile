@@ -21,7 +21,7 @@ export FLOW_HOME
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report rc-calibration signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report rc-calibration reroute-check signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
 all: place
 
 # stage keys
@@ -347,6 +347,19 @@ rc-calibration:
 	  -threads $(REPORT_THREADS) -exit scripts/rc_calibrate.tcl > $(LOGS)/rc_calibrated.log 2>&1
 	$(PYTHON_EXE) scripts/rc_compare.py $(RC_DIR)/estimate $(RC_DIR)/extracted | tee $(LOGS)/rc_compare.log
 	$(PYTHON_EXE) scripts/rc_compare.py $(RC_DIR)/calibrated $(RC_DIR)/extracted | tee -a $(LOGS)/rc_compare.log
+
+# detailed route of a few opened nets on a routed database, within a time bound
+# The router's first pass visits the whole block however few nets are open, so this check takes
+# about 26 GB and 40 minutes at 4 threads (run reroute_1) and must not overlap another route.
+REROUTE_DB ?= $(FLOW_DIR)/5_2_route.odb
+REROUTE_NETS ?= 8
+REROUTE_SECONDS ?= 3000
+
+reroute-check:
+	@mkdir -p $(LOGS)
+	REROUTE_DB=$(REROUTE_DB) REROUTE_NETS=$(REROUTE_NETS) REROUTE_SECONDS=$(REROUTE_SECONDS) REROUTE_DIR=$(FLOW_DIR)/reroute \
+	  timeout $$(($(REROUTE_SECONDS) + 600)) openroad -no_init -threads $(REPORT_THREADS) -exit scripts/reroute_check.tcl 2>&1 \
+	  | tee $(LOGS)/reroute_check.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -204,7 +204,6 @@ typical-only views and are estimates.
      - 0 (router)
      - not routed
      - 26,259
-
    * - `handoff_1 <handoff_1.rst>`_
      - hand-off views of route_4 and eco_1, LEF check and port timing of the Liberty views
      - n/a
@@ -213,6 +212,14 @@ typical-only views and are estimates.
      - n/a
      - n/a
      - n/a
+   * - `reroute_1 <reroute_1.rst>`_
+     - detailed route again on route_4's routed database, no net or 8 nets opened (stopped in the router)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 659 router markers after the first pass, with no net changed
+     - 26,638 (global route, unchanged)
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 
