@@ -1,36 +1,10 @@
 set input_db 6_final
 source flow/load.tcl
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # threshold swaps chosen by the eco stage
-set wired_before 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr wired_before
-  }
-}
-set swaps [split [string trim [read [open $flow_dir/reports/eco_swaps.txt]]] "\n"]
-foreach swap $swaps {
-  lassign $swap name master new_master
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-    error "eco_apply: $name is not a $master in the base"
-  }
-  if {![$inst swapMaster [$db findMaster $new_master]]} {
-    error "eco_apply: $name cannot take $new_master"
-  }
-}
-set wired_after 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr wired_after
-  }
-}
-puts "eco_apply: [llength $swaps] threshold swaps, $wired_after of $wired_before routed nets keep their wires"
-if {$wired_after != $wired_before} {
-  error "eco_apply: routed wires were lost"
-}
+source flow/swap_masters.tcl
+apply_swaps $flow_dir/reports/eco_swaps.txt eco_apply
 
 # views of the changed block
 write_db $flow_dir/7_eco.odb

@@ -42,16 +42,61 @@ foreach net [$block getNets] {
 }
 
 # repair on extracted parasitics
-# New nets have no extracted parasitics, so the resizer estimates them from placement.
+# New nets have no extracted parasitics, so the resizer estimates them from placement. Setup is
+# repaired by threshold swaps first, because any other change opens nets, and a detailed route on
+# the routed database visits the whole block and met markers on untouched nets (run reroute_1).
 global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin
-repair_timing -setup -setup_margin $timing_setup_margin
+repair_timing -setup -setup_margin $timing_setup_margin -sequence vt_swap -skip_last_gasp
+if {[sta::worst_slack_cmd max] < $timing_setup_margin * 1e-12} {
+  repair_timing -setup -setup_margin $timing_setup_margin
+}
 
 # hold on the extracted wires
-# No margin: this extraction read hold within 0.3 ps of sign-off's in route_2, and each rerouted
-# net costs a pass of the router over the whole block.
+# No margin: this extraction read hold within 0.3 ps of sign-off's in route_2.
 source flow/repair_hold.tcl
 repair_hold_by_mode 0
+
+# threshold swaps only
+# When the repair changed nothing but thresholds, its swaps are applied to the routed database in
+# a session of their own and no net is routed again.
+set swaps {}
+set other_changes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr other_changes
+    continue
+  }
+  lassign [dict get $cells_before $name] master location orient
+  set new_master [[$inst getMaster] getName]
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient] ||
+      [regsub {_ASAP7_75t_(L|SL|R)$} $master {}] ne [regsub {_ASAP7_75t_(L|SL|R)$} $new_master {}]} {
+    incr other_changes
+  } elseif {$new_master ne $master} {
+    lappend swaps [list $name $master $new_master]
+  }
+}
+if {[llength [$block getInsts]] != [dict size $cells_before]} {
+  incr other_changes
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $nets_before [$net getName]] ||
+      [dict get $nets_before [$net getName]] ne [connections $net])} {
+    incr other_changes
+  }
+}
+if {$other_changes == 0} {
+  set swap_file [open $flow_dir/reports/route_repair_swaps.txt w]
+  foreach swap $swaps {
+    puts $swap_file [join $swap " "]
+  }
+  close $swap_file
+  puts "route_repair: [llength $swaps] threshold swaps and no other change"
+  exec openroad -no_init -threads $::env(THREADS) -exit flow/route_swaps.tcl >@ stdout 2>@ stderr
+  exit
+}
+puts "route_repair: $other_changes changes beyond threshold swaps, the changed nets are routed again"
 
 # legalize only new and resized cells
 set changed_cells {}
