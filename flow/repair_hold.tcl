@@ -6,7 +6,7 @@
 proc repair_hold_by_mode {margin} {
   set fast_buffers [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
   set_dont_use $fast_buffers
-  foreach {mode scan_enable} {func 0 shift 1} {
+  foreach {mode scan_enable} {func 0 shift 1 func 0} {
     set_case_analysis $scan_enable [get_ports scan_en]
     puts "hold repair in mode $mode"
     report_worst_slack -min
@@ -15,4 +15,64 @@ proc repair_hold_by_mode {margin} {
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $fast_buffers
   set_dont_use [get_lib_cells $::dont_use_cells]
+}
+
+# hold repair by threshold swaps, for a routed database
+# A cell on the failing path, the launching flop included, takes the next slower threshold (SLVT
+# to LVT, LVT to RVT) in its own outline, so no wire moves. A swap that breaks setup is taken back.
+proc slower_master {master} {
+  set next [dict create SL L L R]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base tag] || ![dict exists $next $tag]} {
+    return ""
+  }
+  return "${base}[dict get $next $tag]"
+}
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc repair_hold_by_swaps {} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach {mode scan_enable} {func 0 shift 1 func 0} {
+    set_case_analysis $scan_enable [get_ports scan_en]
+    for {set round 0} {$round < 50} {incr round} {
+      set path_ends [find_timing_paths -path_delay min -group_path_count 1 -slack_max 0]
+      if {![llength $path_ends]} {
+        break
+      }
+      set endpoint [get_full_name [[lindex $path_ends 0] pin]]
+      set mended 0
+      foreach pin [lreverse [[[lindex $path_ends 0] path] pins]] {
+        if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" ||
+            [[$inst getMaster] getType] ne "CORE" || [clock_cell $inst]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set slower [slower_master $master]
+        if {$slower eq "" || [string match ICG* $master]} {
+          continue
+        }
+        $inst swapMaster [$db findMaster $slower]
+        if {[sta::worst_slack_cmd max] < 0} {
+          $inst swapMaster [$db findMaster $master]
+          continue
+        }
+        incr swapped
+        set mended 1
+        puts "hold swap in mode $mode: [$inst getName] $master to $slower for $endpoint"
+        break
+      }
+      if {!$mended} {
+        puts "hold swap in mode $mode: no cell left to swap on the path to $endpoint"
+        break
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  return $swapped
 }

@@ -45,16 +45,20 @@ foreach net [$block getNets] {
 # New nets have no extracted parasitics, so the resizer estimates them from placement. Setup is
 # repaired by threshold swaps first, because any other change opens nets, and a detailed route on
 # the routed database visits the whole block and met markers on untouched nets (run reroute_1).
+# The slew limit itself is the bar here: in route_5 a margin of 5% buffered a scan link that met
+# its limit by 15.8 ps, and the buffer would have opened nets.
 global_route -start_incremental
-repair_design -slew_margin $routed_slew_margin
+repair_design -slew_margin 0
 repair_timing -setup -setup_margin $timing_setup_margin -sequence vt_swap -skip_last_gasp
 if {[sta::worst_slack_cmd max] < $timing_setup_margin * 1e-12} {
   repair_timing -setup -setup_margin $timing_setup_margin
 }
 
 # hold on the extracted wires
-# No margin: this extraction read hold within 0.3 ps of sign-off's in route_2.
+# No margin: this extraction read hold within 0.3 ps of sign-off's in route_2. Threshold swaps
+# come first, and hold buffers only for what they leave.
 source flow/repair_hold.tcl
+puts "route_repair: [repair_hold_by_swaps] threshold swaps for hold"
 repair_hold_by_mode 0
 
 # threshold swaps only
