@@ -220,6 +220,22 @@ typical-only views and are estimates.
      - not run
      - 659 router markers after the first pass, with no net changed
      - 26,638 (global route, unchanged)
+   * - `route_5 <route_5.rst>`_
+     - global route and its repair (placement estimate calibrated, margin 10 ps)
+     - +5.8
+     - 0
+     - +10.0
+     - 0 (router)
+     - not routed
+     - 26,027
+   * - `route_5 <route_5.rst>`_
+     - detailed route, extraction before the repair after routing
+     - -8.9
+     - -28.3
+     - -5.9 (func mode)
+     - 0 (router)
+     - 0 router markers
+     - 26,027
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

@@ -22,7 +22,7 @@ crossing. On the same placement and tree::
   scan_restitch: chain 0 on clk, 1229 flops on 122 leaf runs, 0 links to a later leaf, 5949 um between flops, inverted 1
 
 The ten misses that remain are at the chains' first flops, whose input delay counts from the registers' mean clock
-arrival. The chains' wire between flops grew from about 4.1 to 5.0 to 7.2 mm a chain.
+arrival. The wire between flops grew from about 4.1 mm a chain to between 5.0 and 7.2 mm.
 
 Hold in each mode
 -----------------
@@ -49,3 +49,116 @@ while the trees slow down, so the offset at the slow corner is what costs hold o
 most from the fast to the slow corner and SLVT delays least, and with them the func-mode hold misses at the slow corner
 before repair fell from 1,245 to 1,020 endpoints on the same placement (LVT delays at both places against this choice).
 The tree builder's ``-balance_levels`` was added for the clock gates, and left the registers' levels as they were.
+
+``scripts/clock_report.tcl`` after the repair that follows the tree (placement parasitics), against cts_3, the same
+stage of route_4's flow::
+
+  clock  corner    sinks  mean (ps)   min (ps)   max (ps)  skew (ps)
+  clk    slow      8598      504.9      455.5      549.5       94.0
+  clk    fast      8598      301.1      273.5      342.7       69.2
+  aclk   slow       130      506.9      504.5      508.8        4.3
+  aclk   fast       130      278.1      275.2      279.9        4.7
+  sram clock offset, slow: 103.2 to 200.1 ps ahead of the registers' mean early arrival of 469.2 ps
+  sram clock offset, fast: 78.2 to 101.4 ps ahead of the registers' mean early arrival of 280.9 ps
+  sram input hold, fast: 2064 inputs timed of 2064, worst 76.2 ps, 0 negative
+
+.. list-table:: Clock trees after the tree's repair, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - cts_3 (route_4)
+     - route_5
+   * - ``clk`` mean insertion, slow / fast (ps)
+     - 636.6 / 359.3
+     - 504.9 / 301.1
+   * - ``clk`` skew, slow / fast (ps)
+     - 94.3 / 75.3
+     - 94.0 / 69.2
+   * - delay buffers at the register root
+     - 6 ``BUFx4`` (LVT)
+     - 4 ``BUFx4`` (SLVT)
+   * - delay buffers on ``aclk``
+     - 27 ``BUFx2``
+     - 19 ``BUFx2``
+   * - SRAM offset, fast (ps)
+     - 75.1 to 137.9
+     - 78.2 to 101.4
+   * - SRAM offset, slow (ps)
+     - 125.6 to 261.4
+     - 103.2 to 200.1
+   * - hold buffers on SRAM inputs
+     - 0
+     - 0
+
+The registers' skew is the tree builder's and barely moved: they still spread over five levels (13 to 17 cells from the
+port), and ``-balance_levels`` did not change that spread. The far way groups set the root delay, and their offset at the
+slow corner is still about 180 ps, because their trunks are mostly wire, whose delay does not grow at the slow corner as
+the register trees' cells do.
+
+Repair after the tree and global route
+--------------------------------------
+
+The repair after the tree holds ``scan_en`` at each mode's value. In the func mode it found 1,159 endpoints under the
+10 ps margin and put in 2,198 hold buffers. The shift mode needed none: its worst hold was +10.01 ps before its repair.
+Route_4's repair at this stage had put in 5,428.
+
+Global routing now estimates with the layer and via values fitted on route_4's extraction (``flow/route_rc.tcl``,
+runs/rc_calibration), and its hold repair keeps the 10 ps margin that the fit left as the remaining difference, where
+route_4 kept 20 ps. Global routing had no overflow::
+
+  Total          5178863       1048305           20.24%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 724074 um
+  before repair
+  worst slack max 7.00
+  worst slack min -12.45
+  hold repair in mode func
+  [INFO RSZ-0046] Found 162 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 155 hold buffers.
+  hold repair in mode shift
+  worst slack min 10.01
+  worst slack max 5.76
+  worst slack min 10.01
+
+The stage took 200 s, against 2,443 s in route_4, which put in 5,516 hold buffers here. ``scripts/cell_report.tcl`` on
+the global-route database counts 2,353 hold buffers by the class of the worst hold path through them::
+
+  class       cells  area (um2)  register      sram      port
+  scan          112         8.2        84         0        28
+  register     1194        87.0       303       891         0
+  port         1047        76.3         0         0      1047
+  sram            0         0.0         0         0         0
+
+Of the register class, 891 sit on paths from the SRAMs' read outputs, which miss hold at the slow corner: the SRAMs'
+typical-only view gives the same 218 ps read at every corner, while the registers' clock comes up to 180 ps later than
+the SRAMs'. The port class holds the key and AXI inputs, whose minimum input delay of 0 counts from the registers' mean
+clock arrival, so every capturing register clocked later than the mean needs the difference as hold delay.
+
+Detailed route
+--------------
+
+The router converged to no marker in 4,755 s at 8 threads (route_4: 4,580 s), with 17,678 markers after its first pass,
+2,459 after the second and 1,617 after the third, and 21, 1, 1 and 0 in its last passes.
+
+Repair after routing
+--------------------
+
+On the extraction of the routed wires, setup was 8.9 ps short on eight SRAM address pins (lane 2's descriptor) and
+func-mode hold 5.9 ps short at the first flops of two chains, whose ``scan_in`` buffer is the only cell on the path::
+
+  before repair
+  worst slack max -8.94
+  worst slack min -5.89
+
+The first version of the stage repaired setup by four threshold swaps, but put one buffer on a scan link that met its
+slew limit by 15.8 ps (the stage kept a 5% slew margin) and three hold buffers. Their 20 nets were opened and routed
+again, and the router met the markers of run reroute_1: 336 after 30% of its first pass over the whole block. It was
+stopped. The stage now keeps the slew limit itself as the bar, and repairs hold first by threshold swaps along the
+failing path: a cell on the path, the launching or capturing flop included, takes the next slower threshold in its own
+outline, and a swap that breaks setup is taken back. On the same routed database four swaps to RVT (two ``scan_in``
+buffers and two flops) met hold in both modes at +0.98 ps, with setup at +4.92 ps, and no hold buffer or reroute was
+needed. When the repair changes nothing but thresholds, its swaps are applied to the routed database in a session of its
+own, as the ECO does, and no net is routed again.
+
+The new procedure went into ``flow/repair_hold.tcl``, which is an input of the repair after the tree and of global
+routing too. Their keys changed, so both stages and the detailed route ran again on the unchanged netlist (cts_repair
+127 s, global route 187 s).

@@ -15,11 +15,29 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 
 ## Status
 
-The flow has changed since the sign-off below: the scan chains are stitched again on the built clock tree, the SRAM clock
-trunks run from the port with fewer delay buffers at the register root, hold is repaired with `scan_en` at each mode's
-value, and global routing's estimate is calibrated on an extraction ([runs/rc_calibration.rst](runs/rc_calibration.rst)).
-The base is being rebuilt with these changes (run route_5, [runs/route_5.rst](runs/route_5.rst)), and the current main
-has not yet been signed off. The rest of this section describes the last signed-off revision, commit e0ffdd8.
+The base is being rebuilt with the flow's closure work (run route_5, [runs/route_5.rst](runs/route_5.rst)): the scan
+chains are stitched again once the clock tree stands, the SRAM clock trunks run from the port with four delay buffers at
+the register root where route_4 had six, hold is repaired with `scan_en` at each mode's value, global routing's estimate
+is calibrated on an extraction ([runs/rc_calibration.rst](runs/rc_calibration.rst)), and the repair after routing
+changes thresholds only. The rebuilt base has not yet been signed off, the ECO has not been run on it, and release 1.0 is
+not made. Its flow figures so far, from the stages' own reports at 8 threads:
+
+| Figure | route_4 | route_5 |
+|---|---|---|
+| Hold buffers | 10,944 | 2,353 (112 scan, 1,194 register, 1,047 port, 0 SRAM) |
+| Placed cells, cell area | 70,119, 9,145.1 um2 | 61,638, 8,534.1 um2 |
+| `clk` insertion, slow / fast, after the tree's repair | 636.6 / 359.3 ps (cts_3) | 504.9 / 301.1 ps |
+| `clk` skew, slow / fast, after the tree's repair | 94.3 / 75.3 ps (cts_3) | 94.0 / 69.2 ps |
+| SRAM clock offset, fast / slow | 75.1 to 137.9 / 125.6 to 261.4 ps (cts_3) | 78.2 to 101.4 / 103.2 to 200.1 ps |
+| Global route and its repair | 2,443 s, 0 overflow | 187 to 200 s, 0 overflow |
+| Detailed route | 4,580 s, 0 markers | 4,755 s, 0 markers |
+
+Open (`signoff/pending`): an incremental detailed route on the routed database meets 659 M1 and M2 spacing markers with
+no net changed and visits the whole block (run reroute_1), so the repair after routing and the ECO can only swap
+thresholds; and the hold buffers stay over the aim of 2,000, mostly at the key and AXI inputs and on the SRAMs' read
+paths at the slow corner. The planned size is now in the specification, from the frozen netlist and route_5.
+
+The rest of this section describes the last signed-off revision, commit e0ffdd8.
 
 Both revisions are signed off. `make signoff` from a clean checkout of commit e0ffdd8 ran the whole
 `signoff run signoff/perlite.toml` on the base at 1,040 ps and `signoff run signoff/perlite_eco.toml` on the ECO at
@@ -70,10 +88,9 @@ rest on their typical-only views and are estimates.
 
 Closed: the specification, review table, reference model, RTL, testbench with mutants and coverage, constraints of both
 modes, scan, clock trees, routing to GDS, the repair after routing, the whole sign-off of the base at 1,040 ps, and the ECO
-to 1,000 ps with its sign-off. Open: the planned cell count of the locked limits, which differs from the requirements
-(`signoff/pending`).
-Weaknesses found and not yet mended: the hold margin of 20 ps at global route added 5,516 hold buffers, where the routed
-wires needed far fewer (runs/route_4); an incremental detailed route on the routed database stalled at about 680 M1 and M2
+to 1,000 ps with its sign-off.
+Weaknesses of that revision: the hold margin of 20 ps at global route added 5,516 hold buffers, where the routed
+wires needed far fewer (runs/route_4, mended in route_5); an incremental detailed route on the routed database stalled at about 680 M1 and M2
 markers, cause not found, which a later ECO round that adds buffers will meet. The resizer's own threshold swaps, with the
 incremental global route open, take up the wires of the nets on the swapped cells, so the ECO applies its swaps in a
 session of its own (runs/eco_1).
