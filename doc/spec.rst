@@ -451,8 +451,8 @@ flow's stages and the base constraints are unchanged, so ``make`` rebuilds the b
 kept apart in ``eco/``. Only the functional mode's clocks move. Shift mode runs at the tester's rate as before.
 
 A round may resize, swap the threshold of, buffer or move cells. The outline, pins, macros, power grid and clock-tree
-structure are frozen, and a clock buffer may only be resized. At most 5% of the base's placed cells (3,505 of 70,119) may
-change, and at most 1% of its cell area (91.45 um2) may be added. The ECO's sign-off configuration,
+structure are frozen, and a clock buffer may only be resized. At most 5% of the base's placed cells (3,081 of 61,638 in route_5) may
+change, and at most 1% of its cell area (85.34 um2) may be added. The ECO's sign-off configuration,
 ``signoff/perlite_eco.toml``, holds the same limits as the base, the ECO's own goals for these two bounds and the period,
 and a frozen table against the base database.
 

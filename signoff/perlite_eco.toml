@@ -32,14 +32,14 @@ reason = "the round swaps thresholds in place, so cells keep their places and ev
 figure = "period_clk_ns"
 max = 1.0
 
-# at most 5% of the base's 70,119 placed cells changed
+# at most 5% of the base's 61,638 placed cells changed (run route_5)
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 3505
+max = 3081
 
-# at most 1% of the base's 9,145.06 um2 of cell area added
+# at most 1% of the base's 8,534.05 um2 of cell area added (run route_5)
 [[goal]]
 figure = "eco_added_area_um2"
-value = "cell_area_um2 - 9145.06"
-max = 91.45
+value = "cell_area_um2 - 8534.05"
+max = 85.34
