@@ -13,7 +13,8 @@ proc apply_swaps {swap_file stage} {
   }
   set swaps [split [string trim [read [open $swap_file]]] "\n"]
   foreach swap $swaps {
-    lassign $swap name master new_master
+    # instance names keep their escapes, so the line is split on white space, not read as a list
+    lassign [regexp -all -inline {\S+} $swap] name master new_master
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
       error "$stage: $name is not a $master in the routed database"
