@@ -236,6 +236,22 @@ typical-only views and are estimates.
      - 0 (router)
      - 0 router markers
      - 26,027
+   * - `route_5 <route_5.rst>`_
+     - final database after the repair by threshold swaps
+     - +7.7
+     - 0
+     - +1.1
+     - 0 (router)
+     - 0 router markers
+     - 26,027
+   * - `eco_2 <eco_2.rst>`_
+     - 47 threshold swaps at 1,000 ps on route_5
+     - +10.3
+     - 0
+     - +1.1
+     - n/a
+     - no net rerouted
+     - 26,027
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

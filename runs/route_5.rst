@@ -162,3 +162,24 @@ own, as the ECO does, and no net is routed again.
 The new procedure went into ``flow/repair_hold.tcl``, which is an input of the repair after the tree and of global
 routing too. Their keys changed, so both stages and the detailed route ran again on the unchanged netlist (cts_repair
 127 s, global route 187 s).
+
+The stage's first run with this procedure stopped when the session that applies the swaps read the instance names from the
+list as a Tcl list and lost their escaped brackets (``g_lane\[0\]...``). The list is now split on white space. The stage
+then applied 8 threshold swaps (4 for setup, 4 for hold) and kept every wire::
+
+  route_repair: 8 threshold swaps and no other change
+  route_repair: 8 threshold swaps, 62960 of 62960 routed nets keep their wires
+
+Final database
+--------------
+
+After fill, on the extraction of the routed wires with the flow's constraints (``scan_en`` free), both corners::
+
+  worst slack max 7.66
+  worst slack min 1.06
+  tns max 0.00
+  tns min 0.00
+
+Stage times at 8 threads: clock tree 266 s, scan restitch 52 s, repair after the tree 127 s, global route 187 s,
+detailed route 4,136 s (the second run; the first took 4,755 s beside other work), repair after routing 212 s, finish
+104 s, GDS 15 s.

@@ -15,22 +15,26 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 
 ## Status
 
-The base is being rebuilt with the flow's closure work (run route_5, [runs/route_5.rst](runs/route_5.rst)): the scan
+The base has been rebuilt with the flow's closure work (run route_5, [runs/route_5.rst](runs/route_5.rst)) from an empty
+build folder at 8 threads, and the ECO has been run again on it (run eco_2, [runs/eco_2.rst](runs/eco_2.rst)). The scan
 chains are stitched again once the clock tree stands, the SRAM clock trunks run from the port with four delay buffers at
 the register root where route_4 had six, hold is repaired with `scan_en` at each mode's value, global routing's estimate
-is calibrated on an extraction ([runs/rc_calibration.rst](runs/rc_calibration.rst)), and the repair after routing
-changes thresholds only. The rebuilt base has not yet been signed off, the ECO has not been run on it, and release 1.0 is
-not made. Its flow figures so far, from the stages' own reports at 8 threads:
+is calibrated on an extraction ([runs/rc_calibration.rst](runs/rc_calibration.rst)), and the repair after routing and the
+ECO change thresholds only. The sign-off of route_5 and eco_2 is running in the working build folder. Release 1.0 is not made: `signoff run --release` was not run, `make signoff` has not been run from a
+clean checkout of this commit, the hand-off folders have not been written from route_5, and two items stay open.
 
-| Figure | route_4 | route_5 |
+| Figure | route_4 / eco_1 | route_5 / eco_2 |
 |---|---|---|
 | Hold buffers | 10,944 | 2,353 (112 scan, 1,194 register, 1,047 port, 0 SRAM) |
 | Placed cells, cell area | 70,119, 9,145.1 um2 | 61,638, 8,534.1 um2 |
 | `clk` insertion, slow / fast, after the tree's repair | 636.6 / 359.3 ps (cts_3) | 504.9 / 301.1 ps |
 | `clk` skew, slow / fast, after the tree's repair | 94.3 / 75.3 ps (cts_3) | 94.0 / 69.2 ps |
 | SRAM clock offset, fast / slow | 75.1 to 137.9 / 125.6 to 261.4 ps (cts_3) | 78.2 to 101.4 / 103.2 to 200.1 ps |
-| Global route and its repair | 2,443 s, 0 overflow | 187 to 200 s, 0 overflow |
-| Detailed route | 4,580 s, 0 markers | 4,755 s, 0 markers |
+| Global route and its repair | 2,443 s, 0 overflow | 187 s, 0 overflow |
+| Detailed route | 4,580 s, 0 markers | 4,136 s, 0 markers |
+| Repair after routing | nothing changed | 8 threshold swaps, no net rerouted |
+| Final setup / hold at 1,040 ps (flow's report) | +18.1 / +5.8 ps (sign-off) | +7.66 / +1.06 ps |
+| ECO at 1,000 ps | 32 swaps, +11.2 ps | 47 swaps, +10.33 ps, hold +1.06 ps |
 
 Open (`signoff/pending`): an incremental detailed route on the routed database meets 659 M1 and M2 spacing markers with
 no net changed and visits the whole block (run reroute_1), so the repair after routing and the ECO can only swap
