@@ -6,7 +6,7 @@ best matching rule (hit, 15-bit rule ID, 16-bit priority) with the key's tag to 
 read over a 32-bit AXI4-Lite port. The block is one flat level in ASAP7 with an L-shaped outline and 15 SRAM macros, to be
 signed off at a 1,040 ps clock and then brought to 1,000 ps by a timing ECO on the routed database.
 
-![routed layout](runs/routed.png)
+![routed layout of run route_5](runs/routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the
 integration notes in [doc/integration.rst](doc/integration.rst), the design review in
