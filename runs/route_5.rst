@@ -183,3 +183,19 @@ After fill, on the extraction of the routed wires with the flow's constraints (`
 Stage times at 8 threads: clock tree 266 s, scan restitch 52 s, repair after the tree 127 s, global route 187 s,
 detailed route 4,136 s (the second run; the first took 4,755 s beside other work), repair after routing 212 s, finish
 104 s, GDS 15 s.
+
+``make final-clock-report`` on the final database (extracted wires)::
+
+  clk    slow      8598      470.5      412.7      518.9      106.2
+  clk    fast      8598      284.6      251.2      329.8       78.6
+  aclk   slow       130      470.7      466.1      475.0        8.9
+  aclk   fast       130      263.4      258.8      267.3        8.5
+  sram clock offset, slow: 92.3 to 187.1 ps ahead of the registers' mean early arrival of 436.3 ps
+  sram clock offset, fast: 65.4 to 99.8 ps ahead of the registers' mean early arrival of 265.1 ps
+  sram input hold, fast: 2064 inputs timed of 2064, worst 65.2 ps, 0 negative
+  hold buffers on sram input nets: 0, on 0 of 2064 inputs
+
+The mean insertion fell from 582.7 to 470.5 ps at the slow corner, and the skew stayed at about 106 ps. On the extracted
+wires the nearest SRAM group is 65.4 ps ahead at the fast corner, under the 70 ps that the tree stage set on placement
+parasitics, and every SRAM input still meets hold by 65.2 ps or more. The scan shift simulation, the four-state reset
+simulation and the SLVT share (0.1%) passed on the final database.

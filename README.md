@@ -30,6 +30,8 @@ clean checkout of this commit, the hand-off folders have not been written from r
 | `clk` insertion, slow / fast, after the tree's repair | 636.6 / 359.3 ps (cts_3) | 504.9 / 301.1 ps |
 | `clk` skew, slow / fast, after the tree's repair | 94.3 / 75.3 ps (cts_3) | 94.0 / 69.2 ps |
 | SRAM clock offset, fast / slow | 75.1 to 137.9 / 125.6 to 261.4 ps (cts_3) | 78.2 to 101.4 / 103.2 to 200.1 ps |
+| `clk` insertion and skew, slow, final extracted wires | 582.7 ps, 107.3 ps | 470.5 ps, 106.2 ps |
+| SRAM offset, fast, final extracted wires; SRAM input hold | 74 to 96 ps; worst 65.8 ps, 0 buffers | 65.4 to 99.8 ps; worst 65.2 ps, 0 buffers |
 | Global route and its repair | 2,443 s, 0 overflow | 187 s, 0 overflow |
 | Detailed route | 4,580 s, 0 markers | 4,136 s, 0 markers |
 | Repair after routing | nothing changed | 8 threshold swaps, no net rerouted |
