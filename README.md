@@ -20,7 +20,7 @@ build folder at 8 threads, and the ECO has been run again on it (run eco_2, [run
 chains are stitched again once the clock tree stands, the SRAM clock trunks run from the port with four delay buffers at
 the register root where route_4 had six, hold is repaired with `scan_en` at each mode's value, global routing's estimate
 is calibrated on an extraction ([runs/rc_calibration.rst](runs/rc_calibration.rst)), and the repair after routing and the
-ECO change thresholds only. The sign-off of route_5 and eco_2 is running in the working build folder. Release 1.0 is not made: `signoff run --release` was not run, `make signoff` has not been run from a
+ECO change thresholds only. `signoff run signoff/perlite.toml` on route_5 in the working build folder failed one item so far: port skew at the slow corner, where one port register (`g_lane[2].u_lane_back.key_c4[156]`) is clocked 57.8 ps before the registers' mean against a bar of 52 ps; it is listed in `signoff/pending`, and the rebuilt base is therefore not signed off. The runs of both configurations had not ended when this commit was made, and their other results are not recorded here. The scan shift and four-state reset simulations, the SLVT share and the floorplan and chain check passed on route_5's final database. Release 1.0 is not made: `signoff run --release` was not run, `make signoff` has not been run from a
 clean checkout of this commit, the hand-off folders have not been written from route_5, and two items stay open.
 
 | Figure | route_4 / eco_1 | route_5 / eco_2 |
