@@ -199,3 +199,15 @@ The mean insertion fell from 582.7 to 470.5 ps at the slow corner, and the skew 
 wires the nearest SRAM group is 65.4 ps ahead at the fast corner, under the 70 ps that the tree stage set on placement
 parasitics, and every SRAM input still meets hold by 65.2 ps or more. The scan shift simulation, the four-state reset
 simulation and the SLVT share (0.1%) passed on the final database.
+
+Sign-off
+--------
+
+``signoff run signoff/perlite.toml`` on route_5 in the working build folder failed the port-skew bar at the slow corner
+on one of 1,533 port registers::
+
+  fail port_skew/func/SS/clk: 0.0578 ns (at most 0.052), g_lane[2].u_lane_back.key_c4[156]$_DFF_P_/CLK at 0.4127, mean 0.4705; 1 of 1533 port registers over
+
+That register is the earliest sink of the rebuilt tree (412.7 ps against a mean of 470.5 ps). The item stands in
+``signoff/pending``. The run and that of the ECO's configuration had not ended when this record was written, so their
+verdicts and other results are not given here.
