@@ -295,17 +295,24 @@ ci: model-check
 	$(MAKE) ci-flow
 
 # sign-off
-# The command's whole run on the base and on the ECO, then the project's own checks on both
-# final databases. Every check runs even when an earlier one fails, and the target fails if
-# any did.
+# The command's whole run on the base and on the ECO, side by side on SIGNOFF_JOBS cores each,
+# then the project's own checks on both final databases. Every check runs even when an earlier
+# one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/perlite
 SIGNOFF_ECO_OUT := build/signoff/perlite_eco
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 7
 signoff: $(FINAL).gds $(ECO_FINAL).gds
 	@failed=""; \
-	signoff run signoff/perlite.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || failed="$$failed signoff"; \
-	signoff run signoff/perlite_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff_eco.log \
-	  || failed="$$failed signoff-eco"; \
+	signoff run signoff/perlite.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & \
+	base_run=$$!; \
+	signoff run signoff/perlite_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff_eco.log 2>&1 & \
+	eco_run=$$!; \
+	wait $$base_run || failed="$$failed signoff"; \
+	wait $$eco_run || failed="$$failed signoff-eco"; \
+	tail -n 3 $(LOGS)/signoff.log $(LOGS)/signoff_eco.log; \
+	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || failed="$$failed signoff-verdict"; \
+	grep -q '^SIGNOFF PASS' $(LOGS)/signoff_eco.log || failed="$$failed signoff-eco-verdict"; \
 	$(MAKE) scan-sim SCAN_DB=$(FINAL).odb || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL).odb || failed="$$failed reset-sim"; \
 	$(MAKE) dft-selftest SCAN_DB=$(FINAL).odb || failed="$$failed dft-selftest"; \

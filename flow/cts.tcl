@@ -42,6 +42,64 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $dont_use_cells]
+
+# registers on branch nets
+# The tree builder can leave a register on a net that also drives the next level's buffers. Such a
+# register is clocked a buffer earlier than its neighbours: in route_5, key_c4[156] of lane 2 came
+# 57.8 ps ahead of the clk registers' mean at the slow corner, over the port-skew bar of 5%, and
+# result_hit of lane 1 44.5 ps ahead. Each goes to the leaf net of the nearest buffer below it.
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match clkbuf_* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+proc nearest_inst {insts x y} {
+  set best ""
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+proc branch_registers {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [tree_buffers $net]] == 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [[$inst getMaster] isSequential] &&
+          ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+set moved_registers 0
+foreach iterm [branch_registers] {
+  lassign [[$iterm getInst] getLocation] x y
+  set net [$iterm getNet]
+  while {[llength [set buffers [tree_buffers $net]]] > 0} {
+    set net [[[nearest_inst $buffers $x $y] findITerm Y] getNet]
+  }
+  puts "cts: [[$iterm getInst] getName] moved from [[$iterm getNet] getName] to [$net getName]"
+  $iterm disconnect
+  $iterm connect $net
+  incr moved_registers
+}
+puts "cts: $moved_registers registers moved from branch nets to leaf nets"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -379,4 +437,8 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+set left [branch_registers]
+if {[llength $left] > 0} {
+  error "cts: [llength $left] registers on branch nets, such as [[[lindex $left 0] getInst] getName]"
+}
 write_db $flow_dir/4_1_cts.odb
