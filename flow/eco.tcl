@@ -16,6 +16,10 @@ puts "eco: before the round"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+puts "eco: worst endpoints before the round"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+puts "eco: worst path before the round"
+report_checks -path_delay max -format full_clock_expanded -digits 1
 
 # cells before the round
 set cells_before {}
@@ -54,6 +58,16 @@ if {[llength [$block getInsts]] != [dict size $cells_before]} {
   error "eco: cells were removed"
 }
 puts "eco: [llength $swaps] threshold swaps"
+set kinds {}
+foreach swap $swaps {
+  lassign $swap name master new_master
+  regexp {_ASAP7_75t_(L|SL|R)$} $master -> from
+  regexp {_ASAP7_75t_(L|SL|R)$} $new_master -> to
+  dict incr kinds "$from to $to"
+}
+foreach kind [lsort [dict keys $kinds]] {
+  puts "eco: threshold swaps $kind: [dict get $kinds $kind]"
+}
 file mkdir $flow_dir/reports
 set report [open $flow_dir/reports/eco_swaps.txt w]
 foreach swap $swaps {

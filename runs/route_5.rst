@@ -208,6 +208,20 @@ on one of 1,533 port registers::
 
   fail port_skew/func/SS/clk: 0.0578 ns (at most 0.052), g_lane[2].u_lane_back.key_c4[156]$_DFF_P_/CLK at 0.4127, mean 0.4705; 1 of 1533 port registers over
 
-That register is the earliest sink of the rebuilt tree (412.7 ps against a mean of 470.5 ps). The item stands in
-``signoff/pending``. The run and that of the ECO's configuration had not ended when this record was written, so their
-verdicts and other results are not given here.
+That register is the earliest sink of the rebuilt tree (412.7 ps against a mean of 470.5 ps). Both runs, the base and
+the ECO (``signoff/perlite_eco.toml``, whose bar is 50 ps at 1,000 ps), ended::
+
+  SIGNOFF FAIL perlite (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but two passed on route_5 and eco_2: bench, coverage, mutants, gate simulation, equivalence, structure,
+crossings, placement, macros, grid, routing, power (91.1 mW; eco_2 93.3 mW), IR drop (1.57%; eco_2 1.64%), DRC, LVS,
+corners, parasitics, slack (setup +7.7 ps, hold +1.1 ps at 1,040 ps; eco_2 setup +10.3 ps at 1,000 ps), electrical,
+constraints and goals, and the ECO's frozen table. ``record`` failed because ``runs/signoff.csv`` still held route_4's
+figures (cell area 9,145.1 um2, wire length 592,250 um, 32 ECO cells), which only a run with ``--record`` rewrites.
+
+The early register was traced on the final database with the extracted wires. The tree builder had left it on
+``clknet_6_46__leaf_clk_regs``, the output net of a level-6 ``BUFx12`` that also drives three leaf buffers, so it is
+clocked one buffer earlier than its neighbours (383.4 ps early and 441.9 ps late at the slow corner, where the leaf
+buffers' outputs come about 30 ps later). One other register stood on such a branch net: ``result_hit`` of lane 1, 44.5
+ps ahead of the mean at the slow corner. The clock tree stage now moves every register that it finds on a branch net to
+the leaf net of the nearest buffer below it, and fails if one is left (route_6).
