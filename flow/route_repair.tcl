@@ -123,7 +123,12 @@ check_placement -verbose
 global_connect
 
 # new routes for the nets whose pins changed or moved
-set rerouted 0
+# A threshold swap keeps the cell's outline and pins, so the nets of swapped cells keep their
+# wires; only nets on new, moved or resized cells and nets whose connections changed are opened.
+proc same_outline {master new_master} {
+  return [expr {[regsub {_ASAP7_75t_(L|SL|R)$} $master {}] eq [regsub {_ASAP7_75t_(L|SL|R)$} $new_master {}]}]
+}
+set opened {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -132,8 +137,13 @@ foreach net [$block getNets] {
   set moved 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {![dict exists $cells_before [$inst getName]]} {
+      set moved 1
+      break
+    }
+    lassign [dict get $cells_before [$inst getName]] master location orient
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient] ||
+        ![same_outline $master [[$inst getMaster] getName]]} {
       set moved 1
       break
     }
@@ -143,47 +153,54 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    lappend opened $net
   }
 }
-puts "route_repair: [llength $changed_cells] cells new or changed, $rerouted nets to route again"
+puts "route_repair: [llength $changed_cells] cells new or changed, [llength $opened] nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_route_repair.rpt
 
 # route the opened nets
-# With nothing changed the routed wires stand as they are. The router can stop on a pin of an
-# untouched net that has lost its access point (DRT-1231); that net's wires are then taken up
-# too and the route is run again, at most three times.
-if {$rerouted > 0} {
-  set_routing_layers -signal $detail_route_bottom_layer-$top_signal_layer -clock $clock_layers
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $flow_dir/reports/route_repair_drc.rpt -verbose 1} message]} {
-      break
-    }
-    set opened 0
-    if {$attempt < 3 && [string match *DRT-1231* $message]} {
-      foreach {all inst term} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
-        set db_inst [$block findInst $inst]
-        if {$db_inst eq "NULL"} {
-          continue
-        }
-        set iterm [$db_inst findITerm $term]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr opened
-        }
+# Only the opened nets are routed, with the standing nets' guides and clock rules set aside
+# (flow/reroute.tcl). The router can stop on a pin of an untouched net that has lost its access
+# point (DRT-1231); that net's wires are then taken up too and the route is run again, at most
+# three times. The router gets at most route_repair_iterations passes, and a marker left fails
+# the stage.
+set route_repair_iterations 8
+source flow/reroute.tcl
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {route_opened_nets $opened $flow_dir/reports/route_repair_drc.rpt \
+        -droute_end_iter $route_repair_iterations} markers]} {
+    break
+  }
+  set message $markers
+  set more 0
+  if {$attempt < 3 && [string match *DRT-1231* $message]} {
+    foreach {all inst term} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
+      set db_inst [$block findInst $inst]
+      if {$db_inst eq "NULL"} {
+        continue
+      }
+      set iterm [$db_inst findITerm $term]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        lappend opened $net
+        incr more
       }
     }
-    if {$opened == 0} {
-      error "route_repair: detailed routing failed: $message"
-    }
-    puts "route_repair: attempt $attempt stopped on a pin without access; $opened more nets opened"
   }
-} else {
-  puts "route_repair: no net changed, the routed wires stand"
+  if {$more == 0} {
+    error "route_repair: detailed routing failed: $message"
+  }
+  puts "route_repair: attempt $attempt stopped on a pin without access; $more more nets opened"
 }
+if {$markers > 0} {
+  error "route_repair: $markers router markers remain after $route_repair_iterations passes"
+}
+puts "route_repair: [llength $opened] nets routed again, no marker"
 
 write_db $flow_dir/5_3_route_repair.odb
