@@ -161,46 +161,66 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/congesti
 
 # route the opened nets
 # Only the opened nets are routed, with the standing nets' guides and clock rules set aside
-# (flow/reroute.tcl). The router can stop on a pin of an untouched net that has lost its access
-# point (DRT-1231); that net's wires are then taken up too and the route is run again, at most
-# three times. The router gets at most route_repair_iterations passes, and a marker left fails
-# the stage.
-set route_repair_iterations 8
+# (flow/reroute.tcl). A new cell can take the access point of an untouched neighbour's pin
+# (DRT-1231) or meet a standing wire; the nets named by such an error or by a marker left after
+# route_repair_iterations passes are then opened too and the route is run again, at most
+# route_repair_attempts times. A marker left after the last attempt fails the stage.
+set route_repair_iterations 3
+set route_repair_attempts 4
+set drc_report $flow_dir/reports/route_repair_drc.rpt
 source flow/reroute.tcl
+# a net named again is routed again from its guides
+proc open_net {net} {
+  upvar opened opened
+  if {$net eq "NULL" || [$net isSpecial]} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  if {[lsearch -exact $opened $net] < 0} {
+    lappend opened $net
+  }
+  return 1
+}
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {route_opened_nets $opened $flow_dir/reports/route_repair_drc.rpt \
-        -droute_end_iter $route_repair_iterations} markers]} {
+  utl::teeStringBegin
+  set failed [catch {route_opened_nets $opened $drc_report -droute_end_iter $route_repair_iterations} markers]
+  set router_log [utl::teeStringEnd]
+  if {!$failed && $markers == 0} {
     break
   }
-  set message $markers
   set more 0
-  if {$attempt < 3 && [string match *DRT-1231* $message]} {
-    foreach {all inst term} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
-      set db_inst [$block findInst $inst]
-      if {$db_inst eq "NULL"} {
-        continue
+  if {$failed} {
+    if {![string match *DRT-1231* $markers]} {
+      error "route_repair: detailed routing failed: $markers"
+    }
+    foreach {all pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $router_log] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "route_repair: DRT-1231 names $pin, which is not in the block"
       }
-      set iterm [$db_inst findITerm $term]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        lappend opened $net
-        incr more
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL"} {
+        incr more [open_net [$iterm getNet]]
       }
     }
+    set reason "a pin without access"
+  } else {
+    set report [open $drc_report]
+    foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
+      incr more [open_net [$block findNet $name]]
+    }
+    close $report
+    set reason "$markers markers"
   }
-  if {$more == 0} {
-    error "route_repair: detailed routing failed: $message"
+  if {$more == 0 || $attempt >= $route_repair_attempts} {
+    error "route_repair: attempt $attempt ended with $reason and no net left to open"
   }
-  puts "route_repair: attempt $attempt stopped on a pin without access; $more more nets opened"
+  puts "route_repair: attempt $attempt ended with $reason; $more more nets opened"
 }
-if {$markers > 0} {
-  error "route_repair: $markers router markers remain after $route_repair_iterations passes"
-}
-puts "route_repair: [llength $opened] nets routed again, no marker"
+puts "route_repair: [llength $opened] nets routed again in $attempt attempts, no marker"
 
 write_db $flow_dir/5_3_route_repair.odb
