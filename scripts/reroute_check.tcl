@@ -24,14 +24,20 @@ proc wire_data {wire} {
   }
   return $data
 }
+proc rule_name {net} {
+  set rule [$net getNonDefaultRule]
+  return [expr {$rule eq "NULL" ? "" : [$rule getName]}]
+}
 set candidates {}
 set wires_before {}
+set rules_before {}
 set guides_before 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   incr guides_before [llength [$net getGuides]]
+  dict set rules_before [$net getName] [rule_name $net]
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
@@ -82,6 +88,7 @@ foreach net $opened {
   }
 }
 set changed 0
+set rules_changed 0
 set guides_after 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -89,6 +96,9 @@ foreach net [$block getNets] {
   }
   incr guides_after [llength [$net getGuides]]
   set name [$net getName]
+  if {![dict exists $rules_before $name] || [dict get $rules_before $name] ne [rule_name $net]} {
+    incr rules_changed
+  }
   if {[dict exists $open_names $name] || ![dict exists $wires_before $name]} {
     continue
   }
@@ -102,6 +112,9 @@ foreach net [$block getNets] {
 }
 if {$changed > 0} {
   lappend faults "$changed standing nets have other wires"
+}
+if {$rules_changed > 0} {
+  lappend faults "$rules_changed nets have another non-default rule after the route"
 }
 if {$guides_after != $guides_before} {
   lappend faults "$guides_after route guides after the route, $guides_before before"
