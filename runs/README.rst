@@ -252,6 +252,15 @@ typical-only views and are estimates.
      - n/a
      - no net rerouted
      - 26,027
+   * - `reroute_2 <reroute_2.rst>`_
+     - detailed route again on route_5's routed database, no net changed or half the clock rules off (stopped in the
+       router)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 646 router markers after the first pass with no net changed, 153 at 30% with half the clock rules off
+     - 26,027 (unchanged)
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 
