@@ -11,7 +11,7 @@ Session  Database and change                                                  Ro
 ======== ==================================================================== =============================== ===========
 D        ``5_2_route.odb``, no net changed                                    646 markers, 27.1 min           second pass, out of memory
 E        ``5_2_route.odb``, rule taken off 127 of the 254 clock nets with one 153 markers at 30%              first pass, termination signal
-F        ``make reroute-check`` with the rules of standing nets taken off     not started                     see below
+F        ``make reroute-check`` with the rules of standing nets taken off     not started                     withdrawn
 ======== ==================================================================== =============================== ===========
 
 Each session read the database, set the main route's layers (``set_routing_layers -signal M2-M7 -clock M4-M7`` after
@@ -105,6 +105,10 @@ rule asked for 36 nm. That is legal, but it loses the rule's extra spacing at th
 
 ``scripts/reroute_check.tcl`` now also fails when any net's rule differs after the route from what it was before.
 
+The repair stage after routing still calls ``detailed_route`` directly, so it meets the same markers. It should call
+``route_opened_nets`` once the check has passed on a routed base, and ``flow/reroute.tcl`` would then join that stage's
+inputs. That re-keys the repair stage only.
+
 The main route needs no change. It writes the pieces near the pins without the rule, which is how the database keeps
 them.
 
@@ -117,9 +121,12 @@ here)::
   Error: reroute_check.tcl, 53 reroute_check: 4_2_cts_repair.odb holds no routed net
   make: *** [Makefile:360: reroute-check] Error 1
 
-Session F, ``make reroute-check FLOW_DIR=... REPORT_THREADS=6`` on the copy of ``5_2_route.odb``, waited for the router
-lock behind another route and had not started when this record was written. Whether 8 opened nets route to no marker
-within ``REROUTE_SECONDS`` with the rules taken off is therefore not shown.
+Session F, ``make reroute-check FLOW_DIR=... REPORT_THREADS=6`` on the copy of ``5_2_route.odb``, waited 40 minutes for
+the router lock behind another route and was withdrawn before it started. Whether 8 opened nets route to no marker
+within ``REROUTE_SECONDS`` with the rules taken off, and whether the standing nets' wires stay as they were, is
+therefore not shown. A run of ``route_opened_nets`` with the router replaced by a stub, on the same copy with
+``clk_regs`` and one signal net opened, saw one net with a rule and 31 guides while the stub ran, and found all 254
+rules and 675,095 guides back in place after it.
 
 ========================================== ============================== ==============================
 Figure (``5_2_route.odb``, 6 threads)      Every rule in place (D)        Half the clock rules off (E)
@@ -128,7 +135,7 @@ pin access                                 3.8 min, every instance        3.8 mi
 markers at 30% of the first pass           286                            153
 markers after the first pass               646 (273 M1, 373 M2)           not reached
 first pass                                 27.1 min                       not reached
-peak memory                                28.0 GB                        26.7 GB at 30%
+peak memory                                28.0 GB                        25.0 GB at 30%
 ========================================== ============================== ==============================
 
 Not checked
