@@ -48,6 +48,52 @@ foreach net [$block getNets] {
 # The slew limit itself is the bar here: in route_5 a margin of 5% buffered a scan link that met
 # its limit by 15.8 ps, and the buffer would have opened nets.
 global_route -start_incremental
+
+# slew by threshold swaps
+# A pin over its slew limit first gets its net's driver on the next faster threshold in the same
+# outline. In route_6 the only miss (328.9 ps against 320 ps on a net of 37 pins) took a buffer,
+# whose new net the router could not route clean on the routed database.
+proc faster_master {master} {
+  set next [dict create R L L SL]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base tag] || ![dict exists $next $tag]} {
+    return ""
+  }
+  return "${base}[dict get $next $tag]"
+}
+proc repair_slew_by_swaps {} {
+  set db [ord::get_db]
+  set swapped 0
+  for {set round 0} {$round < 20 && [sta::max_slew_violation_count] > 0} {incr round} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set mended 0
+    foreach {all name} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        set master [[$inst getMaster] getName]
+        set faster [faster_master $master]
+        if {$faster eq "" || [string match ICG* $master] || [clock_cell $inst]} {
+          continue
+        }
+        $inst swapMaster [$db findMaster $faster]
+        puts "slew swap: [$inst getName] $master to $faster for $name"
+        incr swapped
+        set mended 1
+      }
+    }
+    if {!$mended} {
+      break
+    }
+  }
+  return $swapped
+}
+source flow/repair_hold.tcl
+puts "route_repair: [repair_slew_by_swaps] threshold swaps for slew"
 repair_design -slew_margin 0
 repair_timing -setup -setup_margin $timing_setup_margin -sequence vt_swap -skip_last_gasp
 if {[sta::worst_slack_cmd max] < $timing_setup_margin * 1e-12} {
@@ -57,7 +103,6 @@ if {[sta::worst_slack_cmd max] < $timing_setup_margin * 1e-12} {
 # hold on the extracted wires
 # No margin: this extraction read hold within 0.3 ps of sign-off's in route_2. Threshold swaps
 # come first, and hold buffers only for what they leave.
-source flow/repair_hold.tcl
 puts "route_repair: [repair_hold_by_swaps] threshold swaps for hold"
 repair_hold_by_mode 0
 
