@@ -1,13 +1,9 @@
 # detailed route of opened nets on a routed block
-# detailed_route routes every net that has a route guide, and the guides of global routing stay
-# in the database for every net, so on a routed block it routes the whole design again (run
-# reroute_1). The guides of the nets that stand are therefore taken out while the router runs and
-# put back after it, so that only the opened nets are routed and a later incremental global route
-# still finds every guide.
-# The clock tree's non-default rules of the standing nets are taken off for the same time. The
-# router reads a stored clock wire near its pins, which the main route drew at the default rule,
-# at the rule's double spacing, and finds M1 and M2 spacing markers on untouched nets that it
-# never clears (run reroute_2). Opened nets keep their rules.
+# The clock tree's non-default rules of the standing nets are taken off while the router runs.
+# The router reads a stored clock wire near its pins, which the main route drew at the default
+# rule, at the rule's double spacing, and finds M1 and M2 spacing markers on untouched nets that
+# it never clears (run reroute_2). Opened nets keep their rules. Every net keeps its guides, so
+# the router's first pass visits the whole block (runs reroute_1 and route_6).
 proc route_opened_nets {opened drc_report args} {
   set block [ord::get_db_block]
   set open_names {}
@@ -18,22 +14,14 @@ proc route_opened_nets {opened drc_report args} {
     dict set open_names [$net getName] 1
   }
 
-  # guides and rules of the standing nets
-  set kept {}
+  # rules of the standing nets
+  # Their guides stay: in route_6 a route with the standing nets' guides taken out ripped up 82
+  # standing nets near its markers and, having no guide for them, left them without a wire while
+  # it reported no marker.
   set rules {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $open_names [$net getName]]} {
       continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    if {[llength $guides] > 0} {
-      lappend kept $net $guides
-      $net clearGuides
     }
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL"} {
@@ -48,16 +36,22 @@ proc route_opened_nets {opened drc_report args} {
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
   }
-  foreach {net guides} $kept {
-    foreach guide $guides {
-      lassign $guide layer via_layer x_min y_min x_max y_max congested jumper to_term
-      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
-      $restored setIsJumper $jumper
-      $restored setIsConnectedToTerm $to_term
-    }
-  }
   if {$failed} {
     return -options $options $message
   }
   return [drt::detailed_route_num_drvs]
+}
+
+# nets that connect two or more pins and hold no wire
+proc unrouted_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend found $net
+    }
+  }
+  return $found
 }

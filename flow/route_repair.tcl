@@ -205,8 +205,8 @@ puts "route_repair: [llength $changed_cells] cells new or changed, [llength $ope
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_route_repair.rpt
 
 # route the opened nets
-# Only the opened nets are routed, with the standing nets' guides and clock rules set aside
-# (flow/reroute.tcl). A new cell can take the access point of an untouched neighbour's pin
+# The opened nets are routed with the standing nets' clock rules set aside (flow/reroute.tcl),
+# and every net must hold a wire afterwards. A new cell can take the access point of an untouched neighbour's pin
 # (DRT-1231) or meet a standing wire; the nets named by such an error or by a marker left after
 # route_repair_iterations passes are then opened too and the route is run again, at most
 # route_repair_attempts times. A marker left after the last attempt fails the stage.
@@ -266,6 +266,10 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "route_repair: attempt $attempt ended with $reason; $more more nets opened"
 }
-puts "route_repair: [llength $opened] nets routed again in $attempt attempts, no marker"
+set unrouted [unrouted_nets]
+if {[llength $unrouted] > 0} {
+  error "route_repair: [llength $unrouted] nets without a wire after the route, such as [[lindex $unrouted 0] getName]"
+}
+puts "route_repair: [llength $opened] nets routed again in $attempt attempts, no marker, every net has a wire"
 
 write_db $flow_dir/5_3_route_repair.odb
