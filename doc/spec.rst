@@ -387,7 +387,9 @@ Clock tree
 ~~~~~~~~~~
 
 The ``clk`` register trees are built by the tree builder from the clock port, with the SRAM clock pins taken off the net and
-the levels balanced across the clock gates. The SRAMs form six groups: the four way macros of each lane, and each lane's
+the levels balanced across the clock gates. Every register hangs on a leaf net: one that the tree builder leaves on a net
+that also drives the next level's buffers, and so a buffer earlier than its neighbours, is moved to the leaf net of the
+nearest buffer below it, and the tree stage fails if one is left. The SRAMs form six groups: the four way macros of each lane, and each lane's
 descriptor macro. Each group has a trunk of its own from the clock port, with SLVT ``BUFx16f`` buffers at most 130 um apart,
 and a buffer in front of each SRAM clock pin.
 

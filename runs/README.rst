@@ -261,6 +261,16 @@ typical-only views and are estimates.
      - not run
      - 646 router markers after the first pass with no net changed, 153 at 30% with half the clock rules off
      - 26,027 (unchanged)
+   * - `route_6 <route_6.rst>`_
+     - clean rebuild with registers off branch nets; detailed route with no marker, then the repair after routing with
+       reroutes on the routed database; no run of the repair ended sound (82 nets lost their wires in one, the last was stopped
+       with 615 markers), so no final database
+     - +6.3 at global route
+     - 0 at global route
+     - +10.0 at global route
+     - 0
+     - 0 after the detailed route
+     - 26,026 at global route
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

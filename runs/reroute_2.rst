@@ -146,3 +146,15 @@ geometry and not from the list. No route ended with no marker, and the standing 
 route. A route with the rules taken off from every clock net was not run. Which part of the router drops the
 difference between the two kinds of piece when it reads the wires was not looked at. A repair route that opens a clock
 net was not tried. No sign-off deck was run on the marker locations.
+
+In the flow
+-----------
+
+The repair stage after routing of run route_6 was the first to route nets again on a routed database with this fix
+(runs/route_6). Across its reroutes, each of which visited the whole block in every pass, no M1 marker and no M2 spacing
+marker of the stored-wire kind came back; the markers that did were shorts, end-of-line and cut-spacing markers on M2 to
+M4 around the opened nets. With the standing nets' guides taken out, though, one reroute that ended with no marker had
+left 82 standing nets without a wire and 337 with other wires: the router rips up standing nets near its markers, and
+without their guides it does not route them back. ``route_opened_nets`` therefore no longer takes the guides out; it sets
+aside only the clock rules, and the repair stage fails when a net of two or more pins holds no wire after the route.
+The stub test above was not repeated after that change.

@@ -15,13 +15,36 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 
 ## Status
 
-The base has been rebuilt with the flow's closure work (run route_5, [runs/route_5.rst](runs/route_5.rst)) from an empty
-build folder at 8 threads, and the ECO has been run again on it (run eco_2, [runs/eco_2.rst](runs/eco_2.rst)). The scan
-chains are stitched again once the clock tree stands, the SRAM clock trunks run from the port with four delay buffers at
-the register root where route_4 had six, hold is repaired with `scan_en` at each mode's value, global routing's estimate
-is calibrated on an extraction ([runs/rc_calibration.rst](runs/rc_calibration.rst)), and the repair after routing and the
-ECO change thresholds only. `signoff run signoff/perlite.toml` on route_5 in the working build folder failed one item so far: port skew at the slow corner, where one port register (`g_lane[2].u_lane_back.key_c4[156]`) is clocked 57.8 ps before the registers' mean against a bar of 52 ps; it is listed in `signoff/pending`, and the rebuilt base is therefore not signed off. The runs of both configurations had not ended when this commit was made, and their other results are not recorded here. The scan shift and four-state reset simulations, the SLVT share and the floorplan and chain check passed on route_5's final database. Release 1.0 is not made: `signoff run --release` was not run, `make signoff` has not been run from a
-clean checkout of this commit, the hand-off folders have not been written from route_5, and two items stay open.
+Release 1.0 is not made and the rebuilt base is not signed off. The last revision that passed sign-off is still commit
+e0ffdd8 (run route_4 and ECO eco_1), described after the table below.
+
+Run route_6 ([runs/route_6.rst](runs/route_6.rst)) rebuilt both revisions from a clean checkout and an empty build folder
+at 8 threads, with one change to the clock tree: the tree builder had left two registers on branch nets, one buffer
+earlier than their neighbours, and one of them had failed route_5's sign-off on port skew (57.8 ps against 52 ps at the
+slow corner, [runs/route_5.rst](runs/route_5.rst)); the tree stage now moves such registers to a leaf net and fails if one
+is left. The rebuild reached the detailed route with no marker. Its repair after routing then needed new cells for the
+first time (a hold buffer at a scan-chain head), so nets had to be routed again on the routed database:
+
+- The stored-wire markers that stalled every earlier reroute (659 on M1 and M2 in reroute_1) come from the clock tree's
+  double-spacing rules, which the router applies on reading to the clock wires' pieces that the main route drew at the
+  default rule next to the pins ([runs/reroute_2.rst](runs/reroute_2.rst)). With those rules set aside for the standing
+  nets, no such marker came back in route_6's reroutes.
+- A slew miss now takes a faster threshold on its driver before a buffer (the buffer's new net had kept 51 markers
+  through four attempts).
+- One reroute ended with no marker but with 82 standing nets left without a wire: the router had ripped them up and,
+  with their guides taken out, could not route them back. Every net now keeps its guides, and the stage fails when a
+  net is left without a wire (the test failed on that database and passed on the main route's).
+
+A third run of that repair, with every guide kept and only the clock rules set aside, met markers again in its first
+pass (139 at 30%, against 286 on route_5's database with every rule in place), so the clock rules explain only part of
+them, and it was stopped before the session's end in its second attempt. Route_6 therefore has no final database from
+the current flow, and neither revision of it has been signed off.
+
+Open (`signoff/pending` and below): the rebuilt base and the ECO have no sign-off run; the port-skew fix is in the tree
+but not signed off; the incremental reroute's passes each visit the whole block (about 8 min at 8 threads) and the
+reroute check (`make reroute-check`) has not been run with the fix; hold buffers stay over the aim of 2,000 (about 2,350
+in route_5 and route_6, mostly at the key and AXI inputs and on the SRAMs' read paths at the slow corner); the hand-off
+folders and the integration notes still carry route_4's and eco_1's figures; `signoff run --release` was not run.
 
 | Figure | route_4 / eco_1 | route_5 / eco_2 |
 |---|---|---|
@@ -35,13 +58,10 @@ clean checkout of this commit, the hand-off folders have not been written from r
 | Global route and its repair | 2,443 s, 0 overflow | 187 s, 0 overflow |
 | Detailed route | 4,580 s, 0 markers | 4,136 s, 0 markers |
 | Repair after routing | nothing changed | 8 threshold swaps, no net rerouted |
-| Final setup / hold at 1,040 ps (flow's report) | +18.1 / +5.8 ps (sign-off) | +7.66 / +1.06 ps |
-| ECO at 1,000 ps | 32 swaps, +11.2 ps | 47 swaps, +10.33 ps, hold +1.06 ps |
-
-Open (`signoff/pending`): an incremental detailed route on the routed database meets 659 M1 and M2 spacing markers with
-no net changed and visits the whole block (run reroute_1), so the repair after routing and the ECO can only swap
-thresholds; and the hold buffers stay over the aim of 2,000, mostly at the key and AXI inputs and on the SRAMs' read
-paths at the slow corner. The planned size is now in the specification, from the frozen netlist and route_5.
+| Final setup / hold at 1,040 ps | +18.1 / +5.8 ps (sign-off) | +7.7 / +1.1 ps (sign-off) |
+| Power, IR drop (estimates) | 91.1 mW, 1.58% | 91.1 mW, 1.57% |
+| ECO at 1,000 ps | 32 swaps, +11.2 ps | 47 swaps, +10.3 ps (sign-off), hold +1.1 ps |
+| Sign-off | SIGNOFF PASS, both revisions | FAIL on port skew (1 of 1,533 port registers) and on the stale runs/signoff.csv; every other check passed |
 
 The rest of this section describes the last signed-off revision, commit e0ffdd8.
 
