@@ -2,8 +2,9 @@ route_6: clean rebuild of the base and the ECO, and sign-off of both
 =====================================================================
 
 Route_5 failed sign-off on one item: a port register clocked 57.8 ps ahead of the registers' mean at the slow corner,
-over the 52 ps bar (runs/route_5). This run rebuilt both revisions from a clean checkout and an empty build folder, at a
-pinned 8 threads, with the tree's fix for that register, and ran the whole sign-off of both.
+over the 52 ps bar (runs/route_5). This run was to rebuild both revisions from a clean checkout and an empty build folder,
+at a pinned 8 threads, with the tree's fix for that register, and to run the whole sign-off of both. It reached the
+detailed route; the repair after routing did not give a sound database (below).
 
 How it was run
 --------------
@@ -15,11 +16,16 @@ order::
   flock <router lock> make detail_route THREADS=8
   make signoff THREADS=8 SIGNOFF_ARGS=--record
 
-The lock keeps a second detailed route on the machine from running beside this one; it changes nothing in the flow. Before
-the third command the clone was moved forward to commit 48badf9, whose only flow change is the ECO stage's report of the
-paths before its round; every stage key up to the detailed route is the same at both commits, so nothing that had been
-built was built again. ``make signoff`` runs the stages after the detailed route, the ECO and both GDS files, then both
-sign-off runs side by side and the project's own checks on both final databases.
+The lock keeps a second detailed route on the machine from running beside this one; it changes nothing in the flow.
+While the detailed route ran, the clone was moved forward to commit 48badf9, whose only flow change is the ECO stage's
+report of the paths before its round; every stage key up to the detailed route is the same at both commits, so nothing
+that had been built was built again. ``make signoff`` runs the stages after the detailed route, the ECO and both GDS
+files, then both sign-off runs side by side and the project's own checks on both final databases.
+
+The repair after routing failed or was stopped, and each fix to it was committed and the clone moved forward to it
+(7aa0c38, 3ef8aa2, a71164b, aaa2db6) before the stage ran again as ``flock <router lock> make route_repair THREADS=8``
+followed by the same ``make signoff``. Those commits change only the repair stage and its router procedure, so the
+detailed route's database stayed the one built at a82052c.
 
 Registers on branch nets
 ------------------------
@@ -84,7 +90,9 @@ tree's double-spacing rules, which the router applies on reading to the clock wi
 main route drew at the default rule. The stage now routes through ``route_opened_nets`` (``flow/reroute.tcl``), which
 sets aside the guides and the clock rules of every standing net while the router runs, opens only the nets of new, moved
 or resized cells (a threshold swap keeps its nets' wires), and gives the router three passes an attempt. Nets that a
-router error or a marker names are opened too and the route runs again, at most four times. Its run on route_6::
+router error or a marker names are opened too and the route runs again, at most four times. The first run in this form
+(7aa0c38) stopped on the router's DRT-1231 error, whose text held only its code; the pin is now read from the router's
+log. The run at 3ef8aa2::
 
   route_repair: 30 cells new or changed, 6 nets to route again
   [ERROR DRT-1231] Pin g_lane\[1\].u_lane_back.key_c4\[104\]$_DFF_P_/SE does not have access point
@@ -171,8 +179,8 @@ are shorts and end-of-line markers on M2 to M4, where that attempt routes the sc
 Where the run stands
 --------------------
 
-The third repair run was stopped in its second attempt (615 markers at 30% of the second pass) before the session's end,
-so route_6 has no final database from the current flow. The earlier repair runs gave no sound database either (the
+The third repair run was stopped unfinished in its second attempt (615 markers at 30% of the second pass), so route_6
+has no final database from the current flow. The earlier repair runs gave no sound database either (the
 first was stopped in the router, the second lost 82 nets' wires), and the ECO stage, run on the second one, stopped on
 its hold test. There is therefore no sign-off run of route_6, no ``runs/signoff.csv`` from it, no hand-off folder, no
 clock or cell report on its final database and no ECO record on it.

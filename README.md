@@ -18,17 +18,17 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 Release 1.0 is not made and the rebuilt base is not signed off. The last revision that passed sign-off is still commit
 e0ffdd8 (run route_4 and ECO eco_1), described after the table below.
 
-Run route_6 ([runs/route_6.rst](runs/route_6.rst)) rebuilt both revisions from a clean checkout and an empty build folder
+Run route_6 ([runs/route_6.rst](runs/route_6.rst)) rebuilt the base from a clean checkout and an empty build folder
 at 8 threads, with one change to the clock tree: the tree builder had left two registers on branch nets, one buffer
 earlier than their neighbours, and one of them had failed route_5's sign-off on port skew (57.8 ps against 52 ps at the
 slow corner, [runs/route_5.rst](runs/route_5.rst)); the tree stage now moves such registers to a leaf net and fails if one
 is left. The rebuild reached the detailed route with no marker. Its repair after routing then needed new cells for the
 first time (a hold buffer at a scan-chain head), so nets had to be routed again on the routed database:
 
-- The stored-wire markers that stalled every earlier reroute (659 on M1 and M2 in reroute_1) come from the clock tree's
-  double-spacing rules, which the router applies on reading to the clock wires' pieces that the main route drew at the
-  default rule next to the pins ([runs/reroute_2.rst](runs/reroute_2.rst)). With those rules set aside for the standing
-  nets, no such marker came back in route_6's reroutes.
+- Part of the stored-wire markers that stalled every earlier reroute (659 on M1 and M2 in reroute_1) come from the clock
+  tree's double-spacing rules, which the router applies on reading to the clock wires' pieces that the main route drew at
+  the default rule next to the pins: taking half of the rules off halved them ([runs/reroute_2.rst](runs/reroute_2.rst)).
+  The reroute now sets the standing nets' clock rules aside.
 - A slew miss now takes a faster threshold on its driver before a buffer (the buffer's new net had kept 51 markers
   through four attempts).
 - One reroute ended with no marker but with 82 standing nets left without a wire: the router had ripped them up and,
@@ -37,7 +37,7 @@ first time (a hold buffer at a scan-chain head), so nets had to be routed again 
 
 A third run of that repair, with every guide kept and only the clock rules set aside, met markers again in its first
 pass (139 at 30%, against 286 on route_5's database with every rule in place), so the clock rules explain only part of
-them, and it was stopped before the session's end in its second attempt. Route_6 therefore has no final database from
+them, and it was stopped unfinished in its second attempt (615 markers at 30% of its second pass). Route_6 therefore has no final database from
 the current flow, and neither revision of it has been signed off.
 
 Open (`signoff/pending` and below): the rebuilt base and the ECO have no sign-off run; the port-skew fix is in the tree
