@@ -174,13 +174,15 @@ counted 286 on route_5's database with every rule in place and 153 with half the
 comparison is rough, but the clock rules explain only part of the stored-wire markers, and the rest have a cause that
 was not found. The reroutes without the standing nets' guides had shown none of them in their first passes; why was not
 established. None of the 671 markers after the second attempt's first pass is on M1; they
-are shorts and end-of-line markers on M2 to M4, where that attempt routes the scan-enable net again.
+are shorts and end-of-line markers on M2 to M4, where that attempt routes the scan-enable net again. Its three passes
+ended at 333, 319 and 310 markers, and the third attempt opened the 546 nets that they name::
+
+  route_repair: attempt 2 ended with 310 markers; 546 more nets opened
 
 Where the run stands
 --------------------
 
-The third repair run was stopped unfinished in its second attempt (615 markers at 30% of the second pass), so route_6
-has no final database from the current flow. The earlier repair runs gave no sound database either (the
+The third repair run did not converge: the stage stopped itself after its fourth attempt with 314 markers: 'route_repair: attempt 4 ended with 314 markers and no net left to open'; its third and fourth attempts each ended at 314 markers (368, 323, 314 and 1,397, 369, 323, 314 over their passes). Route_6 therefore has no final database from the current flow. The earlier repair runs gave no sound database either (the
 first was stopped in the router, the second lost 82 nets' wires), and the ECO stage, run on the second one, stopped on
 its hold test. There is therefore no sign-off run of route_6, no ``runs/signoff.csv`` from it, no hand-off folder, no
 clock or cell report on its final database and no ECO record on it.

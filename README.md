@@ -37,7 +37,7 @@ first time (a hold buffer at a scan-chain head), so nets had to be routed again 
 
 A third run of that repair, with every guide kept and only the clock rules set aside, met markers again in its first
 pass (139 at 30%, against 286 on route_5's database with every rule in place), so the clock rules explain only part of
-them, and it was stopped unfinished in its second attempt (615 markers at 30% of its second pass). Route_6 therefore has no final database from
+them, and it was did not converge: after its second attempt had ended with 310 markers, the stage stopped itself after its fourth attempt with 314 markers: 'route_repair: attempt 4 ended with 314 markers and no net left to open'; its third and fourth attempts each ended at 314 markers (368, 323, 314 and 1,397, 369, 323, 314 over their passes). Route_6 therefore has no final database from
 the current flow, and neither revision of it has been signed off.
 
 Open (`signoff/pending` and below): the rebuilt base and the ECO have no sign-off run; the port-skew fix is in the tree
