@@ -1,18 +1,27 @@
 # parasitics of the routed wires
 # extract_parasitics drops the router's patches from the database in memory, so the wires are
 # extracted in a session of their own and this one reads the database untouched.
+# The stage runs in up to two passes. The first repairs the main route's database. When it needs
+# more than threshold swaps, the block is routed again in full (flow/route_again.tcl) and a
+# second pass, which may only swap thresholds, repairs that route.
 source flow/settings.tcl
-file delete -force $flow_dir/5_2_route.spef
+if {![info exists ::env(ROUTE_REPAIR_PASS)]} {
+  set ::env(ROUTE_REPAIR_PASS) 1
+  set ::env(ROUTE_REPAIR_INPUT) 5_2_route
+}
+set route_pass $::env(ROUTE_REPAIR_PASS)
+set input_db $::env(ROUTE_REPAIR_INPUT)
+puts "route_repair: pass $route_pass on $input_db"
+file delete -force $flow_dir/$input_db.spef
 exec openroad -no_init -threads $::env(THREADS) -exit flow/route_extract.tcl >@ stdout 2>@ stderr
 
-set input_db 5_2_route
 source flow/load.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 file mkdir $flow_dir/reports
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_2_route.spef
+  read_spef -corner $corner $flow_dir/$input_db.spef
 }
 read_constraints
 puts "before repair"
@@ -43,16 +52,16 @@ foreach net [$block getNets] {
 
 # repair on extracted parasitics
 # New nets have no extracted parasitics, so the resizer estimates them from placement. Setup is
-# repaired by threshold swaps first, because any other change opens nets, and a detailed route on
-# the routed database visits the whole block and met markers on untouched nets (run reroute_1).
-# The slew limit itself is the bar here: in route_5 a margin of 5% buffered a scan link that met
-# its limit by 15.8 ps, and the buffer would have opened nets.
+# repaired by threshold swaps first, because any other change costs a second detailed route of the
+# whole block (a route of the changed nets alone on the routed database did not converge, runs
+# reroute_1, reroute_2 and route_6). The slew limit itself is the bar here: in route_5 a margin
+# of 5% buffered a scan link that met its limit by 15.8 ps.
 global_route -start_incremental
 
 # slew by threshold swaps
 # A pin over its slew limit first gets its net's driver on the next faster threshold in the same
-# outline. In route_6 the only miss (328.9 ps against 320 ps on a net of 37 pins) took a buffer,
-# whose new net the router could not route clean on the routed database.
+# outline. In route_6 the only miss (328.9 ps against 320 ps on a net of 37 pins) took a buffer
+# before this was done.
 proc faster_master {master} {
   set next [dict create R L L SL]
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base tag] || ![dict exists $next $tag]} {
@@ -145,7 +154,17 @@ if {$other_changes == 0} {
   exec openroad -no_init -threads $::env(THREADS) -exit flow/route_swaps.tcl >@ stdout 2>@ stderr
   exit
 }
-puts "route_repair: $other_changes changes beyond threshold swaps, the changed nets are routed again"
+if {$route_pass > 1} {
+  error "route_repair: pass $route_pass needs $other_changes changes beyond threshold swaps after the full route"
+}
+puts "route_repair: $other_changes changes beyond threshold swaps, the block is routed again"
+
+# hold margin for the new route
+# The second route draws every wire anew and moves hold slack by a few ps, and the second pass
+# may only swap thresholds, which a path of RVT cells no longer has. Hold is therefore repaired
+# with a margin of route_again_hold_margin ps before the block is routed again.
+set route_again_hold_margin 5
+repair_hold_by_mode $route_again_hold_margin
 
 # legalize only new and resized cells
 set changed_cells {}
@@ -167,13 +186,11 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# new routes for the nets whose pins changed or moved
-# A threshold swap keeps the cell's outline and pins, so the nets of swapped cells keep their
-# wires; only nets on new, moved or resized cells and nets whose connections changed are opened.
+# guides for the nets whose pins changed or moved
 proc same_outline {master new_master} {
   return [expr {[regsub {_ASAP7_75t_(L|SL|R)$} $master {}] eq [regsub {_ASAP7_75t_(L|SL|R)$} $new_master {}]}]
 }
-set opened {}
+set changed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -198,78 +215,18 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    lappend opened $net
+    incr changed_nets
   }
 }
-puts "route_repair: [llength $changed_cells] cells new or changed, [llength $opened] nets to route again"
+puts "route_repair: [llength $changed_cells] cells new or changed, $changed_nets nets changed"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_route_repair.rpt
+write_db $flow_dir/5_3_repaired.odb
 
-# route the opened nets
-# The opened nets are routed with the standing nets' clock rules set aside (flow/reroute.tcl),
-# and every net must hold a wire afterwards. A new cell can take the access point of an untouched neighbour's pin
-# (DRT-1231) or meet a standing wire; the nets named by such an error or by a marker left after
-# route_repair_iterations passes are then opened too and the route is run again, at most
-# route_repair_attempts times. A marker left after the last attempt fails the stage.
-set route_repair_iterations 3
-set route_repair_attempts 4
-set drc_report $flow_dir/reports/route_repair_drc.rpt
-source flow/reroute.tcl
-# a net named again is routed again from its guides
-proc open_net {net} {
-  upvar opened opened
-  if {$net eq "NULL" || [$net isSpecial]} {
-    return 0
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  if {[lsearch -exact $opened $net] < 0} {
-    lappend opened $net
-  }
-  return 1
+# the whole block routed again, then the second pass
+exec openroad -no_init -threads $::env(THREADS) -exit flow/route_again.tcl >@ stdout 2>@ stderr
+set ::env(ROUTE_REPAIR_PASS) 2
+set ::env(ROUTE_REPAIR_INPUT) 5_3_rerouted
+exec openroad -no_init -threads $::env(THREADS) -exit flow/route_repair.tcl >@ stdout 2>@ stderr
+if {![file exists $flow_dir/5_3_route_repair.odb]} {
+  error "route_repair: the second pass wrote no database"
 }
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {route_opened_nets $opened $drc_report -droute_end_iter $route_repair_iterations} markers]
-  set router_log [utl::teeStringEnd]
-  if {!$failed && $markers == 0} {
-    break
-  }
-  set more 0
-  if {$failed} {
-    if {![string match *DRT-1231* $markers]} {
-      error "route_repair: detailed routing failed: $markers"
-    }
-    foreach {all pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $router_log] {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "route_repair: DRT-1231 names $pin, which is not in the block"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm ne "NULL"} {
-        incr more [open_net [$iterm getNet]]
-      }
-    }
-    set reason "a pin without access"
-  } else {
-    set report [open $drc_report]
-    foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
-      incr more [open_net [$block findNet $name]]
-    }
-    close $report
-    set reason "$markers markers"
-  }
-  if {$more == 0 || $attempt >= $route_repair_attempts} {
-    error "route_repair: attempt $attempt ended with $reason and no net left to open"
-  }
-  puts "route_repair: attempt $attempt ended with $reason; $more more nets opened"
-}
-set unrouted [unrouted_nets]
-if {[llength $unrouted] > 0} {
-  error "route_repair: [llength $unrouted] nets without a wire after the route, such as [[lindex $unrouted 0] getName]"
-}
-puts "route_repair: [llength $opened] nets routed again in $attempt attempts, no marker, every net has a wire"
-
-write_db $flow_dir/5_3_route_repair.odb
