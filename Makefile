@@ -70,7 +70,7 @@ synth: $(FLOW_DIR)/1_synth.v
 
 # openroad stages, each reading the previous stage's database
 STAGES := scan floorplan macros pins taps grid global_place scan_stitch repair detail_place \
-  cts scan_restitch cts_repair global_route detail_route route_repair finish eco
+  cts scan_restitch cts_repair global_route detail_route route_repair clock_trim finish eco
 ODB_scan := 2_1_scan
 ODB_floorplan := 2_2_floorplan
 ODB_macros := 2_3_macros
@@ -87,6 +87,7 @@ ODB_cts_repair := 4_2_cts_repair
 ODB_global_route := 5_1_global_route
 ODB_detail_route := 5_2_route
 ODB_route_repair := 5_3_route_repair
+ODB_clock_trim := 5_4_clock_trim
 ODB_finish := 6_final
 ODB_eco := 7_eco
 
@@ -116,7 +117,8 @@ $(eval $(call stage_rules,cts_repair,scan_restitch,$(TIMING_INPUTS) flow/repair_
 $(eval $(call stage_rules,global_route,cts_repair,$(TIMING_INPUTS) flow/route_rc.tcl flow/repair_hold.tcl))
 $(eval $(call stage_rules,detail_route,global_route))
 $(eval $(call stage_rules,route_repair,detail_route,$(TIMING_INPUTS) flow/route_extract.tcl flow/repair_hold.tcl flow/route_swaps.tcl flow/swap_masters.tcl flow/reroute.tcl flow/route_again.tcl))
-$(eval $(call stage_rules,finish,route_repair))
+$(eval $(call stage_rules,clock_trim,route_repair,$(TIMING_INPUTS) flow/route_extract.tcl flow/clock_arrival.tcl flow/swap_masters.tcl))
+$(eval $(call stage_rules,finish,clock_trim))
 
 # the timing ECO to 1,000 ps, a round on the routed database
 ECO_SDC_FILES := $(sort $(wildcard eco/*.sdc))
@@ -124,7 +126,7 @@ $(eval $(call stage_rules,eco,finish,$(TIMING_INPUTS) $(ECO_SDC_FILES) flow/eco_
 
 floorplan: grid
 place: detail_place
-route: route_repair
+route: clock_trim
 
 # gds
 # The layer map and the LEF paths come from the platform's KLayout technology, rewritten so that

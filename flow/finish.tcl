@@ -1,4 +1,4 @@
-set input_db 5_3_route_repair
+set input_db 5_4_clock_trim
 source flow/load.tcl
 set block [ord::get_db_block]
 
