@@ -179,18 +179,77 @@ ended at 333, 319 and 310 markers, and the third attempt opened the 546 nets tha
 
   route_repair: attempt 2 ended with 310 markers; 546 more nets opened
 
-Where the run stands
---------------------
+Fourth run: the whole block routed again
+----------------------------------------
 
-The third repair run did not converge: the stage stopped itself after its fourth attempt with 314 markers: 'route_repair: attempt 4 ended with 314 markers and no net left to open'; its third and fourth attempts each ended at 314 markers (368, 323, 314 and 1,397, 369, 323, 314 over their passes). Route_6 therefore has no final database from the current flow. The earlier repair runs gave no sound database either (the
-first was stopped in the router, the second lost 82 nets' wires), and the ECO stage, run on the second one, stopped on
-its hold test. There is therefore no sign-off run of route_6, no ``runs/signoff.csv`` from it, no hand-off folder, no
-clock or cell report on its final database and no ECO record on it.
+Since no route of the changed nets alone converged on the routed database, the stage was changed (commit 7d04f96): when
+its first pass needs more than threshold swaps, it repairs hold with a margin of 5 ps (so that the new route's shifts
+do not bring back a miss that only a buffer could mend), legalizes the new cells, closes the incremental global route,
+and ``flow/route_again.tcl`` takes every wire out, keeps every net's guides and routes the whole block with the main
+route's layers, rules and settings. It fails on any marker or any net without a wire. A second pass then extracts the new
+route and may only swap thresholds. The clone was moved to 7d04f96 and ``make route THREADS=8`` ran; only the repair's
+key had changed, so every earlier stage stayed as built from the empty folder at a82052c.
 
-Not checked
------------
+First pass, on the main route's extraction (the same as in the runs above)::
 
-Whether the moved registers bring the port skew within the bar at sign-off was not measured: the tree stage's own test
-shows only that no register is left on a branch net. The stage times above were taken beside other work. The cause of
-the DRT-1231 error on ``key_c4[104]``'s scan-enable pin and of the stored-wire markers that the clock rules do not
-explain was not found.
+  before repair: worst slack max -50.82, min -18.95
+  route_repair: 1 threshold swaps for slew
+  setup: 17 threshold swaps, -50.816 to +2.843 ps
+  route_repair: 10 threshold swaps for hold
+  hold in mode func: -11.18 ps at g_lane[0].u_lane_back.key_c4[76]/SI, 1 hold buffer
+  route_repair: 4 changes beyond threshold swaps, the block is routed again
+  hold with 5 ps margin: 17 endpoints, 11 hold buffers, worst hold +5.26 ps
+  route_repair: 46 cells new or changed, 35 nets changed
+  route_again: wires of 62851 nets taken out
+
+The full route converged in seven passes (17,713, 2,400, 1,635, 27, 2, 2, 0 markers), 1 h 25 min at 8 threads, 29.1 GB at
+its peak, against 17,414, 2,511, 1,635, 38, 2, 2, 0 and 1 h 29 min for the main route::
+
+  route_again: no marker, every net has a wire
+
+The second pass, on the new route's extraction, needed one threshold swap (``place8312``, BUFx2 L to SL) on a scheduler
+path at -6.02 ps::
+
+  before repair: worst slack max -6.02, min 5.84
+  route_repair: 1 threshold swaps, 62964 of 62964 routed nets keep their wires
+
+The whole stage took 5,818 s. The first database of route_6 from the committed flow followed: setup +3.60 ps and hold
++5.84 ps at 1,040 ps in the finish stage's report.
+
+Sign-off on port skew and the clock trim
+----------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on that database (commit 7d04f96) gave SIGNOFF OPEN for the base and
+SIGNOFF FAIL for the ECO, each on one item of ``clocks`` alone; every other check passed, and so did the project's own
+checks::
+
+  base: fail port_skew/func/SS/clk: 0.05243 ns (at most 0.052), g_lane[0].u_lane_back.key_c4[76]$_DFF_P_/CLK at 0.5225,
+        mean 0.47; 1 of 1533 port registers over
+  eco:  fail port_skew/func/TT/clk: 0.050058 ns (at most 0.05), ... 1 of 1533 port registers over
+        fail port_skew/func/SS/clk: 0.05243 ns (at most 0.05), ...
+
+The register is the first of a scan chain. The scan restitch puts the latest clock leaf first in each chain, so that
+every link runs from a later to an earlier or equal capture clock; the chain's first register then takes its scan input
+from a port while it is clocked latest. The move of registers off branch nets (above) had removed route_5's early
+outlier; this late one was 0.4 ps over the base's bar and 2.4 ps over the ECO's, whose period of 1,000 ps gives 50 ps.
+
+A stage after the repair (``flow/clock_trim.tcl``, commit 9c376b6) now finds the registers on port paths (through the
+logic from every data input and back from every output, the clocks, ``scan_en`` and both resets left out, clock gates
+not counted), and for each one more than 45 ps from the clk registers' mean at the slow or fast corner swaps its clock
+driver to the next faster threshold when it is late, or slower when early. A threshold's twin keeps the outline and the
+pins, so every wire stands. The stage fails if a register stays over, if setup or hold misses in either mode after the
+swaps, or if a wire is lost. Its register set (8,598 registers on clk) is wider than sign-off's 1,533. On route_6::
+
+  clock_trim: clk mean arrival 470.0 ps slow, 284.0 ps fast
+  clock_trim: before, worst port register +52.4 ps from the mean (g_lane\[0\].u_lane_back.key_c4\[76\]$_DFF_P_/CLK at slow), 112 over 45 ps
+  clock_trim: clkbuf_leaf_139_clk_regs BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL for g_lane\[0\].u_lane_back.key_c4\[99\]$_DFF_P_/CLK, +52.0 ps at slow
+  (six more leaf buffers of lane 0's key_c4 registers, L to SL)
+  clock_trim: after, worst port register +44.6 ps from the mean (g_lane\[0\].u_lane_back.key_c4\[76\]$_DFF_P_/CLK at fast), 0 over 45 ps
+  clock_trim: mode func, setup +3.60 ps, hold +5.84 ps
+  clock_trim: mode shift, setup +3.60 ps, hold +5.85 ps
+  clock_trim: 7 threshold swaps, 62964 of 62964 routed nets keep their wires
+
+The trim mends the outcome, not the cause: a restitch that starts each chain at a leaf near the mean would keep the
+chain heads' port paths off the late end of the tree, and was not done, because it changes every stage from the tree on.
+
+SIGNOFF_PLACEHOLDER
