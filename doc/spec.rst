@@ -407,6 +407,13 @@ and B3 stages can afford.
 The ``aclk`` tree is balanced to the ``clk`` tree by ``BUFx2`` buffers in series at its root. Clock wires are estimated and
 routed on M4 to M7.
 
+Every register on a port path must be clocked within 5% of the period of the ``clk`` registers' mean arrival at every
+corner; the ECO's 1,000 ps gives the tighter bar, 50 ps, which the base's tree must meet because the ECO leaves it as it
+is. After the repair after routing, a clock trim stage measures the registers on port paths on the extracted wires and
+gives the clock driver of any register more than 45 ps from the mean the next faster threshold (late) or slower one
+(early). The swap keeps the buffer's outline, pins and wires. The stage fails if a register stays over 45 ps or if setup
+or hold misses in either mode afterwards.
+
 Scan and thresholds
 ~~~~~~~~~~~~~~~~~~~
 
@@ -415,11 +422,23 @@ location, so that placement and repair see them. Once the clock trees stand they
 The leaves of each clock are taken in a serpentine of their centres and cut into chains of balanced length, seven on
 ``clk`` and one (chain 7) on ``aclk``. Within a chain the leaves follow from the latest clock arrival at the fast corner to
 the earliest, and the flops of a leaf follow each other, so every link between leaves launches no earlier than it captures
-and shift needs no hold buffers. No chain ends on the first register of a crossing. ``SDFHx1`` has only an inverted output,
+and shift needs no hold buffers. No chain ends on the first register of a crossing. The first register of each chain
+takes its scan input from a port and sits on the latest leaf, so its input hold is the hardest of the port paths and its
+clock is the latest of the port registers, which the clock trim above brings within the bar. ``SDFHx1`` has only an inverted output,
 so a chain of odd length inverts its data. LVT is used for the flops, the clock tree and most logic. SLVT is used for the
 SRAM clock trunks and the register trees' root delay, and otherwise only where repair needs it, and is kept at or below 25%
 of cells in the base, leaving room under the specification's 35% for the ECO. RVT serves the hold buffers and the SRAM
 trunks' delay buffers.
+
+Routing and the repair after it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing repairs hold on its estimate, calibrated per layer against an extraction, with a 10 ps margin. After the
+detailed route the wires are extracted and repaired: slew misses first by a faster threshold on the driver, then setup by
+threshold swaps, then hold by slower thresholds on the path and only then by buffers. A repair of threshold swaps alone
+is applied to the routed database in place and routes nothing. A repair that adds or moves cells adds 5 ps of hold margin,
+and the whole block is then routed again from its guides with the main route's settings, because a route of the changed
+nets alone on the routed database did not converge; a second repair on the new route may only swap thresholds.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -262,15 +262,22 @@ typical-only views and are estimates.
      - 646 router markers after the first pass with no net changed, 153 at 30% with half the clock rules off
      - 26,027 (unchanged)
    * - `route_6 <route_6.rst>`_
-     - clean rebuild with registers off branch nets; detailed route with no marker, then the repair after routing with
-       reroutes on the routed database; no run of the repair ended sound (82 nets lost their wires in one, the last was stopped
-       with 615 markers), so no final database
-     - +6.3 at global route
-     - 0 at global route
-     - +10.0 at global route
+     - clean rebuild with registers off branch nets; detailed route with no marker; repair after routing with one hold
+       buffer and the whole block routed again (no marker), clock trim, fill, GDS; SIGNOFF PASS at commit 610c668
+     - +3.6 (sign-off)
      - 0
-     - 0 after the detailed route
-     - 26,026 at global route
+     - +5.9 (sign-off)
+     - 0
+     - 0 after both detailed routes
+     - 26,026 at global route; 61,642 cells
+   * - `eco_3 <eco_3.rst>`_
+     - ECO at 1,000 ps on route_6: 77 threshold swaps in place, no wire changed; SIGNOFF PASS at commit 610c668
+     - +10.0 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - not run
+     - 0 (no reroute)
+     - unchanged
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

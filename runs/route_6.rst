@@ -2,9 +2,10 @@ route_6: clean rebuild of the base and the ECO, and sign-off of both
 =====================================================================
 
 Route_5 failed sign-off on one item: a port register clocked 57.8 ps ahead of the registers' mean at the slow corner,
-over the 52 ps bar (runs/route_5). This run was to rebuild both revisions from a clean checkout and an empty build folder,
-at a pinned 8 threads, with the tree's fix for that register, and to run the whole sign-off of both. It reached the
-detailed route; the repair after routing did not give a sound database (below).
+over the 52 ps bar (runs/route_5). This run rebuilt both revisions from a clean checkout and an empty build folder, at a
+pinned 8 threads, with the tree's fix for that register, and ran the whole sign-off of both. After three repair runs
+that gave no sound database, the repair after routing was changed to route the whole block again, a clock trim stage was
+added, and ``make signoff`` at commit 610c668 gave SIGNOFF PASS for the base and for the ECO (eco_3).
 
 How it was run
 --------------
@@ -252,4 +253,73 @@ swaps, or if a wire is lost. Its register set (8,598 registers on clk) is wider 
 The trim mends the outcome, not the cause: a restitch that starts each chain at a leaf near the mean would keep the
 chain heads' port paths off the late end of the tree, and was not done, because it changes every stage from the tree on.
 
-SIGNOFF_PLACEHOLDER
+Sign-off
+--------
+
+The clone was moved to commit 9c376b6 (the clock trim) and then 610c668 (the pending list without the port-skew row,
+which sign-off reported as "nothing fails under the pending row ... remove the row" in a run that was then stopped) and
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran. Only the keys of the clock trim and the stages after it changed.
+Stage times: clock trim 134 s, finish 125 s, GDS 18 s, ECO 260 s, ECO GDS 17 s. The two sign-off runs took about 37 min
+side by side at 7 jobs each; the project's own checks followed::
+
+  SIGNOFF PASS perlite: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS perlite_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  signoff: every check passed
+
+The lock check is not applicable in a bare clone. ``record`` is not applicable in a run that writes ``runs/signoff.csv``.
+
+.. list-table:: Route_6's base at 1,040 ps, from sign-off's report and the project's reports on ``6_final``
+   :header-rows: 1
+
+   * - Figure
+     - route_5
+     - route_6
+   * - setup / hold slack (ps)
+     - +7.7 / +1.1
+     - +3.6 / +5.9
+   * - placed cells, cell area
+     - 61,638, 8,534.1 um2
+     - 61,642, 8,533.8 um2
+   * - hold buffers: scan, register, port, SRAM
+     - 112, 1,194, 1,047, 0
+     - 113, 1,122, 1,131, 0 (2,366)
+   * - clk insertion, skew, slow (final wires)
+     - 470.5, 106.2 ps
+     - 470.0, 78.0 ps
+   * - clk skew, fast
+     -
+     - 71.3 ps
+   * - SRAM offset, fast / slow
+     - 65.4 to 99.8 / 92.3 to 187.1 ps
+     - 64.6 to 91.5 / 95.2 to 182.4 ps
+   * - aclk mean against clk, slow / fast
+     -
+     - +2.4 / -19.7 ps
+   * - worst port register from the mean (sign-off)
+     - 57.8 ps
+     - 44.6 ps
+   * - clock slew (sign-off)
+     -
+     - 32.0 ps
+   * - power, IR drop (estimates)
+     - 91.1 mW, 1.57%
+     - 91.1 mW, 1.59%
+   * - SLVT share
+     -
+     - 71 cells (0.1%)
+   * - detailed route
+     - 4,136 s
+     - 5,361 s, and 5,083 s for the second route
+
+Hold buffers by class come from ``make cell-report`` on ``6_final``: the 1,122 register-class buffers include 906 on
+paths that start at an SRAM output; the port class is 1,131. Of the 2,366, 2,202 came from the repair after the tree, 146
+from global routing's repair and 12 from the repair after routing (one at the scan-chain head and 11 from its 5 ps
+margin before the second route); the other 6 were counted differently by the two reports and were not traced.
+
+Not checked
+-----------
+
+The stage times before the second route were taken beside other work. The cause of the DRT-1231 error on
+``key_c4[104]``'s scan-enable pin and of the stored-wire markers that the clock rules do not explain was not found. The
+build is not one run of commit 610c668 from an empty folder: the stages up to the detailed route were built at a82052c
+and kept because their keys did not change.
