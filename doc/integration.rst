@@ -8,10 +8,10 @@ below the notch, and the AXI4-Lite port, the clocks and the scan ports are on th
 revisions, the base at a 1,040 ps core clock and the timing ECO at 1,000 ps, with the same outline, pins, macros, power grid
 and clock tree.
 
-Unless a figure names another source, it comes from run route_4 (the base, ``6_final.odb``) or run eco_1 (the ECO,
-``7_eco.odb``). The hand-off views and their checks come from run handoff_1 on those databases. Figures that involve the
-SRAMs rest on their typical-only views and are estimates. The clock latencies and scan chain lengths belong to route_4 and
-change with any rebuild of the base.
+Unless a figure names another source, it comes from run route_6 (the base, ``6_final.odb``) or run eco_3 (the ECO,
+``7_eco.odb``), both signed off at commit 610c668. The hand-off views and their checks come from run handoff_2 on those
+databases. Figures that involve the SRAMs rest on their typical-only views and are estimates. The clock latencies and scan
+chain lengths belong to route_6 and change with any rebuild of the base.
 
 Views
 -----
@@ -58,20 +58,21 @@ crossing paths. The AXI4-Lite port is captured and launched by ``aclk`` register
 ``s_axi_aclk``, not on ``clk``. In scan shift both clocks run at 10 ns.
 
 The block's own trees add the latencies below from each clock pin to the register clock pins (``make final-clock-report`` on
-route_4). The ECO leaves the clock tree as it is, which its sign-off's frozen check confirmed, so they hold for eco_1 too.
+route_6). The ECO leaves the clock tree as it is, which its sign-off's frozen check confirmed, so they hold for eco_3 too.
 
 ====== ======== ====== ========= ======== ======== =========
 Clock  Corner   Sinks  Mean (ps) Min (ps) Max (ps) Skew (ps)
 ====== ======== ====== ========= ======== ======== =========
-clk    slow     8,598  582.7     526.4    633.7    107.3
-clk    fast     8,598  334.1     302.4    382.2    79.8
-aclk   slow     130    627.5     622.7    632.6    9.9
-aclk   fast     130    350.2     345.4    354.6    9.2
+clk    slow     8,598  470.0     434.1    512.0    78.0
+clk    fast     8,598  284.0     257.3    328.6    71.3
+aclk   slow     130    472.4     467.6    476.3    8.8
+aclk   fast     130    264.3     259.5    267.8    8.4
 ====== ======== ====== ========= ======== ======== =========
 
-The ``aclk`` tree is balanced to the ``clk`` tree at the crossing registers, and its mean arrival is 44.8 ps (slow) and 16.1 ps
-(fast) later than that of ``clk``. The SRAM clock pins are clocked ahead of the registers, by 123.4 to 185.9 ps at the slow
-corner and 73.9 to 95.7 ps at the fast corner, so that the SRAMs' input hold is met without hold buffers.
+The ``aclk`` tree is balanced to the ``clk`` tree at the crossing registers, and its mean arrival is 2.4 ps later (slow) and
+19.7 ps earlier (fast) than that of ``clk``. The SRAM clock pins are clocked ahead of the registers, by 95.2 to 182.4 ps at the
+slow corner and 64.6 to 91.5 ps at the fast corner, so that the SRAMs' input hold is met without hold buffers. Registers on
+port paths are within 44.6 ps of the ``clk`` registers' mean at every corner (sign-off's port-skew figure).
 
 Port timing
 -----------
@@ -116,19 +117,20 @@ corners                     slow (SS, 0.63 V, 100 C) and fast (FF,
                             at both
 =========================== ============================================= =========================================
 
-The clock tree paths give the insertion delay of each clock pin (rising edge, run handoff_1). The minimum at ``clk`` is set
+The clock tree paths give the insertion delay of each clock pin (rising edge, run handoff_2, as the views hold it without
+derates). The minimum at ``clk`` is set
 by the SRAM clock pins, which are clocked ahead of the registers.
 
 ============== ======== ========= =========
 Pin            Corner   Min (ps)  Max (ps)
 ============== ======== ========= =========
-``clk``        slow     306.4     613.5
-``clk``        fast     192.6     376.1
-``s_axi_aclk`` slow     575.3     607.7
-``s_axi_aclk`` fast     327.9     347.6
+``clk``        slow     185.2     468.0
+``clk``        fast     133.8     310.9
+``s_axi_aclk`` slow     419.7     445.9
+``s_axi_aclk`` fast     242.3     259.0
 ============== ======== ========= =========
 
-Run handoff_1 timed a small top around each view against the same top built from the netlist and SPEF with the block's
+Run handoff_2 timed a small top around each view against the same top built from the netlist and SPEF with the block's
 derates. With the top's own derate of 5% on the view, the view flattered the top by at most the figures below, in both
 revisions alike. The top adds them as margin at the block's ports, or times the block's interfaces from the netlist, the SPEF
 and the written SDC.
@@ -136,15 +138,15 @@ and the written SDC.
 =============================== ========== ==========
 Check at the block's ports      Slow (ps)  Fast (ps)
 =============================== ========== ==========
-input setup                     50.2       31.4
-input hold                      49.4       25.9
-output, late arrival            0.9        0.0
-output, early arrival           61.3       32.8
+input setup                     52.6       28.9
+input hold                      46.8       24.8
+output, late arrival            7.1        0.2
+output, early arrival           55.9       30.8
 =============================== ========== ==========
 
 ``make handoff-ports`` and ``make eco-handoff-ports`` repeat this comparison and read each mode's written SDC back on the
-netlist and SPEF. The functional SDC gave the sign-off slack again, +18.1 ps for setup and +5.8 ps for hold on route_4, and
-+11.2 ps and +5.8 ps on eco_1.
+netlist and SPEF. The functional SDC gave +3.6 ps for setup and +5.7 ps for hold on route_6 (sign-off: +3.6 and +5.9 ps), and
++10.0 ps and +5.7 ps on eco_3 (sign-off: +10.0 and +5.9 ps); the shift SDC gave +5.9 ps of hold on both.
 
 Resets
 ------
@@ -172,7 +174,7 @@ Scan
 The block has full scan with eight chains of ``SDFHx1`` flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_en`` selects shift for every chain and also holds every clock gate open. In shift both clocks run at 10 ns (100 MHz)
 with ``scan_en`` at 1, and in functional operation ``scan_en`` must be held at 0. SRAM contents are lost in a shift, and both
-resets must follow it. The chain lengths below come from the floorplan check on route_4's final database, and the ECO's chains
+resets must follow it. The chain lengths below come from the floorplan check on route_6's final database, and the ECO's chains
 are the same.
 
 ====== ====== ====== ==========================
@@ -194,9 +196,8 @@ the seven below the notch end at y = 112.4 um. Inside the block they feed straps
 and M6 at 5.4 um over the cells, and the rails on M1 and M2. Signals use M1 to M7 only. The top level must connect its grid
 to every strap.
 
-The static IR-drop limit of 3% per rail is the block's share. Run route_4 took 1.58% (estimate) of it, with ideal supplies on
-the M9 pins, at 91.1 mW (estimate) in the sustained workload. The ECO draws 93.3 mW (estimate) and passed the same check, whose
-figure was not recorded. The drop in the top level's grid up to the M9 pins adds to the block's own.
+The static IR-drop limit of 3% per rail is the block's share. Run route_6 took 1.59% (estimate) of it, with ideal supplies on
+the M9 pins, at 91.1 mW (estimate) in the sustained workload. The ECO draws 93.3 mW and takes 1.65% (estimates). The drop in the top level's grid up to the M9 pins adds to the block's own.
 
 Outline and notch
 -----------------
@@ -221,7 +222,8 @@ obstruction or pin, lies in the notch, and no pin lies on the notch walls.
 ``scripts/check_lef.tcl`` reads the LEF back into OpenROAD with the kit's technology and cell LEFs and checks this. It fails on
 any shape in the notch, on a ``BUFx2`` in the middle of the notch that overlaps a shape on M1 to M9, on any point of the L left
 open on M1 to M7 (sampled every micron), and when two cells at opposite corners of the notch cannot be routed to each other.
-Run handoff_1 gave these results for both revisions, and for the abstract as route_4's hand-off had written it:
+Run handoff_2 gave the first column for both revisions; the second column is run handoff_1's, on the abstract as route_4's
+hand-off had written it:
 
 =============================================== ====================== ============================================
 Check                                           LEF of this hand-off   abstract as written by ``write_abstract_lef``
@@ -253,17 +255,17 @@ Revisions
 ================================== ================================= =================================
 Item                               Base                              ECO
 ================================== ================================= =================================
-run and database                   route_4, ``6_final.odb``          eco_1, ``7_eco.odb``
+run and database                   route_6, ``6_final.odb``          eco_3, ``7_eco.odb``
 ``clk`` and ``aclk`` periods       1,040 and 2,080 ps                1,000 and 2,000 ps
 shift clocks                       10 ns                             10 ns
 make target and folder             ``make handoff``, ``handoff/``    ``make eco-handoff``, ``handoff_eco/``
 Liberty library names              ``perlite_base_slow``,            ``perlite_eco_slow``,
                                    ``perlite_base_fast``             ``perlite_eco_fast``
-SLVT cells                         18                                50
+SLVT cells                         71                                148
 ================================== ================================= =================================
 
-The ECO swaps 32 cells to SLVT in place and leaves the outline, pins, macros, grid, clock tree and every wire as they are. Its
+The ECO swaps 77 cells to SLVT in place and leaves the outline, pins, macros, grid, clock tree and every wire as they are. Its
 views differ from the base's in the netlist, the DEF, the GDS and the implant shapes of the LEF, and in the clock periods of the
-functional SDC. No swapped cell lies on a port path, so its Liberty views differ from the base's only in the library name and,
-in the slow view, in one clock-tree value by 0.0001 ps. The library name and the ``create_clock`` period in ``perlite_func.sdc`` are therefore
+functional SDC. Its Liberty views differ from the base's only in the library name and, in the slow view, in one clock-tree
+value by 0.0001 ps (run handoff_2). The library name and the ``create_clock`` period in ``perlite_func.sdc`` are therefore
 the plain way to tell the two revisions apart.

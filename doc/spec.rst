@@ -43,25 +43,25 @@ Planned size
 
 The locked limit of 96,000 cells is a ceiling at twice the requirements' estimate of about 48,000 placed cells, because
 synthesis settings alone move the count by half. The planned size follows the frozen netlist instead. Synthesis gives
-57,817 cells, 52,843 of them logic and flops, and the placed base of run route_5 holds 61,638 cells (taps and fill aside).
+57,817 cells, 52,843 of them logic and flops, and the placed base of run route_6 holds 61,642 cells (taps and fill aside).
 The placed count adds the clock trees, design repair and hold buffers to the synthesized netlist:
 
 ==================================== ======== ===========
-Kind (route_5, ``make cell-report``) Cells    Area (um2)
+Kind (route_6, ``make cell-report``) Cells    Area (um2)
 ==================================== ======== ===========
 flops                                8,728    3,181.4
 logic                                43,997   4,397.7
-design repair buffers                4,351    390.1
-hold buffers                         2,353    171.5
+design repair buffers                4,342    388.9
+hold buffers                         2,366    172.5
 clock buffers and delay buffers      1,346    275.2
 clock gates                          118      31.0
 clock dummy loads                    745      87.2
-total                                61,638   8,534.1
+total                                61,642   8,533.8
 ==================================== ======== ===========
 
-By unit the scheduler holds a third of the cells (20,536), each lane about 9,000 (its sorted list 4,100, its front end 3,300
-to 4,100 and its back end 1,380 to 1,520), the CSR block 4,651, the key store 2,061, the key ingress 2,248, the result
-egress 1,580, the AXI front end 858, and the clock trees 2,209.
+By unit (route_6) the scheduler holds a third of the cells (20,534), each lane about 9,000 (its sorted list 4,091 to 4,178,
+its front end 3,283 to 4,091 and its back end 1,390 to 1,507), the CSR block 4,652, the key store 2,063, the key ingress
+2,238, the result egress 1,579, the AXI front end 856, and the clock trees 2,209 (runs/cells_2).
 
 Lookup function
 ---------------

@@ -278,6 +278,14 @@ typical-only views and are estimates.
      - not run
      - 0 (no reroute)
      - unchanged
+   * - `handoff_2 <handoff_2.rst>`_
+     - hand-off views of route_6 and eco_3, LEF check and port timing of the Liberty views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 
@@ -285,4 +293,4 @@ The calibration of global routing's parasitic estimate against the extraction is
 `rc_calibration <rc_calibration.rst>`_.
 
 Where route_4's clock insertion delay goes is recorded in `clock_tree_1 <clock_tree_1.rst>`_, and where its cells and
-hold buffers go in `cells_1 <cells_1.rst>`_.
+hold buffers go in `cells_1 <cells_1.rst>`_; route_6's cells in `cells_2 <cells_2.rst>`_.
