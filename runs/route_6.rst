@@ -268,6 +268,12 @@ side by side at 7 jobs each; the project's own checks followed::
 
 The lock check is not applicable in a bare clone. ``record`` is not applicable in a run that writes ``runs/signoff.csv``.
 
+``signoff run --release`` then ran on the same build for each configuration at 4 jobs, side by side with the hand-off
+(about 45 min)::
+
+  SIGNOFF PASS perlite: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS perlite_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 .. list-table:: Route_6's base at 1,040 ps, from sign-off's report and the project's reports on ``6_final``
    :header-rows: 1
 

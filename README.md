@@ -19,9 +19,10 @@ Both revisions of the rebuilt design are signed off: `make signoff THREADS=8 SIG
 SIGNOFF PASS for the base at 1,040 ps (run route_6, 27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and
 record not applicable) and for the ECO at 1,000 ps (run eco_3, 28 passed, the frozen check against the base among them;
 lock, antenna, rebuilt, levels, faults and record not applicable), both modes at the slow, typical and fast corners, and
-the project's own checks passed on both final databases. `runs/signoff.csv` holds that run's figures. Release 1.0 is
-**not** made and there is no tag `v1.0`: two items stay open in `signoff/pending` (below), and `signoff run --release`
-allows none.
+the project's own checks passed on both final databases. `runs/signoff.csv` holds that run's figures, and
+`signoff run --release` passed on both (below). Release 1.0 is **not** declared and there is no tag `v1.0`: two items of
+the closure work stay open in `signoff/pending` (below), so the release is not signed off, and the build was not one run
+of a single commit from an empty build folder.
 
 How the run was made ([runs/route_6.rst](runs/route_6.rst)): a clone of commit a82052c, with `build` linked to an empty
 folder, built every stage up to the detailed route at 8 threads. The clone was then moved forward to each later commit;
@@ -63,8 +64,13 @@ Open (`signoff/pending`):
 - hold-buffers: 2,366 hold buffers, over the aim of 2,000 (1,131 at the key and AXI inputs, whose minimum input delay of 0
   counts from the registers' mean clock; 906 on SRAM read paths at the slow corner; 113 on scan paths).
 
-Also not done: the hand-off folders and the integration notes' figures are still those of route_4 and eco_1 unless the
-runs table names a later hand-off run; `signoff run --release` and the tag wait on the open items.
+The hand-off folders of both revisions were written from these databases (run handoff_2,
+[runs/handoff_2.rst](runs/handoff_2.rst)): every view present, the LEF obstructs only the L, and the Liberty views were
+read back against the netlist and SPEF; [doc/integration.rst](doc/integration.rst) gives their figures and what the top
+must add (with its own 5% derate, up to 52.6 ps at the inputs and 55.9 ps on the outputs' early arrival at the slow corner).
+`signoff run --release` on the same build (run route_6, commit 610c668) passed for both: SIGNOFF PASS perlite (28 passed;
+lock, frozen, antenna, rebuilt, levels and faults not applicable) and SIGNOFF PASS perlite_eco (29 passed; lock, antenna,
+rebuilt, levels and faults not applicable), the record check against `runs/signoff.csv` among them.
 
 Weaknesses: the trim mends the late chain heads' clock, not their cause (a restitch that starts each chain near the mean
 clock was not tried, because it changes every stage from the tree on); the SRAM clock offset at the fast corner is 64.6 ps
@@ -120,7 +126,7 @@ creates a plain folder when it is missing.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
-| `make route`, `make gds`, `make handoff` | clock tree, routing and the repair after it; fill and GDS; the hand-off folder with every view and the LEF check |
+| `make route`, `make gds`, `make handoff` | clock tree, routing, the repair after it (with a second full route when it needs more than threshold swaps) and the clock trim; fill and GDS; the hand-off folder with every view and the LEF check |
 | `make eco`, `make eco-gds`, `make eco-handoff` | the timing ECO to 1,000 ps on the routed database, its GDS, and its hand-off folder |
 | `make handoff-ports`, `make eco-handoff-ports` | port timing of the Liberty views against the netlist and SPEF at both corners, and the written SDC read back |
 | `make signoff` | the whole sign-off run of the base and of the ECO, and the project's own checks on both final databases |
@@ -128,3 +134,9 @@ creates a plain folder when it is missing.
 | `make dft-selftest` | both simulations on damaged copies of the netlist, where each must fail |
 
 A stage of the flow is redone only when the content of its inputs changes. `.ci/run` calls `make ci`.
+
+To rebuild both revisions and their views from a checkout: link `build` to an empty folder outside the checkout, then run
+`make signoff THREADS=8` (every stage of the base, the ECO, both GDS files, both sign-off runs and the own checks; about
+4 h at 8 threads when the repair after routing needs the second route, and 48 GB of memory is enough for the detailed
+route's 29 GB), then `make handoff eco-handoff handoff-ports eco-handoff-ports THREADS=8`. Runs repeat exactly only at the
+same thread count.
