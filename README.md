@@ -75,7 +75,8 @@ rebuilt, levels and faults not applicable), the record check against `runs/signo
 Weaknesses: the trim mends the late chain heads' clock, not their cause (a restitch that starts each chain near the mean
 clock was not tried, because it changes every stage from the tree on); the SRAM clock offset at the fast corner is 64.6 ps
 at its lowest, under the 70 ps that the specification plans, though no SRAM input needs a hold buffer; the ECO's swaps-only
-round has no hold repair of its own; 24 of 28,381 equivalence points rest on random cycles; five mutants survive for
+round has no hold repair of its own; the ECO's goals in `signoff/perlite_eco.toml` were computed from route_5's counts
+(3,081 cells, 85.34 um2), one cell tighter than route_6's would give ([runs/eco_3.rst](runs/eco_3.rst)); 24 of 28,381 equivalence points rest on random cycles; five mutants survive for
 stated reasons ([doc/verification.rst](doc/verification.rst)).
 
 The figures below come from the sign-off run at commit 610c668 (runs route_6 and eco_3) unless the row names another
