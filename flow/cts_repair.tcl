@@ -25,7 +25,9 @@ if {[sta::worst_slack_cmd max] < $timing_setup_margin * 1e-12} {
 
 # hold
 source flow/repair_hold.tcl
-repair_hold_by_mode $timing_hold_margin
+slow_hold_paths 30
+estimate_parasitics -placement
+repair_hold_by_mode $timing_hold_margin 1
 
 # legal places for the new cells
 detailed_placement
