@@ -286,6 +286,23 @@ typical-only views and are estimates.
      - n/a
      - n/a
      - n/a
+   * - `route_7 <route_7.rst>`_
+     - commit 44859cc (route_6's flow) from an empty build folder in one run, with the ECO; every figure as in route_6
+       and eco_3; SIGNOFF PASS for both
+     - +3.6 (sign-off); ECO +10.0
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0 after both detailed routes
+     - 61,642 cells
+   * - `hold_1 <hold_1.rst>`_
+     - five trials of the hold repair and the tree's leaves, from route_7's placement to global route
+     - +7.96 (trial E, global route)
+     - 0
+     - +10.06 (trial E)
+     - 0
+     - not routed
+     - 1,003 hold buffers (trial E)
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 
