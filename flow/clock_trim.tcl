@@ -173,27 +173,37 @@ puts [format "clock_trim: before, worst port register %+.1f ps from the mean (%s
 set swaps {}
 for {set round 0} {$round < 6 && [llength $found] > 0} {incr round} {
   set swapped {}
+  set handled {}
   foreach item $found {
     lassign $item inst clock_pin corner offset
     set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $clock_pin]] -filter "direction == output"] 0]
     set driver_inst [sta::sta_to_db_inst [$driver instance]]
+    if {[dict exists $handled [$driver_inst getName]]} {
+      continue
+    }
+    dict set handled [$driver_inst getName] 1
 
-    # a driver with no threshold left passes the swap to the buffer above it, which moves its
-    # other leaves too; a leaf that this takes past the target is trimmed in the next round
-    while 1 {
-      set master [[$driver_inst getMaster] getName]
-      if {![string match BUF* $master]} {
-        error "clock_trim: $clock_pin is driven through $master, which is no clock buffer"
-      }
-      set new_master [expr {$offset > 0 ? [faster_master $master] : [slower_master $master]}]
-      if {$new_master ne ""} {
-        break
-      }
+    # a leaf with no threshold left passes the swap to the branch buffer above it, which moves
+    # its other leaves too; a leaf that this takes past the target is trimmed in the next round
+    set master [[$driver_inst getMaster] getName]
+    set new_master [expr {$offset > 0 ? [faster_master $master] : [slower_master $master]}]
+    if {$new_master eq ""} {
       set above [[[$driver_inst findITerm A] getNet] getFirstOutput]
-      if {$above eq "NULL"} {
-        error "clock_trim: $clock_pin is [format %+.1f $offset] ps from the mean at $corner and no buffer above it has a threshold left"
+      if {$above eq "NULL" || ![string match clkbuf_*_clk_regs [[$above getInst] getName]]} {
+        error "clock_trim: $clock_pin is [format %+.1f $offset] ps from the mean at $corner and its leaf $master has no threshold left"
       }
       set driver_inst [$above getInst]
+      if {[dict exists $swapped [$driver_inst getName]]} {
+        continue
+      }
+      set master [[$driver_inst getMaster] getName]
+      set new_master [expr {$offset > 0 ? [faster_master $master] : [slower_master $master]}]
+      if {$new_master eq ""} {
+        error "clock_trim: $clock_pin is [format %+.1f $offset] ps from the mean at $corner and neither its leaf nor the buffer above has a threshold left"
+      }
+    }
+    if {![string match BUF* $master]} {
+      error "clock_trim: $clock_pin is driven through $master, which is no clock buffer"
     }
     if {[dict exists $swapped [$driver_inst getName]]} {
       continue
