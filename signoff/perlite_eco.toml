@@ -32,14 +32,14 @@ reason = "the round swaps thresholds in place, so cells keep their places and ev
 figure = "period_clk_ns"
 max = 1.0
 
-# at most 5% of the base's 61,638 placed cells changed (run route_5)
+# at most 5% of the base's 60,291 placed cells changed (run route_8)
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 3081
+max = 3014
 
-# at most 1% of the base's 8,534.05 um2 of cell area added (run route_5)
+# at most 1% of the base's 8,461.95 um2 of cell area added (run route_8)
 [[goal]]
 figure = "eco_added_area_um2"
-value = "cell_area_um2 - 8534.05"
-max = 85.34
+value = "cell_area_um2 - 8461.95"
+max = 84.61
