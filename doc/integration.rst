@@ -8,10 +8,10 @@ below the notch, and the AXI4-Lite port, the clocks and the scan ports are on th
 revisions, the base at a 1,040 ps core clock and the timing ECO at 1,000 ps, with the same outline, pins, macros, power grid
 and clock tree.
 
-Unless a figure names another source, it comes from run route_6 (the base, ``6_final.odb``) or run eco_3 (the ECO,
-``7_eco.odb``), both signed off at commit 610c668. The hand-off views and their checks come from run handoff_2 on those
+Unless a figure names another source, it comes from run route_8 (the base, ``6_final.odb``) or run eco_4 (the ECO,
+``7_eco.odb``), both signed off at commit dea258f. The hand-off views and their checks come from run handoff_3 on those
 databases. Figures that involve the SRAMs rest on their typical-only views and are estimates. The clock latencies and scan
-chain lengths belong to route_6 and change with any rebuild of the base.
+chain lengths belong to route_8 and change with any rebuild of the base.
 
 Views
 -----
@@ -58,21 +58,21 @@ crossing paths. The AXI4-Lite port is captured and launched by ``aclk`` register
 ``s_axi_aclk``, not on ``clk``. In scan shift both clocks run at 10 ns.
 
 The block's own trees add the latencies below from each clock pin to the register clock pins (``make final-clock-report`` on
-route_6). The ECO leaves the clock tree as it is, which its sign-off's frozen check confirmed, so they hold for eco_3 too.
+route_8). The ECO leaves the clock tree as it is, which its sign-off's frozen check confirmed, so they hold for eco_4 too.
 
 ====== ======== ====== ========= ======== ======== =========
 Clock  Corner   Sinks  Mean (ps) Min (ps) Max (ps) Skew (ps)
 ====== ======== ====== ========= ======== ======== =========
-clk    slow     8,598  470.0     434.1    512.0    78.0
-clk    fast     8,598  284.0     257.3    328.6    71.3
-aclk   slow     130    472.4     467.6    476.3    8.8
-aclk   fast     130    264.3     259.5    267.8    8.4
+clk    slow     8,598  470.5     431.8    513.5    81.7
+clk    fast     8,598  284.4     255.8    328.6    72.8
+aclk   slow     130    468.7     464.2    473.1    8.8
+aclk   fast     130    262.4     257.9    266.3    8.5
 ====== ======== ====== ========= ======== ======== =========
 
-The ``aclk`` tree is balanced to the ``clk`` tree at the crossing registers, and its mean arrival is 2.4 ps later (slow) and
-19.7 ps earlier (fast) than that of ``clk``. The SRAM clock pins are clocked ahead of the registers, by 95.2 to 182.4 ps at the
-slow corner and 64.6 to 91.5 ps at the fast corner, so that the SRAMs' input hold is met without hold buffers. Registers on
-port paths are within 44.6 ps of the ``clk`` registers' mean at every corner (sign-off's port-skew figure).
+The ``aclk`` tree is balanced to the ``clk`` tree at the crossing registers, and its mean arrival is 1.8 ps earlier (slow) and
+21.9 ps earlier (fast) than that of ``clk``. The SRAM clock pins are clocked ahead of the registers, by 97.6 to 200.2 ps at the
+slow corner and 66.9 to 104.1 ps at the fast corner, so that the SRAMs' input hold is met without hold buffers. Registers on
+port paths are within 44.2 ps of the ``clk`` registers' mean at every corner (sign-off's port-skew figure).
 
 Port timing
 -----------
@@ -117,20 +117,20 @@ corners                     slow (SS, 0.63 V, 100 C) and fast (FF,
                             at both
 =========================== ============================================= =========================================
 
-The clock tree paths give the insertion delay of each clock pin (rising edge, run handoff_2, as the views hold it without
+The clock tree paths give the insertion delay of each clock pin (rising edge, run handoff_3, as the views hold it without
 derates). The minimum at ``clk`` is set
 by the SRAM clock pins, which are clocked ahead of the registers.
 
 ============== ======== ========= =========
 Pin            Corner   Min (ps)  Max (ps)
 ============== ======== ========= =========
-``clk``        slow     185.2     468.0
-``clk``        fast     133.8     310.9
-``s_axi_aclk`` slow     419.7     445.9
-``s_axi_aclk`` fast     242.3     259.0
+``clk``        slow     169.8     470.2
+``clk``        fast     127.3     311.0
+``s_axi_aclk`` slow     417.7     444.1
+``s_axi_aclk`` fast     240.9     257.7
 ============== ======== ========= =========
 
-Run handoff_2 timed a small top around each view against the same top built from the netlist and SPEF with the block's
+Run handoff_3 timed a small top around each view against the same top built from the netlist and SPEF with the block's
 derates. With the top's own derate of 5% on the view, the view flattered the top by at most the figures below, in both
 revisions alike. The top adds them as margin at the block's ports, or times the block's interfaces from the netlist, the SPEF
 and the written SDC.
@@ -138,15 +138,15 @@ and the written SDC.
 =============================== ========== ==========
 Check at the block's ports      Slow (ps)  Fast (ps)
 =============================== ========== ==========
-input setup                     52.6       28.9
-input hold                      46.8       24.8
-output, late arrival            7.1        0.2
-output, early arrival           55.9       30.8
+input setup                     47.6       27.4
+input hold                      46.7       24.6
+output, late arrival            7.0        0.2
+output, early arrival           55.7       30.6
 =============================== ========== ==========
 
 ``make handoff-ports`` and ``make eco-handoff-ports`` repeat this comparison and read each mode's written SDC back on the
-netlist and SPEF. The functional SDC gave +3.6 ps for setup and +5.7 ps for hold on route_6 (sign-off: +3.6 and +5.9 ps), and
-+10.0 ps and +5.7 ps on eco_3 (sign-off: +10.0 and +5.9 ps); the shift SDC gave +5.9 ps of hold on both.
+netlist and SPEF. The functional SDC gave +3.6 ps for setup and +5.1 ps for hold on route_8, and +10.1 ps and +5.1 ps on eco_4, as
+sign-off did; the shift SDC gave +5.1 ps of hold on both.
 
 Resets
 ------
@@ -174,7 +174,7 @@ Scan
 The block has full scan with eight chains of ``SDFHx1`` flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_en`` selects shift for every chain and also holds every clock gate open. In shift both clocks run at 10 ns (100 MHz)
 with ``scan_en`` at 1, and in functional operation ``scan_en`` must be held at 0. SRAM contents are lost in a shift, and both
-resets must follow it. The chain lengths below come from the floorplan check on route_6's final database, and the ECO's chains
+resets must follow it. The chain lengths below come from the floorplan check on route_8's final database, and the ECO's chains
 are the same.
 
 ====== ====== ====== ==========================
@@ -196,8 +196,8 @@ the seven below the notch end at y = 112.4 um. Inside the block they feed straps
 and M6 at 5.4 um over the cells, and the rails on M1 and M2. Signals use M1 to M7 only. The top level must connect its grid
 to every strap.
 
-The static IR-drop limit of 3% per rail is the block's share. Run route_6 took 1.59% (estimate) of it, with ideal supplies on
-the M9 pins, at 91.1 mW (estimate) in the sustained workload. The ECO draws 93.3 mW and takes 1.65% (estimates). The drop in the top level's grid up to the M9 pins adds to the block's own.
+The static IR-drop limit of 3% per rail is the block's share. Run route_8 took 1.58% (estimate) of it, with ideal supplies on
+the M9 pins, at 90.9 mW (estimate) in the sustained workload. The ECO draws 93.1 mW and takes 1.64% (estimates). The drop in the top level's grid up to the M9 pins adds to the block's own.
 
 Outline and notch
 -----------------
@@ -222,7 +222,7 @@ obstruction or pin, lies in the notch, and no pin lies on the notch walls.
 ``scripts/check_lef.tcl`` reads the LEF back into OpenROAD with the kit's technology and cell LEFs and checks this. It fails on
 any shape in the notch, on a ``BUFx2`` in the middle of the notch that overlaps a shape on M1 to M9, on any point of the L left
 open on M1 to M7 (sampled every micron), and when two cells at opposite corners of the notch cannot be routed to each other.
-Run handoff_2 gave the first column for both revisions; the second column is run handoff_1's, on the abstract as route_4's
+Run handoff_3 gave the first column for both revisions; the second column is run handoff_1's, on the abstract as route_4's
 hand-off had written it:
 
 =============================================== ====================== ============================================
@@ -255,17 +255,18 @@ Revisions
 ================================== ================================= =================================
 Item                               Base                              ECO
 ================================== ================================= =================================
-run and database                   route_6, ``6_final.odb``          eco_3, ``7_eco.odb``
+run and database                   route_8, ``6_final.odb``          eco_4, ``7_eco.odb``
 ``clk`` and ``aclk`` periods       1,040 and 2,080 ps                1,000 and 2,000 ps
 shift clocks                       10 ns                             10 ns
 make target and folder             ``make handoff``, ``handoff/``    ``make eco-handoff``, ``handoff_eco/``
 Liberty library names              ``perlite_base_slow``,            ``perlite_eco_slow``,
                                    ``perlite_base_fast``             ``perlite_eco_fast``
-SLVT cells                         71                                148
+SLVT cells                         70                                124
 ================================== ================================= =================================
 
-The ECO swaps 77 cells to SLVT in place and leaves the outline, pins, macros, grid, clock tree and every wire as they are. Its
+The ECO swaps 54 cells to SLVT in place and leaves the outline, pins, macros, grid, clock tree and every wire as they are. Its
 views differ from the base's in the netlist, the DEF, the GDS and the implant shapes of the LEF, and in the clock periods of the
-functional SDC. Its Liberty views differ from the base's only in the library name and, in the slow view, in one clock-tree
-value by 0.0001 ps (run handoff_2). The library name and the ``create_clock`` period in ``perlite_func.sdc`` are therefore
+functional SDC. Its Liberty views differ from the base's only in the library name and in one value each, the setup constraint of
+``rst_n``'s falling edge (139.7 against 154.9 ps slow, 38.9 against 45.2 ps fast, run handoff_3), since the swaps sped up
+``rst_n``'s paths. The library name and the ``create_clock`` period in ``perlite_func.sdc`` are therefore
 the plain way to tell the two revisions apart.

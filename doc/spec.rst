@@ -43,25 +43,25 @@ Planned size
 
 The locked limit of 96,000 cells is a ceiling at twice the requirements' estimate of about 48,000 placed cells, because
 synthesis settings alone move the count by half. The planned size follows the frozen netlist instead. Synthesis gives
-57,817 cells, 52,843 of them logic and flops, and the placed base of run route_6 holds 61,642 cells (taps and fill aside).
+57,817 cells, 52,843 of them logic and flops, and the placed base of run route_8 holds 60,291 cells (taps and fill aside).
 The placed count adds the clock trees, design repair and hold buffers to the synthesized netlist:
 
 ==================================== ======== ===========
-Kind (route_6, ``make cell-report``) Cells    Area (um2)
+Kind (route_8, ``make cell-report``) Cells    Area (um2)
 ==================================== ======== ===========
 flops                                8,728    3,181.4
 logic                                43,997   4,397.7
 design repair buffers                4,342    388.9
-hold buffers                         2,366    172.5
+hold buffers and delay cells         1,015    100.7
 clock buffers and delay buffers      1,346    275.2
 clock gates                          118      31.0
 clock dummy loads                    745      87.2
-total                                61,642   8,533.8
+total                                60,291   8,462.0
 ==================================== ======== ===========
 
-By unit (route_6) the scheduler holds a third of the cells (20,534), each lane about 9,000 (its sorted list 4,091 to 4,178,
-its front end 3,283 to 4,091 and its back end 1,390 to 1,507), the CSR block 4,652, the key store 2,063, the key ingress
-2,238, the result egress 1,579, the AXI front end 856, and the clock trees 2,209 (runs/cells_2).
+By unit (route_8) the scheduler holds a third of the cells (20,535), each lane about 8,800 (its sorted list 4,054 to 4,163,
+its front end 3,264 to 4,087 and its back end 1,308 to 1,415), the CSR block 4,575, the key store 2,060, the key ingress
+1,559, the result egress 1,582, the AXI front end 709, and the clock trees 2,209 (runs/cells_3).
 
 Lookup function
 ---------------
@@ -411,7 +411,8 @@ Every register on a port path must be clocked within 5% of the period of the ``c
 corner; the ECO's 1,000 ps gives the tighter bar, 50 ps, which the base's tree must meet because the ECO leaves it as it
 is. After the repair after routing, a clock trim stage measures the registers on port paths on the extracted wires and
 gives the clock driver of any register more than 45 ps from the mean the next faster threshold (late) or slower one
-(early). The swap keeps the buffer's outline, pins and wires. The stage fails if a register stays over 45 ps or if setup
+(early). A leaf buffer with no threshold left passes the swap to the branch buffer above it. The swap keeps the buffer's
+outline, pins and wires. The stage fails if a register stays over 45 ps or if setup
 or hold misses in either mode afterwards.
 
 Scan and thresholds
@@ -427,11 +428,19 @@ takes its scan input from a port and sits on the latest leaf, so its input hold 
 clock is the latest of the port registers, which the clock trim above brings within the bar. ``SDFHx1`` has only an inverted output,
 so a chain of odd length inverts its data. LVT is used for the flops, the clock tree and most logic. SLVT is used for the
 SRAM clock trunks and the register trees' root delay, and otherwise only where repair needs it, and is kept at or below 25%
-of cells in the base, leaving room under the specification's 35% for the ECO. RVT serves the hold buffers and the SRAM
+of cells in the base, leaving room under the specification's 35% for the ECO. RVT serves the hold buffers, the HB delay cells, the cells slowed for hold and the SRAM
 trunks' delay buffers.
 
 Routing and the repair after it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is first repaired once the tree stands, with ``scan_en`` at each mode's value. Each cell on a failing hold path,
+flops and clock cells aside, takes the next slower threshold while its setup slack stays over 30 ps, and buffers mend what
+is left. That repair may use the kit's HB delay cells (RVT), which the platform bars with the other ``*xp*`` cells, since
+one gives the delay of several buffers. Later repairs use RVT buffers only, because an HB4xp67 takes about 115 ps at the
+slow corner, which broke setup on ``rst_n``'s paths when global routing's repair could take it (runs/hold_1). The inputs'
+minimum delay counts from a register near the mean clock arrival with no reconvergence credit, so the derates act on both
+clock paths in full, and every input register clocked 20 ps or more after the mean needs hold delay.
 
 Global routing repairs hold on its estimate, calibrated per layer against an extraction, with a 10 ps margin. After the
 detailed route the wires are extracted and repaired: slew misses first by a faster threshold on the driver, then setup by
@@ -472,8 +481,8 @@ flow's stages and the base constraints are unchanged, so ``make`` rebuilds the b
 kept apart in ``eco/``. Only the functional mode's clocks move. Shift mode runs at the tester's rate as before.
 
 A round may resize, swap the threshold of, buffer or move cells. The outline, pins, macros, power grid and clock-tree
-structure are frozen, and a clock buffer may only be resized. At most 5% of the base's placed cells (3,081 of 61,638 in route_5) may
-change, and at most 1% of its cell area (85.34 um2) may be added. The ECO's sign-off configuration,
+structure are frozen, and a clock buffer may only be resized. At most 5% of the base's placed cells (3,014 of 60,291 in route_8) may
+change, and at most 1% of its cell area (84.61 um2) may be added. The ECO's sign-off configuration,
 ``signoff/perlite_eco.toml``, holds the same limits as the base, the ECO's own goals for these two bounds and the period,
 and a frozen table against the base database.
 

@@ -71,6 +71,9 @@ mutants, all modules          27 of 30 caught (bar 26)
 mutants, control logic        18 of 20 caught (bar 14)
 ============================= ==========================================
 
+The whole sign-off runs caught 28 of 30 and 19 of 20 in route_7, and 28 of 30 and 18 of 20 in route_8. Route_7's run set
+the mutant of lane 0's way 0 SRAM enable aside by rule, and route_8's counted it a survivor (the first case below).
+
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -303,6 +303,33 @@ typical-only views and are estimates.
      - 0
      - not routed
      - 1,003 hold buffers (trial E)
+   * - `route_8 <route_8.rst>`_
+     - clean rebuild of commit 36a4860 with the new hold repair; detailed route with no marker; repair after routing
+       with three hold buffers and the whole block routed again (no marker); clock trim fixed at dea258f and run again;
+       SIGNOFF PASS for both at commit dea258f
+     - +3.6 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 after both detailed routes
+     - 25,954 at global route; 60,291 cells, 1,015 hold buffers
+   * - `eco_4 <eco_4.rst>`_
+     - ECO at 1,000 ps on route_8: 54 threshold swaps in place, no wire changed; SIGNOFF PASS at dea258f, and again
+       with the goals recomputed from route_8 at 4aa5403
+     - +10.1 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - not run
+     - 0 (no reroute)
+     - unchanged
+   * - `handoff_3 <handoff_3.rst>`_
+     - hand-off views of route_8 and eco_4, LEF check and port timing of the Liberty views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 
@@ -310,4 +337,5 @@ The calibration of global routing's parasitic estimate against the extraction is
 `rc_calibration <rc_calibration.rst>`_.
 
 Where route_4's clock insertion delay goes is recorded in `clock_tree_1 <clock_tree_1.rst>`_, and where its cells and
-hold buffers go in `cells_1 <cells_1.rst>`_; route_6's cells in `cells_2 <cells_2.rst>`_.
+hold buffers go in `cells_1 <cells_1.rst>`_; route_6's cells in `cells_2 <cells_2.rst>`_ and route_8's in
+`cells_3 <cells_3.rst>`_.

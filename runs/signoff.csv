@@ -1,29 +1,29 @@
 name,figure,value
 perlite,bench_cycles_per_key,2
-perlite,cell_area_um2,8533.79
+perlite,cell_area_um2,8461.95
 perlite,core_area_um2,64719.5
 perlite,die_area_um2,65832.7
 perlite,excepted_endpoints,0
 perlite,exceptions,2
-perlite,hold_slack_ns,0.005921
+perlite,hold_slack_ns,0.005084
 perlite,period_ns,1.04
-perlite,power_mw,91.1447
-perlite,setup_slack_ns,0.003603
+perlite,power_mw,90.922
+perlite,setup_slack_ns,0.003558
 perlite,synth_cells,57817
 perlite,timed_endpoints,39474
-perlite,wire_length_um,604839
+perlite,wire_length_um,603933
 perlite_eco,bench_cycles_per_key,2
-perlite_eco,cell_area_um2,8533.79
+perlite_eco,cell_area_um2,8461.95
 perlite_eco,core_area_um2,64719.5
 perlite_eco,die_area_um2,65832.7
-perlite_eco,eco_added_area_um2,-0.25936
-perlite_eco,eco_changed_cells,77
+perlite_eco,eco_added_area_um2,0.00498
+perlite_eco,eco_changed_cells,54
 perlite_eco,excepted_endpoints,0
 perlite_eco,exceptions,2
-perlite_eco,hold_slack_ns,0.005921
+perlite_eco,hold_slack_ns,0.005084
 perlite_eco,period_ns,1
-perlite_eco,power_mw,93.3196
-perlite_eco,setup_slack_ns,0.010037
+perlite_eco,power_mw,93.0876
+perlite_eco,setup_slack_ns,0.010056
 perlite_eco,synth_cells,57817
 perlite_eco,timed_endpoints,39474
-perlite_eco,wire_length_um,604839
+perlite_eco,wire_length_um,603933
