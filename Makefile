@@ -358,11 +358,14 @@ rc-calibration:
 	$(PYTHON_EXE) scripts/rc_compare.py $(RC_DIR)/calibrated $(RC_DIR)/extracted | tee -a $(LOGS)/rc_compare.log
 
 # detailed route of a few opened nets on a routed database, within a time bound
-# The router's first pass visits the whole block however few nets are open, so this check takes
-# about 26 GB and 40 minutes at 4 threads (run reroute_1) and must not overlap another route.
-REROUTE_DB ?= $(FLOW_DIR)/5_2_route.odb
+# Every standing net is held as a special net (flow/route_held.tcl), so the router routes the
+# opened nets alone. Nets of the database that have no wire are opened as well, so that
+# REROUTE_DB=$(FLOW_DIR)/5_3_repaired.odb routes what the repair after routing opened. About
+# 12 GB and 1 to 8 minutes at 4 threads (run reroute_3); the database is written to
+# $(FLOW_DIR)/reroute/rerouted.odb.
+REROUTE_DB ?= $(FLOW_DIR)/6_final.odb
 REROUTE_NETS ?= 8
-REROUTE_SECONDS ?= 3000
+REROUTE_SECONDS ?= 1200
 
 reroute-check:
 	@mkdir -p $(LOGS)

@@ -1,5 +1,11 @@
+# detailed route of opened nets on a routed database, within a time bound
+# Opens REROUTE_NETS signal nets of two to four pins, spread over the name order, together with
+# every net of the database that has pins and no wire (the nets that a repair opened), routes
+# them with the standing nets held (flow/route_held.tcl) and judges the database that the route
+# writes: no router marker, the time bound kept, every opened net with a wire, every standing
+# wire, guide and non-default rule as in the input. Fails on any of these.
 source flow/settings.tcl
-source flow/reroute.tcl
+source flow/route_held.tcl
 
 proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -7,8 +13,9 @@ proc setting {name default} {
 
 set database [setting REROUTE_DB $flow_dir/5_2_route.odb]
 set net_count [setting REROUTE_NETS 8]
-set time_limit [setting REROUTE_SECONDS 3000]
+set time_limit [setting REROUTE_SECONDS 1200]
 set work_dir [setting REROUTE_DIR $flow_dir/reroute]
+set output [setting REROUTE_OUT $work_dir/rerouted.odb]
 if {![file exists $database]} {
   error "reroute_check: $database not found"
 }
@@ -16,63 +23,76 @@ file mkdir $work_dir
 read_db $database
 set block [ord::get_db_block]
 
-# the wires as stored
-proc wire_data {wire} {
-  set data {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    lappend data [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $data
-}
+# the database as stored
 proc rule_name {net} {
   set rule [$net getNonDefaultRule]
   return [expr {$rule eq "NULL" ? "" : [$rule getName]}]
 }
-set candidates {}
-set wires_before {}
-set rules_before {}
-set guides_before 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+proc net_state {block} {
+  set wires {}
+  set rules {}
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    dict set rules $name [rule_name $net]
+    dict set guides $name [llength [$net getGuides]]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set wires $name [wire_data $wire]
+    }
   }
-  incr guides_before [llength [$net getGuides]]
-  dict set rules_before [$net getName] [rule_name $net]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  dict set wires_before [$net getName] [wire_data $wire]
-  set pins [llength [$net getITerms]]
-  if {[$net getSigType] eq "SIGNAL" && $pins >= 2 && $pins <= 4 && [llength [$net getBTerms]] == 0} {
-    lappend candidates [$net getName]
-  }
+  return [list $wires $rules $guides]
 }
+lassign [net_state $block] wires_before rules_before guides_before
 if {[dict size $wires_before] == 0} {
   error "reroute_check: $database holds no routed net"
 }
 
-# nets to open, spread over the name order
-set candidates [lsort $candidates]
-set step [expr {[llength $candidates] / $net_count}]
-if {$step < 1} {
-  error "reroute_check: only [llength $candidates] nets to choose from"
-}
+# nets to open: those without a wire, and net_count routed ones spread over the name order
 set opened {}
-for {set index 0} {$index < $net_count} {incr index} {
-  set net [$block findNet [lindex $candidates [expr {$index * $step + $step / 2}]]]
-  odb::dbWire_destroy [$net getWire]
-  lappend opened $net
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend opened $net
+    continue
+  }
+  set pins [llength [$net getITerms]]
+  if {[$net getSigType] eq "SIGNAL" && $pins <= 4 && [llength [$net getBTerms]] == 0} {
+    lappend candidates [$net getName]
+  }
 }
-puts "reroute_check: $database, [dict size $wires_before] routed nets, $net_count opened:\
-  [lmap net $opened {$net getName}]"
+set already_open [llength $opened]
+if {$net_count > 0} {
+  set candidates [lsort $candidates]
+  set step [expr {[llength $candidates] / $net_count}]
+  if {$step < 1} {
+    error "reroute_check: only [llength $candidates] nets to choose from"
+  }
+  for {set index 0} {$index < $net_count} {incr index} {
+    set net [$block findNet [lindex $candidates [expr {$index * $step + $step / 2}]]]
+    odb::dbWire_destroy [$net getWire]
+    lappend opened $net
+  }
+}
+if {[llength $opened] == 0} {
+  error "reroute_check: no net to route"
+}
+set open_names [lmap net $opened {$net getName}]
+puts "reroute_check: $database, [dict size $wires_before] routed nets, $already_open without a wire,\
+  $net_count opened: [lrange $open_names $already_open end]"
 
 # route the opened nets
 set start [clock seconds]
-set markers [route_opened_nets $opened $work_dir/reroute_drc.rpt]
+set markers [route_opened_nets_held $opened $database $work_dir/reroute_drc.rpt $output]
 set elapsed [expr {[clock seconds] - $start}]
 
-# results
+# the written database against the input
 set faults {}
 if {$markers != 0} {
   lappend faults "$markers markers remain (see $work_dir/reroute_drc.rpt)"
@@ -80,30 +100,20 @@ if {$markers != 0} {
 if {$elapsed > $time_limit} {
   lappend faults "the route took $elapsed s, over the bound of $time_limit s"
 }
-set open_names {}
-foreach net $opened {
-  dict set open_names [$net getName] 1
-  if {[$net getWire] eq "NULL"} {
-    lappend faults "[$net getName] has no wire"
+set result [odb::dbDatabase_create]
+odb::read_db $result $output
+lassign [net_state [[$result getChip] getBlock]] wires_after rules_after guides_after
+foreach name $open_names {
+  if {![dict exists $wires_after $name]} {
+    lappend faults "$name has no wire"
   }
 }
 set changed 0
-set rules_changed 0
-set guides_after 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+foreach name [dict keys $wires_before] {
+  if {[lsearch -exact $open_names $name] >= 0} {
     continue
   }
-  incr guides_after [llength [$net getGuides]]
-  set name [$net getName]
-  if {![dict exists $rules_before $name] || [dict get $rules_before $name] ne [rule_name $net]} {
-    incr rules_changed
-  }
-  if {[dict exists $open_names $name] || ![dict exists $wires_before $name]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [wire_data $wire] ne [dict get $wires_before $name]} {
+  if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne [dict get $wires_before $name]} {
     incr changed
     if {$changed <= 5} {
       puts "reroute_check: wire of standing net $name changed"
@@ -113,17 +123,14 @@ foreach net [$block getNets] {
 if {$changed > 0} {
   lappend faults "$changed standing nets have other wires"
 }
-if {$rules_changed > 0} {
-  lappend faults "$rules_changed nets have another non-default rule after the route"
+if {$rules_after ne $rules_before} {
+  lappend faults "non-default rules differ after the route"
 }
-if {$guides_after != $guides_before} {
-  lappend faults "$guides_after route guides after the route, $guides_before before"
+if {$guides_after ne $guides_before} {
+  lappend faults "route guides differ after the route"
 }
-puts "reroute_check: $markers markers, $elapsed s (bound $time_limit s), $changed standing nets changed,\
-  $guides_after of $guides_before guides"
-if {[info exists ::env(REROUTE_OUT)]} {
-  write_db $::env(REROUTE_OUT)
-}
+puts "reroute_check: [llength $opened] nets routed, $markers markers, $elapsed s (bound $time_limit s),\
+  $changed standing nets changed"
 if {[llength $faults] > 0} {
   error "reroute_check: failed: [join $faults {; }]"
 }
