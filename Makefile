@@ -116,7 +116,7 @@ $(eval $(call stage_rules,scan_restitch,cts,$(TIMING_INPUTS) flow/scan_domains.t
 $(eval $(call stage_rules,cts_repair,scan_restitch,$(TIMING_INPUTS) flow/repair_hold.tcl))
 $(eval $(call stage_rules,global_route,cts_repair,$(TIMING_INPUTS) flow/route_rc.tcl flow/repair_hold.tcl))
 $(eval $(call stage_rules,detail_route,global_route))
-$(eval $(call stage_rules,route_repair,detail_route,$(TIMING_INPUTS) flow/route_extract.tcl flow/repair_hold.tcl flow/route_swaps.tcl flow/swap_masters.tcl flow/route_held.tcl flow/route_incremental.tcl))
+$(eval $(call stage_rules,route_repair,detail_route,$(TIMING_INPUTS) flow/route_extract.tcl flow/repair_hold.tcl flow/route_swaps.tcl flow/swap_masters.tcl flow/reroute.tcl flow/route_again.tcl))
 $(eval $(call stage_rules,clock_trim,route_repair,$(TIMING_INPUTS) flow/route_extract.tcl flow/clock_arrival.tcl flow/swap_masters.tcl))
 $(eval $(call stage_rules,finish,clock_trim))
 

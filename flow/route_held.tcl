@@ -70,20 +70,6 @@ proc held_wire_boxes {net tech} {
   return $boxes
 }
 
-# nets that connect two or more pins and hold no wire
-proc unrouted_nets {block} {
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-
 # the stored wire as opcodes and data, for comparison
 proc wire_data {wire} {
   set data {}

@@ -2,9 +2,8 @@
 # extract_parasitics drops the router's patches from the database in memory, so the wires are
 # extracted in a session of their own and this one reads the database untouched.
 # The stage runs in up to two passes. The first repairs the main route's database. When it needs
-# more than threshold swaps, the nets that it opened are routed on the routed database with every
-# standing net held as it stands (flow/route_incremental.tcl), and a second pass, which may only
-# swap thresholds, repairs that route.
+# more than threshold swaps, the block is routed again in full (flow/route_again.tcl) and a
+# second pass, which may only swap thresholds, repairs that route.
 source flow/settings.tcl
 if {![info exists ::env(ROUTE_REPAIR_PASS)]} {
   set ::env(ROUTE_REPAIR_PASS) 1
@@ -53,9 +52,10 @@ foreach net [$block getNets] {
 
 # repair on extracted parasitics
 # New nets have no extracted parasitics, so the resizer estimates them from placement. Setup is
-# repaired by threshold swaps first, because any other change opens nets that must be routed
-# again. The slew limit itself is the bar here: in route_5 a margin of 5% buffered a scan link
-# that met its limit by 15.8 ps.
+# repaired by threshold swaps first, because any other change costs a second detailed route of the
+# whole block (a route of the changed nets alone on the routed database did not converge, runs
+# reroute_1, reroute_2 and route_6). The slew limit itself is the bar here: in route_5 a margin
+# of 5% buffered a scan link that met its limit by 15.8 ps.
 global_route -start_incremental
 
 # slew by threshold swaps
@@ -157,14 +157,14 @@ if {$other_changes == 0} {
 if {$route_pass > 1} {
   error "route_repair: pass $route_pass needs $other_changes changes beyond threshold swaps after the full route"
 }
-puts "route_repair: $other_changes changes beyond threshold swaps, the opened nets are routed"
+puts "route_repair: $other_changes changes beyond threshold swaps, the block is routed again"
 
-# hold margin for the new wires
-# The opened nets' new wires move hold slack by a few ps, and the second pass may only swap
-# thresholds, which a path of RVT cells no longer has. Hold is therefore repaired with a margin
-# of reroute_hold_margin ps before the opened nets are routed.
-set reroute_hold_margin 5
-repair_hold_by_mode $reroute_hold_margin
+# hold margin for the new route
+# The second route draws every wire anew and moves hold slack by a few ps, and the second pass
+# may only swap thresholds, which a path of RVT cells no longer has. Hold is therefore repaired
+# with a margin of route_again_hold_margin ps before the block is routed again.
+set route_again_hold_margin 5
+repair_hold_by_mode $route_again_hold_margin
 
 # legalize only new and resized cells
 set changed_cells {}
@@ -222,8 +222,8 @@ puts "route_repair: [llength $changed_cells] cells new or changed, $changed_nets
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_route_repair.rpt
 write_db $flow_dir/5_3_repaired.odb
 
-# the opened nets routed, then the second pass
-exec openroad -no_init -threads $::env(THREADS) -exit flow/route_incremental.tcl >@ stdout 2>@ stderr
+# the whole block routed again, then the second pass
+exec openroad -no_init -threads $::env(THREADS) -exit flow/route_again.tcl >@ stdout 2>@ stderr
 set ::env(ROUTE_REPAIR_PASS) 2
 set ::env(ROUTE_REPAIR_INPUT) 5_3_rerouted
 exec openroad -no_init -threads $::env(THREADS) -exit flow/route_repair.tcl >@ stdout 2>@ stderr
