@@ -57,12 +57,15 @@ unset_case_analysis [get_ports scan_en]
 write_timing_model -scene $view -library_name perlite_$::env(HANDOFF_REVISION)_$view -cell_name perlite \
   $handoff_dir/perlite_$view.lib
 if {$view eq "slow"} {
-  write_abstract_lef $flow_dir/${final}_abstract.lef
+  # not in the flow's own folder, whose LEF files the GDS stream reads beside the DEF's
+  file mkdir $flow_dir/abstract
+  set abstract $flow_dir/abstract/${final}_abstract.lef
+  write_abstract_lef $abstract
   regexp {M(\d+)-M(\d+)} $signal_layers -> bottom top
   set cover {}
   for {set level $bottom} {$level <= $top} {incr level} {
     lappend cover M$level
   }
-  exec python3 flow/handoff_lef.py $flow_dir/${final}_abstract.lef $flow_dir/$final.def $handoff_dir/perlite.lef \
+  exec python3 flow/handoff_lef.py $abstract $flow_dir/$final.def $handoff_dir/perlite.lef \
     --cover {*}$cover >@ stdout 2>@ stderr
 }
