@@ -3,21 +3,22 @@
 # never clears and visits the whole block (runs reroute_1, reroute_2 and route_6). Here each
 # standing net is made a special net for the route, with its stored shapes (segments, vias and
 # the router's patches) as fixed special wires, so that the router routes the opened nets alone
-# and checks them against everything that stands. The router destroys the stored wires of the
-# nets that it holds as special, so the result is written as a copy of the database file in which
-# only the opened nets get their new wires; every other wire, guide and access point is the
-# file's. Run reroute_3 records the method on route_8's databases.
+# and checks them against everything that stands. The router does not hold them to corner
+# spacing against the special wires, so each held net that a new wire meets closer than that is
+# opened too and the opened nets are routed again (run reroute_3). The router destroys the stored
+# wires of the nets that it holds as special, so the result is written as a copy of the database
+# file in which only the opened nets get their new wires; every other wire, guide and access
+# point is the file's.
 #
 # The session's block must be the database file read back, apart from the opened nets' wires.
 # Each opened net needs a route guide. The router's memory is about 12 GB on this block.
 
-# shapes of a stored wire as special boxes
-# The path iterator gives segments and vias; the router's patches are RECT operations, each
-# stored as four values (x1, y1, x2, y2 from the point before it) after a path's first point.
-proc held_wire_boxes {net tech} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set boxes 0
+# shapes of a stored wire, each as {layer x1 y1 x2 y2}
+# The path iterator gives segments and vias (a via as the boxes of its layers); the router's
+# patches are RECT operations, each stored as four values (x1, y1, x2, y2 from the point before
+# it) after a path's first point, which the path iterator does not give.
+proc wire_boxes {wire tech} {
+  set boxes {}
   set itr [odb::dbWirePathItr]
   $itr begin $wire
   set path [odb::dbWirePath]
@@ -34,14 +35,12 @@ proc held_wire_boxes {net tech} {
         set x [$point getX]
         set y [$point getY]
         foreach box [$via getBoxes] {
-          odb::dbSBox_create $swire [$box getTechLayer] [expr {$x + [$box xMin]}] \
-            [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] NONE
-          incr boxes
+          lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] \
+            [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
         }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
-        incr boxes
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax]]
       }
     }
   }
@@ -56,18 +55,147 @@ proc held_wire_boxes {net tech} {
       lappend pattern [expr {[$wire getOpcode [expr {$index + $offset}]] & 0x1f}]
     }
     if {$pattern ne {0 4 5 11 11 11}} {
-      error "held_wire_boxes: [$net getName]: a patch at $index follows opcodes\
+      error "wire_boxes: [[$wire getNet] getName]: a patch at $index follows opcodes\
         [lrange $pattern 0 2], not a path's first point"
     }
     set layer [odb::dbTechLayer_getTechLayer $tech [$wire getData [expr {$index - 3}]]]
     set x [$wire getData [expr {$index - 2}]]
     set y [$wire getData [expr {$index - 1}]]
     lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
-    odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] \
-      [expr {$y + $y2}] NONE
-    incr boxes
+    lappend boxes [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] \
+      [expr {$y + $y2}]]
   }
   return $boxes
+}
+
+# a net's stored wire as special boxes; returns their bounding box
+proc held_wire_boxes {net tech} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set bbox {}
+  foreach box [wire_boxes [$net getWire] $tech] {
+    lassign $box layer x1 y1 x2 y2
+    odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    if {$bbox eq ""} {
+      set bbox [list $x1 $y1 $x2 $y2]
+    } else {
+      lassign $bbox bx1 by1 bx2 by2
+      set bbox [list [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}] [expr {max($bx2, $x2)}] \
+        [expr {max($by2, $y2)}]]
+    }
+  }
+  return $bbox
+}
+
+# corner-to-corner spacing of each routing layer (LEF58_CORNERSPACING), in database units
+# The router does not hold new wires to this rule against the held special nets: on route_8's
+# repair database sign-off found 52 such violations between new and held wires (run reroute_3).
+proc corner_spacing_rules {tech_lef dbu} {
+  set rules {}
+  set layer ""
+  set text ""
+  set file [open $tech_lef]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    }
+    if {[string first "CORNERSPACING CONVEXCORNER" $line] >= 0} {
+      set text $line
+    } elseif {$text ne ""} {
+      append text " " $line
+    }
+    if {$text ne "" && [string first ";" $text] >= 0} {
+      if {![regexp {SPACING\s+([0-9.]+)\s*;} $text -> value]} {
+        close $file
+        error "corner_spacing_rules: no spacing read in '$text' of layer $layer"
+      }
+      dict set rules $layer [expr {round($value * $dbu)}]
+      set text ""
+    }
+  }
+  close $file
+  if {[dict size $rules] == 0} {
+    error "corner_spacing_rules: no CORNERSPACING rule in $tech_lef"
+  }
+  return $rules
+}
+
+# held nets with a box that faces a new box corner to corner closer than the layer's rule
+# Two boxes face corner to corner when they are apart in both x and y; the gap is taken as the
+# larger of the two, which flags every pair that the rule's diagonal distance flags. Boxes of
+# one net are not merged, so a corner inside a net's own shape may be flagged too: that only
+# opens one net more.
+proc held_corner_conflicts {block tech opened held_bbox rules} {
+  set cell 1000
+  set grid {}
+  set reach 0
+  foreach spacing [dict values $rules] {
+    set reach [expr {max($reach, $spacing)}]
+  }
+  set new_boxes 0
+  foreach net $opened {
+    foreach box [wire_boxes [$net getWire] $tech] {
+      lassign $box layer x1 y1 x2 y2
+      if {![dict exists $rules $layer]} {
+        continue
+      }
+      incr new_boxes
+      for {set cx [expr {($x1 - $reach) / $cell}]} {$cx <= ($x2 + $reach) / $cell} {incr cx} {
+        for {set cy [expr {($y1 - $reach) / $cell}]} {$cy <= ($y2 + $reach) / $cell} {incr cy} {
+          dict lappend grid "$cx,$cy" [list [$net getName] {*}$box]
+        }
+      }
+    }
+  }
+  set conflicts {}
+  dict for {name bbox} $held_bbox {
+    lassign $bbox hx1 hy1 hx2 hy2
+    set near 0
+    for {set cx [expr {$hx1 / $cell}]} {!$near && $cx <= $hx2 / $cell} {incr cx} {
+      for {set cy [expr {$hy1 / $cell}]} {$cy <= $hy2 / $cell} {incr cy} {
+        if {[dict exists $grid "$cx,$cy"]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set layer [[$sbox getTechLayer] getName]
+        if {![dict exists $rules $layer]} {
+          continue
+        }
+        set spacing [dict get $rules $layer]
+        set bx1 [$sbox xMin]
+        set by1 [$sbox yMin]
+        set bx2 [$sbox xMax]
+        set by2 [$sbox yMax]
+        set candidates {}
+        for {set cx [expr {$bx1 / $cell}]} {$cx <= $bx2 / $cell} {incr cx} {
+          for {set cy [expr {$by1 / $cell}]} {$cy <= $by2 / $cell} {incr cy} {
+            if {[dict exists $grid "$cx,$cy"]} {
+              lappend candidates {*}[dict get $grid "$cx,$cy"]
+            }
+          }
+        }
+        foreach new [lsort -unique $candidates] {
+          lassign $new new_name new_layer ax1 ay1 ax2 ay2
+          if {$new_layer ne $layer} {
+            continue
+          }
+          set dx [expr {max($ax1 - $bx2, $bx1 - $ax2)}]
+          set dy [expr {max($ay1 - $by2, $by1 - $ay2)}]
+          if {$dx >= 0 && $dy >= 0 && ($dx > 0 || $dy > 0) && max($dx, $dy) < $spacing} {
+            dict lappend conflicts $name [list $new_name $layer $bx1 $by1 $dx $dy]
+          }
+        }
+      }
+    }
+  }
+  return [list $new_boxes $conflicts]
 }
 
 # the stored wire as opcodes and data, for comparison
@@ -80,10 +208,15 @@ proc wire_data {wire} {
 }
 
 # route the opened nets of the session's block and write database_file with their new wires
-# to output_file; returns the router's marker count
-proc route_opened_nets_held {opened database_file drc_report output_file} {
+# to output_file
+# After each route the new wires are checked against the held ones for corner spacing; each held
+# net that a new wire meets so is opened as well, and every opened net is routed again, for at
+# most max_rounds routes. Returns a dict: markers (the last route's), rounds, reopened (the held
+# nets that were opened), conflicts (left after the last route).
+proc route_opened_nets_held {opened database_file drc_report output_file {max_rounds 4}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
+  set rules [corner_spacing_rules $::tech_lef [$tech getDbUnitsPerMicron]]
   set open_names {}
   foreach net $opened {
     if {[llength [$net getGuides]] == 0} {
@@ -95,44 +228,86 @@ proc route_opened_nets_held {opened database_file drc_report output_file} {
     dict set open_names [$net getName] 1
   }
 
-  # standing nets held as special nets, their guides out of the router's way
-  set held 0
-  set boxes 0
+  # standing nets held as special nets, their guides kept aside out of the router's way
+  set held_bbox {}
+  set held_guides {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $open_names [$net getName]] || [$net getWire] eq "NULL"} {
       continue
     }
-    incr boxes [held_wire_boxes $net $tech]
+    set name [$net getName]
+    dict set held_bbox $name [held_wire_boxes $net $tech]
+    set guides {}
     foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+        [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
       odb::dbGuide_destroy $guide
     }
+    dict set held_guides $name $guides
     $net setSpecial
-    incr held
   }
-  # The router writes access points for every pin at its end and stopped with a segmentation
-  # fault on the stored ones of a block with held nets; they are taken out first.
-  foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-  }
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  puts "route_opened_nets_held: [dict size $open_names] nets opened, $held nets held with $boxes boxes"
+  puts "route_opened_nets_held: [dict size $open_names] nets opened, [dict size $held_bbox] nets held"
 
   set_routing_layers -signal $::detail_route_bottom_layer-$::top_signal_layer -clock $::clock_layers
-  detailed_route -output_drc $drc_report -verbose 1
-  set markers [drt::detailed_route_num_drvs]
-  set unrouted {}
-  foreach net $opened {
-    if {[$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
+  set reopened {}
+  set conflicts {}
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    # The router writes access points for every pin at its end and stopped with a segmentation
+    # fault on the stored ones of a block with held nets; they are taken out first.
+    foreach access_point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $access_point
     }
-  }
-  if {[llength $unrouted] > 0} {
-    error "route_opened_nets_held: [llength $unrouted] opened nets without a wire, such as\
-      [lindex $unrouted 0]"
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+    }
+    detailed_route -output_drc $drc_report -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+    set unrouted {}
+    foreach net $opened {
+      if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+      }
+    }
+    if {[llength $unrouted] > 0} {
+      error "route_opened_nets_held: [llength $unrouted] opened nets without a wire, such as\
+        [lindex $unrouted 0]"
+    }
+    lassign [held_corner_conflicts $block $tech $opened $held_bbox $rules] new_boxes conflicts
+    puts "route_opened_nets_held: route $round, [llength $opened] nets, $markers markers,\
+      [dict size $conflicts] held nets closer than corner spacing to $new_boxes new boxes"
+    dict for {name found} $conflicts {
+      puts "route_opened_nets_held:   $name: [lindex $found 0]"
+    }
+    if {$markers != 0 || [dict size $conflicts] == 0 || $round == $max_rounds} {
+      break
+    }
+
+    # the held nets met so are opened, and every opened net is routed again
+    dict for {name found} $conflicts {
+      set net [$block findNet $name]
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+      $net clearSpecial
+      foreach entry [dict get $held_guides $name] {
+        lassign $entry layer via_layer x1 y1 x2 y2 congested jumper to_term
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+      }
+      dict unset held_bbox $name
+      lappend opened $net
+      lappend reopened $name
+    }
+    foreach net $opened {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
   }
 
   # the database file with the opened nets' new wires
@@ -162,5 +337,6 @@ proc route_opened_nets_held {opened database_file drc_report output_file} {
   }
   odb::write_db $copy $output_file
   odb::dbDatabase_destroy $copy
-  return $markers
+  return [dict create markers $markers rounds [expr {min($round, $max_rounds)}] reopened $reopened \
+    conflicts [dict size $conflicts]]
 }

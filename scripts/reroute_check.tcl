@@ -2,8 +2,9 @@
 # Opens REROUTE_NETS signal nets of two to four pins, spread over the name order, together with
 # every net of the database that has pins and no wire (the nets that a repair opened), routes
 # them with the standing nets held (flow/route_held.tcl) and judges the database that the route
-# writes: no router marker, the time bound kept, every opened net with a wire, every standing
-# wire, guide and non-default rule as in the input. Fails on any of these.
+# writes: no router marker, no held net left closer than corner spacing to a new wire, the time
+# bound kept, every opened net with a wire, every other standing wire, and every guide and
+# non-default rule as in the input. Fails on any of these.
 source flow/settings.tcl
 source flow/route_held.tcl
 
@@ -89,13 +90,19 @@ puts "reroute_check: $database, [dict size $wires_before] routed nets, $already_
 
 # route the opened nets
 set start [clock seconds]
-set markers [route_opened_nets_held $opened $database $work_dir/reroute_drc.rpt $output]
+set result [route_opened_nets_held $opened $database $work_dir/reroute_drc.rpt $output]
 set elapsed [expr {[clock seconds] - $start}]
+set markers [dict get $result markers]
+set reopened [dict get $result reopened]
+lappend open_names {*}$reopened
 
 # the written database against the input
 set faults {}
 if {$markers != 0} {
   lappend faults "$markers markers remain (see $work_dir/reroute_drc.rpt)"
+}
+if {[dict get $result conflicts] != 0} {
+  lappend faults "[dict get $result conflicts] held nets stay closer than corner spacing to new wires"
 }
 if {$elapsed > $time_limit} {
   lappend faults "the route took $elapsed s, over the bound of $time_limit s"
@@ -129,8 +136,9 @@ if {$rules_after ne $rules_before} {
 if {$guides_after ne $guides_before} {
   lappend faults "route guides differ after the route"
 }
-puts "reroute_check: [llength $opened] nets routed, $markers markers, $elapsed s (bound $time_limit s),\
-  $changed standing nets changed"
+puts "reroute_check: [llength $opened] nets opened and [llength $reopened] held nets opened after corner\
+  checks, [dict get $result rounds] routes, $markers markers, $elapsed s (bound $time_limit s), $changed other\
+  standing nets changed"
 if {[llength $faults] > 0} {
   error "reroute_check: failed: [join $faults {; }]"
 }
