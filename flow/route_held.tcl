@@ -292,7 +292,8 @@ proc route_opened_nets_held {opened database_file drc_report output_file {max_ro
         odb::dbSWire_destroy $swire
       }
       $net clearSpecial
-      foreach entry [dict get $held_guides $name] {
+      # A new guide goes first in the net's list, so they are made again in reverse order.
+      foreach entry [lreverse [dict get $held_guides $name]] {
         lassign $entry layer via_layer x1 y1 x2 y2 congested jumper to_term
         set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
         $guide setIsJumper $jumper
