@@ -10,8 +10,10 @@
 # file in which only the opened nets get their new wires; every other wire, guide and access
 # point is the file's.
 #
-# The session's block must be the database file read back, apart from the opened nets' wires.
-# Each opened net needs a route guide. The router's memory is about 12 GB on this block.
+# Each route runs in an openroad session of its own (flow/route_held_round.tcl) that reads the
+# database file: a second route in one session stopped on every reopened net with DRT-0218
+# (guide not connected), as the router kept its first reading of the design. Each opened net
+# needs a route guide in the file. The router's memory is about 12 GB on this block.
 
 # shapes of a stored wire, each as {layer x1 y1 x2 y2}
 # The path iterator gives segments and vias (a via as the boxes of its layers); the router's
@@ -207,137 +209,38 @@ proc wire_data {wire} {
   return $data
 }
 
-# route the opened nets of the session's block and write database_file with their new wires
-# to output_file
+# route the named nets of database_file and write it with their new wires to output_file
 # After each route the new wires are checked against the held ones for corner spacing; each held
 # net that a new wire meets so is opened as well, and every opened net is routed again, for at
 # most max_rounds routes. Returns a dict: markers (the last route's), rounds, reopened (the held
-# nets that were opened), conflicts (left after the last route).
-proc route_opened_nets_held {opened database_file drc_report output_file {max_rounds 4}} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set rules [corner_spacing_rules $::tech_lef [$tech getDbUnitsPerMicron]]
-  set open_names {}
-  foreach net $opened {
-    if {[llength [$net getGuides]] == 0} {
-      error "route_opened_nets_held: [$net getName] has no route guide"
-    }
-    if {[$net getWire] ne "NULL"} {
-      error "route_opened_nets_held: [$net getName] is opened but holds a wire"
-    }
-    dict set open_names [$net getName] 1
-  }
-
-  # standing nets held as special nets, their guides kept aside out of the router's way
-  set held_bbox {}
-  set held_guides {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $open_names [$net getName]] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set name [$net getName]
-    dict set held_bbox $name [held_wire_boxes $net $tech]
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
-        [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-      odb::dbGuide_destroy $guide
-    }
-    dict set held_guides $name $guides
-    $net setSpecial
-  }
-  puts "route_opened_nets_held: [dict size $open_names] nets opened, [dict size $held_bbox] nets held"
-
-  set_routing_layers -signal $::detail_route_bottom_layer-$::top_signal_layer -clock $::clock_layers
+# nets that were opened), conflicts (held nets still flagged after the last route).
+proc route_opened_nets_held {open_names database_file work_dir output_file {max_rounds 4}} {
+  file mkdir $work_dir
   set reopened {}
-  set conflicts {}
   for {set round 1} {$round <= $max_rounds} {incr round} {
-    # The router writes access points for every pin at its end and stopped with a segmentation
-    # fault on the stored ones of a block with held nets; they are taken out first.
-    foreach access_point [$block getAccessPoints] {
-      odb::dbAccessPoint_destroy $access_point
-    }
-    foreach inst [$block getInsts] {
-      foreach iterm [$inst getITerms] {
-        $iterm clearPrefAccessPoints
-      }
-    }
-    detailed_route -output_drc $drc_report -verbose 1
-    set markers [drt::detailed_route_num_drvs]
-    set unrouted {}
-    foreach net $opened {
-      if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-      }
-    }
-    if {[llength $unrouted] > 0} {
-      error "route_opened_nets_held: [llength $unrouted] opened nets without a wire, such as\
-        [lindex $unrouted 0]"
-    }
-    lassign [held_corner_conflicts $block $tech $opened $held_bbox $rules] new_boxes conflicts
-    puts "route_opened_nets_held: route $round, [llength $opened] nets, $markers markers,\
-      [dict size $conflicts] held nets closer than corner spacing to $new_boxes new boxes"
-    dict for {name found} $conflicts {
-      puts "route_opened_nets_held:   $name: [lindex $found 0]"
-    }
-    if {$markers != 0 || [dict size $conflicts] == 0 || $round == $max_rounds} {
+    set list_file $work_dir/route_held_open.txt
+    set out [open $list_file w]
+    puts $out [join [concat $open_names $reopened] "\n"]
+    close $out
+    set result_file $work_dir/route_held_result.txt
+    file delete -force $result_file $output_file
+    set ::env(ROUTE_HELD_DB) $database_file
+    set ::env(ROUTE_HELD_OPEN) $list_file
+    set ::env(ROUTE_HELD_OUT) $output_file
+    set ::env(ROUTE_HELD_RESULT) $result_file
+    set ::env(ROUTE_HELD_DRC) $work_dir/route_held_drc_$round.rpt
+    exec openroad -no_init -threads [ord::thread_count] -exit flow/route_held_round.tcl >@ stdout 2>@ stderr
+    set in [open $result_file]
+    set result [read $in]
+    close $in
+    set markers [dict get $result markers]
+    set conflicts [dict get $result conflicts]
+    puts "route_opened_nets_held: route $round, [llength $open_names] nets opened and [llength $reopened] held\
+      nets reopened, $markers markers, [llength $conflicts] held nets closer than corner spacing"
+    if {$markers != 0 || [llength $conflicts] == 0 || $round == $max_rounds} {
       break
     }
-
-    # the held nets met so are opened, and every opened net is routed again
-    dict for {name found} $conflicts {
-      set net [$block findNet $name]
-      foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-      }
-      $net clearSpecial
-      # A new guide goes first in the net's list, so they are made again in reverse order.
-      foreach entry [lreverse [dict get $held_guides $name]] {
-        lassign $entry layer via_layer x1 y1 x2 y2 congested jumper to_term
-        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $to_term
-      }
-      dict unset held_bbox $name
-      lappend opened $net
-      lappend reopened $name
-    }
-    foreach net $opened {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
+    lappend reopened {*}$conflicts
   }
-
-  # the database file with the opened nets' new wires
-  # Layer, via and pin ids are the file's in both copies, so the stored data carries over as it
-  # is; each copied wire is compared with the router's.
-  set copy [odb::dbDatabase_create]
-  odb::read_db $copy $database_file
-  set copy_block [[$copy getChip] getBlock]
-  if {[llength [$copy_block getVias]] != [llength [$block getVias]]} {
-    error "route_opened_nets_held: the router added block vias\
-      ([llength [$block getVias]] against [llength [$copy_block getVias]])"
-  }
-  foreach net $opened {
-    set copy_net [$copy_block findNet [$net getName]]
-    if {$copy_net eq "NULL"} {
-      error "route_opened_nets_held: [$net getName] is not in $database_file"
-    }
-    set old_wire [$copy_net getWire]
-    if {$old_wire ne "NULL"} {
-      odb::dbWire_destroy $old_wire
-    }
-    set new_wire [odb::dbWire_create $copy_net]
-    $new_wire append [$net getWire]
-    if {[wire_data $new_wire] ne [wire_data [$net getWire]]} {
-      error "route_opened_nets_held: the copied wire of [$net getName] differs from the route's"
-    }
-  }
-  odb::write_db $copy $output_file
-  odb::dbDatabase_destroy $copy
-  return [dict create markers $markers rounds [expr {min($round, $max_rounds)}] reopened $reopened \
-    conflicts [dict size $conflicts]]
+  return [dict create markers $markers rounds $round reopened $reopened conflicts [llength $conflicts]]
 }

@@ -76,9 +76,7 @@ if {$net_count > 0} {
     error "reroute_check: only [llength $candidates] nets to choose from"
   }
   for {set index 0} {$index < $net_count} {incr index} {
-    set net [$block findNet [lindex $candidates [expr {$index * $step + $step / 2}]]]
-    odb::dbWire_destroy [$net getWire]
-    lappend opened $net
+    lappend opened [$block findNet [lindex $candidates [expr {$index * $step + $step / 2}]]]
   }
 }
 if {[llength $opened] == 0} {
@@ -90,7 +88,7 @@ puts "reroute_check: $database, [dict size $wires_before] routed nets, $already_
 
 # route the opened nets
 set start [clock seconds]
-set result [route_opened_nets_held $opened $database $work_dir/reroute_drc.rpt $output]
+set result [route_opened_nets_held $open_names $database $work_dir $output]
 set elapsed [expr {[clock seconds] - $start}]
 set markers [dict get $result markers]
 set reopened [dict get $result reopened]
@@ -99,7 +97,7 @@ lappend open_names {*}$reopened
 # the written database against the input
 set faults {}
 if {$markers != 0} {
-  lappend faults "$markers markers remain (see $work_dir/reroute_drc.rpt)"
+  lappend faults "$markers markers remain (see $work_dir/route_held_drc_*.rpt)"
 }
 if {[dict get $result conflicts] != 0} {
   lappend faults "[dict get $result conflicts] held nets stay closer than corner spacing to new wires"
