@@ -4,8 +4,9 @@
 # standing net is made a special net for the route, with its stored shapes (segments, vias and
 # the router's patches) as fixed special wires, so that the router routes the opened nets alone
 # and checks them against everything that stands. The router does not hold them to corner
-# spacing against the special wires, so each held net that a new wire meets closer than that is
-# opened too and the opened nets are routed again (run reroute_3). The router destroys the stored
+# spacing against the special wires, so each held corner that a new wire meets closer than that
+# gets a small square of metal for the next route, which the router keeps its minimum spacing
+# from, and the opened nets are routed again (run reroute_3). The router destroys the stored
 # wires of the nets that it holds as special, so the result is written as a copy of the database
 # file in which only the opened nets get their new wires; every other wire, guide and access
 # point is the file's.
@@ -91,14 +92,22 @@ proc held_wire_boxes {net tech} {
 # corner-to-corner spacing of each routing layer (LEF58_CORNERSPACING), in database units
 # The router does not hold new wires to this rule against the held special nets: on route_8's
 # repair database sign-off found 52 such violations between new and held wires (run reroute_3).
+# Returns, for each layer with the rule, {spacing square}: a square of that side on a held
+# corner keeps a new wire that the router holds to the layer's minimum spacing from it at least
+# the corner spacing from the corner (with minimum spacing m, corner spacing c, square n and
+# gaps x, y >= 0 to the square, x + y >= m gives (x + n)^2 + (y + n)^2 >= m^2 + 2nm + 2n^2 >= c^2).
 proc corner_spacing_rules {tech_lef dbu} {
   set rules {}
+  set minimum {}
   set layer ""
   set text ""
   set file [open $tech_lef]
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
       set layer $name
+    }
+    if {$layer ne "" && ![dict exists $minimum $layer] && [regexp {^\s*SPACING\s+([0-9.]+)\s*;} $line -> value]} {
+      dict set minimum $layer [expr {round($value * $dbu)}]
     }
     if {[string first "CORNERSPACING CONVEXCORNER" $line] >= 0} {
       set text $line
@@ -118,24 +127,55 @@ proc corner_spacing_rules {tech_lef dbu} {
   if {[dict size $rules] == 0} {
     error "corner_spacing_rules: no CORNERSPACING rule in $tech_lef"
   }
-  return $rules
+  set result {}
+  dict for {layer spacing} $rules {
+    if {![dict exists $minimum $layer]} {
+      error "corner_spacing_rules: no minimum spacing read for layer $layer"
+    }
+    set m [dict get $minimum $layer]
+    set side [expr {max(1, int(ceil((-2.0 * $m + sqrt(4.0 * $m * $m + 8.0 * ($spacing * $spacing \
+      - $m * $m))) / 4.0)))}]
+    dict set result $layer [list $spacing $side]
+  }
+  return $result
 }
 
-# held nets with a box that faces a new box corner to corner closer than the layer's rule
-# Two boxes face corner to corner when they are apart in both x and y; the gap is taken as the
-# larger of the two, which flags every pair that the rule's diagonal distance flags. Boxes of
-# one net are not merged, so a corner inside a net's own shape may be flagged too: that only
-# opens one net more.
-proc held_corner_conflicts {block tech opened held_bbox rules} {
+# whether the corner (x, y) of a box that lies towards (-sx, -sy) from it is a corner of the
+# net's merged shape: no other box of the net on the layer covers a point just beside it in one
+# of the other three quadrants
+proc convex_corner {boxes layer x y sx sy} {
+  foreach point [list [list [expr {$x + $sx}] [expr {$y - $sy}]] [list [expr {$x - $sx}] [expr {$y + $sy}]] \
+      [list [expr {$x + $sx}] [expr {$y + $sy}]]] {
+    lassign $point px py
+    foreach box $boxes {
+      lassign $box box_layer x1 y1 x2 y2
+      if {$box_layer eq $layer && $px > $x1 && $px < $x2 && $py > $y1 && $py < $y2} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# held boxes that face a new box corner to corner closer than the layer's rule
+# Two boxes face corner to corner when they are apart in x and in y (or one gap is 0); the
+# corner spacing is the diagonal distance between the facing corners, and only corners of each
+# net's merged shape count. Boxes listed in skip (the squares already added) are not checked.
+# Returns the count of new boxes and a dict: held net -> the squares {layer x1 y1 x2 y2} for its
+# flagged corners.
+proc held_corner_conflicts {block tech opened held_bbox rules skip} {
   set cell 1000
   set grid {}
   set reach 0
-  foreach spacing [dict values $rules] {
-    set reach [expr {max($reach, $spacing)}]
+  foreach rule [dict values $rules] {
+    set reach [expr {max($reach, [lindex $rule 0])}]
   }
   set new_boxes 0
+  set net_boxes {}
   foreach net $opened {
-    foreach box [wire_boxes [$net getWire] $tech] {
+    set boxes [wire_boxes [$net getWire] $tech]
+    dict set net_boxes [$net getName] $boxes
+    foreach box $boxes {
       lassign $box layer x1 y1 x2 y2
       if {![dict exists $rules $layer]} {
         continue
@@ -164,17 +204,28 @@ proc held_corner_conflicts {block tech opened held_bbox rules} {
       continue
     }
     set net [$block findNet $name]
+    set squares {}
+    set held_boxes {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        lappend held_boxes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] \
+          [$sbox yMax]]
+      }
+    }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
         set layer [[$sbox getTechLayer] getName]
         if {![dict exists $rules $layer]} {
           continue
         }
-        set spacing [dict get $rules $layer]
+        lassign [dict get $rules $layer] spacing side
         set bx1 [$sbox xMin]
         set by1 [$sbox yMin]
         set bx2 [$sbox xMax]
         set by2 [$sbox yMax]
+        if {[dict exists $skip [list $name $layer $bx1 $by1 $bx2 $by2]]} {
+          continue
+        }
         set candidates {}
         for {set cx [expr {$bx1 / $cell}]} {$cx <= $bx2 / $cell} {incr cx} {
           for {set cy [expr {$by1 / $cell}]} {$cy <= $by2 / $cell} {incr cy} {
@@ -190,11 +241,41 @@ proc held_corner_conflicts {block tech opened held_bbox rules} {
           }
           set dx [expr {max($ax1 - $bx2, $bx1 - $ax2)}]
           set dy [expr {max($ay1 - $by2, $by1 - $ay2)}]
-          if {$dx >= 0 && $dy >= 0 && ($dx > 0 || $dy > 0) && max($dx, $dy) < $spacing} {
-            dict lappend conflicts $name [list $new_name $layer $bx1 $by1 $dx $dy]
+          if {$dx < 0 || $dy < 0 || ($dx == 0 && $dy == 0) || $dx * $dx + $dy * $dy >= $spacing * $spacing} {
+            continue
           }
+          # the facing corners, each a corner of its net's merged shape
+          set sx [expr {$ax2 <= $bx1 ? 1 : -1}]
+          set sy [expr {$ay2 <= $by1 ? 1 : -1}]
+          set hx [expr {$sx > 0 ? $bx1 : $bx2}]
+          set hy [expr {$sy > 0 ? $by1 : $by2}]
+          set nx [expr {$sx > 0 ? $ax2 : $ax1}]
+          set ny [expr {$sy > 0 ? $ay2 : $ay1}]
+          if {![convex_corner $held_boxes $layer $hx $hy [expr {-$sx}] [expr {-$sy}]] ||
+              ![convex_corner [dict get $net_boxes $new_name] $layer $nx $ny $sx $sy]} {
+            continue
+          }
+          # the square on the held corner that faces the new box
+          if {$ax2 <= $bx1} {
+            set sx1 [expr {$bx1 - $side}]
+            set sx2 $bx1
+          } else {
+            set sx1 $bx2
+            set sx2 [expr {$bx2 + $side}]
+          }
+          if {$ay2 <= $by1} {
+            set sy1 [expr {$by1 - $side}]
+            set sy2 $by1
+          } else {
+            set sy1 $by2
+            set sy2 [expr {$by2 + $side}]
+          }
+          lappend squares [list $layer $sx1 $sy1 $sx2 $sy2]
         }
       }
+    }
+    if {[llength $squares] > 0} {
+      dict set conflicts $name [lsort -unique $squares]
     }
   }
   return [list $new_boxes $conflicts]
@@ -210,22 +291,28 @@ proc wire_data {wire} {
 }
 
 # route the named nets of database_file and write it with their new wires to output_file
-# After each route the new wires are checked against the held ones for corner spacing; each held
-# net that a new wire meets so is opened as well, and every opened net is routed again, for at
-# most max_rounds routes. Returns a dict: markers (the last route's), rounds, reopened (the held
-# nets that were opened), conflicts (held nets still flagged after the last route).
-proc route_opened_nets_held {open_names database_file work_dir output_file {max_rounds 4}} {
+# After each route the new wires are checked against the held ones for corner spacing. A square
+# is added on each flagged held corner for the next route, which routes the opened nets again,
+# for at most max_rounds routes; the squares exist only in the route's session. Returns a dict:
+# markers (the last route's), rounds, squares (added before the last route), conflicts (held
+# corners still flagged after the last route).
+proc route_opened_nets_held {open_names database_file work_dir output_file {max_rounds 5}} {
   file mkdir $work_dir
-  set reopened {}
+  set list_file $work_dir/route_held_open.txt
+  set out [open $list_file w]
+  puts $out [join $open_names "\n"]
+  close $out
+  set squares_file $work_dir/route_held_squares.txt
+  set squares {}
   for {set round 1} {$round <= $max_rounds} {incr round} {
-    set list_file $work_dir/route_held_open.txt
-    set out [open $list_file w]
-    puts $out [join [concat $open_names $reopened] "\n"]
+    set out [open $squares_file w]
+    puts -nonewline $out [join $squares "\n"]
     close $out
     set result_file $work_dir/route_held_result.txt
     file delete -force $result_file $output_file
     set ::env(ROUTE_HELD_DB) $database_file
     set ::env(ROUTE_HELD_OPEN) $list_file
+    set ::env(ROUTE_HELD_SQUARES) $squares_file
     set ::env(ROUTE_HELD_OUT) $output_file
     set ::env(ROUTE_HELD_RESULT) $result_file
     set ::env(ROUTE_HELD_DRC) $work_dir/route_held_drc_$round.rpt
@@ -234,13 +321,19 @@ proc route_opened_nets_held {open_names database_file work_dir output_file {max_
     set result [read $in]
     close $in
     set markers [dict get $result markers]
-    set conflicts [dict get $result conflicts]
-    puts "route_opened_nets_held: route $round, [llength $open_names] nets opened and [llength $reopened] held\
-      nets reopened, $markers markers, [llength $conflicts] held nets closer than corner spacing"
-    if {$markers != 0 || [llength $conflicts] == 0 || $round == $max_rounds} {
+    set flagged 0
+    set added [llength $squares]
+    dict for {name found} [dict get $result conflicts] {
+      foreach square $found {
+        lappend squares [list $name {*}$square]
+        incr flagged
+      }
+    }
+    puts "route_opened_nets_held: route $round, [llength $open_names] nets, $added squares, $markers markers,\
+      $flagged held corners closer than corner spacing"
+    if {$markers != 0 || $flagged == 0 || $round == $max_rounds} {
       break
     }
-    lappend reopened {*}$conflicts
   }
-  return [dict create markers $markers rounds $round reopened $reopened conflicts [llength $conflicts]]
+  return [dict create markers $markers rounds $round squares $added conflicts $flagged]
 }

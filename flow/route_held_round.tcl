@@ -1,8 +1,9 @@
 # one route of flow/route_held.tcl, in a session of its own
 # Reads ROUTE_HELD_DB, takes out the wires of the nets named in ROUTE_HELD_OPEN, holds every other
-# routed net as a special net, routes, checks the new wires against the held ones for corner
-# spacing, and writes the database file with the opened nets' new wires to ROUTE_HELD_OUT and
-# the router's marker count and the flagged held nets to ROUTE_HELD_RESULT.
+# routed net as a special net with the squares of ROUTE_HELD_SQUARES on its corners, routes,
+# checks the new wires against the held ones for corner spacing, and writes the database file
+# with the opened nets' new wires to ROUTE_HELD_OUT and the router's marker count and the
+# squares for the flagged held corners to ROUTE_HELD_RESULT.
 source flow/settings.tcl
 source flow/route_held.tcl
 set database_file $::env(ROUTE_HELD_DB)
@@ -43,6 +44,24 @@ foreach net [$block getNets] {
   }
   $net setSpecial
 }
+
+# squares on held corners that earlier routes met closer than corner spacing
+set in [open $::env(ROUTE_HELD_SQUARES)]
+set square_lines [split [string trim [read $in]] "\n"]
+close $in
+set skip {}
+foreach square $square_lines {
+  if {$square eq ""} {
+    continue
+  }
+  lassign $square name layer x1 y1 x2 y2
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![$net isSpecial] || [dict exists $open_names $name]} {
+    error "route_held_round: a square for $name, which is not held"
+  }
+  odb::dbSBox_create [lindex [$net getSWires] 0] [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  dict set skip $square 1
+}
 # The router writes access points for every pin at its end and stopped with a segmentation
 # fault on the stored ones of a block with held nets; they are taken out first.
 foreach access_point [$block getAccessPoints] {
@@ -53,7 +72,8 @@ foreach inst [$block getInsts] {
     $iterm clearPrefAccessPoints
   }
 }
-puts "route_held_round: [llength $opened] nets opened, [dict size $held_bbox] nets held"
+puts "route_held_round: [llength $opened] nets opened, [dict size $held_bbox] nets held, [dict size $skip]\
+  squares on held corners"
 
 set_routing_layers -signal $detail_route_bottom_layer-$top_signal_layer -clock $clock_layers
 detailed_route -output_drc $::env(ROUTE_HELD_DRC) -verbose 1
@@ -67,12 +87,14 @@ foreach net $opened {
 if {[llength $unrouted] > 0} {
   error "route_held_round: [llength $unrouted] opened nets without a wire, such as [lindex $unrouted 0]"
 }
-lassign [held_corner_conflicts $block $tech $opened $held_bbox $rules] new_boxes conflicts
-puts "route_held_round: $markers markers, [dict size $conflicts] held nets closer than corner spacing\
-  to $new_boxes new boxes"
+lassign [held_corner_conflicts $block $tech $opened $held_bbox $rules $skip] new_boxes conflicts
+set flagged 0
 dict for {name found} $conflicts {
-  puts "route_held_round:   $name: [lindex $found 0]"
+  incr flagged [llength $found]
+  puts "route_held_round:   $name: $found"
 }
+puts "route_held_round: $markers markers, $flagged corners of [dict size $conflicts] held nets closer than\
+  corner spacing to $new_boxes new boxes"
 
 # the database file with the opened nets' new wires
 # Layer, via and pin ids are the file's in both copies, so the stored data carries over as it
@@ -98,5 +120,5 @@ foreach net $opened {
 }
 odb::write_db $copy $::env(ROUTE_HELD_OUT)
 set out [open $::env(ROUTE_HELD_RESULT) w]
-puts $out [list markers $markers conflicts [dict keys $conflicts]]
+puts $out [list markers $markers conflicts $conflicts]
 close $out

@@ -2,9 +2,9 @@
 # Opens REROUTE_NETS signal nets of two to four pins, spread over the name order, together with
 # every net of the database that has pins and no wire (the nets that a repair opened), routes
 # them with the standing nets held (flow/route_held.tcl) and judges the database that the route
-# writes: no router marker, no held net left closer than corner spacing to a new wire, the time
-# bound kept, every opened net with a wire, every other standing wire, and every guide and
-# non-default rule as in the input. Fails on any of these.
+# writes: no router marker, no held corner left closer than corner spacing to a new wire, the
+# time bound kept, every opened net with a wire, every standing wire, guide and non-default rule
+# as in the input. Fails on any of these.
 source flow/settings.tcl
 source flow/route_held.tcl
 
@@ -21,8 +21,9 @@ if {![file exists $database]} {
   error "reroute_check: $database not found"
 }
 file mkdir $work_dir
-read_db $database
-set block [ord::get_db_block]
+set input [odb::dbDatabase_create]
+odb::read_db $input $database
+set block [[$input getChip] getBlock]
 
 # the database as stored
 proc rule_name {net} {
@@ -86,13 +87,12 @@ set open_names [lmap net $opened {$net getName}]
 puts "reroute_check: $database, [dict size $wires_before] routed nets, $already_open without a wire,\
   $net_count opened: [lrange $open_names $already_open end]"
 
-# route the opened nets
+# route the opened nets, with the input's copy freed for the router's sessions
+odb::dbDatabase_destroy $input
 set start [clock seconds]
 set result [route_opened_nets_held $open_names $database $work_dir $output]
 set elapsed [expr {[clock seconds] - $start}]
 set markers [dict get $result markers]
-set reopened [dict get $result reopened]
-lappend open_names {*}$reopened
 
 # the written database against the input
 set faults {}
@@ -100,14 +100,14 @@ if {$markers != 0} {
   lappend faults "$markers markers remain (see $work_dir/route_held_drc_*.rpt)"
 }
 if {[dict get $result conflicts] != 0} {
-  lappend faults "[dict get $result conflicts] held nets stay closer than corner spacing to new wires"
+  lappend faults "[dict get $result conflicts] held corners stay closer than corner spacing to new wires"
 }
 if {$elapsed > $time_limit} {
   lappend faults "the route took $elapsed s, over the bound of $time_limit s"
 }
-set result [odb::dbDatabase_create]
-odb::read_db $result $output
-lassign [net_state [[$result getChip] getBlock]] wires_after rules_after guides_after
+set written [odb::dbDatabase_create]
+odb::read_db $written $output
+lassign [net_state [[$written getChip] getBlock]] wires_after rules_after guides_after
 foreach name $open_names {
   if {![dict exists $wires_after $name]} {
     lappend faults "$name has no wire"
@@ -134,9 +134,9 @@ if {$rules_after ne $rules_before} {
 if {$guides_after ne $guides_before} {
   lappend faults "route guides differ after the route"
 }
-puts "reroute_check: [llength $opened] nets opened and [llength $reopened] held nets opened after corner\
-  checks, [dict get $result rounds] routes, $markers markers, $elapsed s (bound $time_limit s), $changed other\
-  standing nets changed"
+puts "reroute_check: [llength $opened] nets routed in [dict get $result rounds] routes with\
+  [dict get $result squares] squares on held corners, $markers markers, $elapsed s (bound $time_limit s),\
+  $changed standing nets changed"
 if {[llength $faults] > 0} {
   error "reroute_check: failed: [join $faults {; }]"
 }
