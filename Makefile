@@ -359,10 +359,11 @@ rc-calibration:
 
 # detailed route of a few opened nets on a routed database, within a time bound
 # Every standing net is held as a special net (flow/route_held.tcl), so the router routes the
-# opened nets alone. Nets of the database that have no wire are opened as well, so that
-# REROUTE_DB=$(FLOW_DIR)/5_3_repaired.odb routes what the repair after routing opened. About
-# 12 GB and 1 to 8 minutes at 4 threads (run reroute_3); the database is written to
-# $(FLOW_DIR)/reroute/rerouted.odb.
+# opened nets alone, in up to five routes with squares on the held corners that a new wire
+# meets closer than corner spacing. Nets of the database that have no wire are opened as well,
+# so that REROUTE_DB=$(FLOW_DIR)/5_3_repaired.odb routes what the repair after routing opened
+# (which did not settle, run reroute_3). 8 nets of the final database: 7 GB and 4 minutes at 5
+# threads; the database is written to $(FLOW_DIR)/reroute/rerouted.odb.
 REROUTE_DB ?= $(FLOW_DIR)/6_final.odb
 REROUTE_NETS ?= 8
 REROUTE_SECONDS ?= 1200

@@ -446,8 +446,12 @@ Global routing repairs hold on its estimate, calibrated per layer against an ext
 detailed route the wires are extracted and repaired: slew misses first by a faster threshold on the driver, then setup by
 threshold swaps, then hold by slower thresholds on the path and only then by buffers. A repair of threshold swaps alone
 is applied to the routed database in place and routes nothing. A repair that adds or moves cells adds 5 ps of hold margin,
-and the whole block is then routed again from its guides with the main route's settings, because a route of the changed
-nets alone on the routed database did not converge; a second repair on the new route may only swap thresholds.
+and the whole block is then routed again from its guides with the main route's settings; a second repair on the new route
+may only swap thresholds. A route of a few opened nets on the routed database, with every standing net held as a special
+net and squares of metal on the held corners that the router does not keep corner spacing from (``make reroute-check``,
+``flow/route_held.tcl``), passes the router and sign-off's routing and DRC checks for 8 nets of the final database, but
+did not settle for the 77 nets that the repair after routing opens among its new cells (runs/reroute_3), so the flow
+does not use it.
 
 Timing budgets
 ~~~~~~~~~~~~~~

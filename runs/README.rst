@@ -330,6 +330,16 @@ typical-only views and are estimates.
      - n/a
      - n/a
      - n/a
+   * - `reroute_3 <reroute_3.rst>`_
+     - route of opened nets with every standing net held as a special net, on route_8's databases; trial A through
+       sign-off (corner spacing failed); corner check with squares on held corners: 8 nets of the final database pass
+       the router and sign-off's routing and DRC checks, the repair's 77 nets did not settle
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 router markers for 8 nets (200 s); 47 after the repair's second route with squares
+     - unchanged
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

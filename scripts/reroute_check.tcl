@@ -17,6 +17,7 @@ set net_count [setting REROUTE_NETS 8]
 set time_limit [setting REROUTE_SECONDS 1200]
 set work_dir [setting REROUTE_DIR $flow_dir/reroute]
 set output [setting REROUTE_OUT $work_dir/rerouted.odb]
+set rounds [setting REROUTE_ROUNDS 5]
 if {![file exists $database]} {
   error "reroute_check: $database not found"
 }
@@ -90,7 +91,7 @@ puts "reroute_check: $database, [dict size $wires_before] routed nets, $already_
 # route the opened nets, with the input's copy freed for the router's sessions
 odb::dbDatabase_destroy $input
 set start [clock seconds]
-set result [route_opened_nets_held $open_names $database $work_dir $output]
+set result [route_opened_nets_held $open_names $database $work_dir $output $rounds]
 set elapsed [expr {[clock seconds] - $start}]
 set markers [dict get $result markers]
 
