@@ -9,9 +9,13 @@ revisions, the base at a 1,040 ps core clock and the timing ECO at 1,000 ps, wit
 and clock tree.
 
 Unless a figure names another source, it comes from run route_8 (the base, ``6_final.odb``) or run eco_4 (the ECO,
-``7_eco.odb``), both signed off at commit dea258f. The hand-off views and their checks come from run handoff_3 on those
-databases. Figures that involve the SRAMs rest on their typical-only views and are estimates. The clock latencies and scan
-chain lengths belong to route_8 and change with any rebuild of the base.
+``7_eco.odb``), both signed off at commit dea258f. Release 1.0 was built again from an empty folder at commit bfe620f
+(runs route_9 and eco_5, signed off there); its final databases equal route_8's and eco_4's byte for byte, so every
+figure here holds for the release. The hand-off views and their checks come from run handoff_3 on route_8's databases;
+run handoff_4 wrote the release's folders from route_9's and eco_5's, with LEF and Liberty files equal to handoff_3's
+byte for byte and every port-timing figure the same. Figures that involve the SRAMs rest on their typical-only views and
+are estimates. The clock latencies and scan chain lengths belong to this base and change with any rebuild that changes
+it.
 
 Views
 -----

@@ -340,6 +340,31 @@ typical-only views and are estimates.
      - not run
      - 0 router markers for 8 nets (200 s); 47 after the repair's second route with squares
      - unchanged
+   * - `route_9 <route_9.rst>`_
+     - route_8's flow from an empty build folder in one command of commit bfe620f, with the ECO; both final databases
+       equal route_8's and eco_4's; SIGNOFF PASS for both, and the release runs of both pass (release 1.0)
+     - +3.6 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 after both detailed routes
+     - 60,291 cells, 1,015 hold buffers
+   * - `eco_5 <eco_5.rst>`_
+     - ECO at 1,000 ps on route_9: 54 threshold swaps in place, no wire changed, as eco_4; SIGNOFF PASS at bfe620f
+     - +10.1 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - not run
+     - 0 (no reroute)
+     - unchanged
+   * - `handoff_4 <handoff_4.rst>`_
+     - hand-off views of route_9 and eco_5 (release 1.0), LEF check and port timing of the Liberty views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 
@@ -348,4 +373,4 @@ The calibration of global routing's parasitic estimate against the extraction is
 
 Where route_4's clock insertion delay goes is recorded in `clock_tree_1 <clock_tree_1.rst>`_, and where its cells and
 hold buffers go in `cells_1 <cells_1.rst>`_; route_6's cells in `cells_2 <cells_2.rst>`_ and route_8's in
-`cells_3 <cells_3.rst>`_.
+`cells_3 <cells_3.rst>`_, which stands for route_9 as well, whose final database is route_8's.

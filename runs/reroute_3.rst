@@ -115,7 +115,7 @@ check of its own:
   apart in both x and y flag the held net when the larger of the two gaps is under the layer's ``CORNERSPACING``
   spacing (M1 18 nm, M2 and M3 20 nm, M4 to M7 40 nm, read from the tech LEF). Boxes of a net are not merged, so a
   corner inside a net's own shape may be flagged too.
-- Trial B (commits 316f62f to 964c523) opened each flagged held net with its own guides and routed every opened net
+- Trial B (commits 316f62f to 964c523 on branch route-held2) opened each flagged held net with its own guides and routed every opened net
   again. Run on trial A's database with the 77 nets as new, the check flagged 121 held nets, among them the held net
   of each of sign-off's 52 pairs (none missed), so it fails on the database that sign-off failed. Its second route,
   of 198 nets, first stopped with DRT-0218 (guide not connected) on every reopened net, since the router keeps its
@@ -170,7 +170,9 @@ routing,drc``) in a copy of the build folder. Session 7's::
           note: the deck ran on 138 of the die's 690 windows; --seed draws others
   SIGNOFF PARTIAL perlite (not signed off): 2 passed; not run: ...
 
-Session 9's: SESSION9
+Session 9's routing check, in a run whose DRC was stopped by a memory guard while the release build's sign-off ran::
+
+  PASS  routing      6 of 6 items passed, 599 s
 
 The routing check covers the whole block; the DRC deck covers the windows drawn, which were not compared with the 8
 nets' places. Session 9's check flagged one corner where session 7's, which did not merge a net's boxes, flagged
