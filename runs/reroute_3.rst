@@ -170,9 +170,12 @@ routing,drc``) in a copy of the build folder. Session 7's::
           note: the deck ran on 138 of the die's 690 windows; --seed draws others
   SIGNOFF PARTIAL perlite (not signed off): 2 passed; not run: ...
 
-Session 9's routing check, in a run whose DRC was stopped by a memory guard while the release build's sign-off ran::
+Session 9's routing check, in a run whose DRC was stopped by a memory guard while the release build's sign-off ran,
+and its DRC in a run of its own (``--only drc``)::
 
   PASS  routing      6 of 6 items passed, 599 s
+  PASS  drc          3 of 3 items passed, 1922 s
+          note: the deck ran on 138 of the die's 690 windows; --seed draws others
 
 The routing check covers the whole block; the DRC deck covers the windows drawn, which were not compared with the 8
 nets' places. Session 9's check flagged one corner where session 7's, which did not merge a net's boxes, flagged

@@ -34,8 +34,8 @@ What changed since route_8:
   keep corner spacing from special wires, which sign-off's routing and DRC checks caught on a first trial; the new wires
   are now checked against the held ones, and a held corner that a new wire meets too close gets a small square of metal
   for the next route. Eight opened nets of route_8's final database routed in two routes (200 s at 5 threads, 7 GB) to no
-  router marker with every standing wire unchanged, and sign-off's routing check passed on the result, as its routing and DRC checks did on the route of the method's
-  earlier form (three squares, run reroute_3).
+  router marker with every standing wire unchanged, and sign-off's routing and DRC checks passed on the result (the DRC
+  deck on the 138 of 690 windows that it draws).
 - The hand-off's abstract LEF is written to `build/flow/abstract/`, since the GDS stream reads every LEF beside the DEF.
 
 | Figure | route_6 / eco_3 | route_8 / eco_4 | route_9 / eco_5 |
@@ -50,7 +50,7 @@ What changed since route_8:
 | Power, IR drop, base / ECO (estimates) | 91.1 / 93.3 mW, 1.59 / 1.65% | 90.9 / 93.1 mW, 1.58% / 1.64% | 90.9 / 93.1 mW, 1.58% / 1.64% |
 | Sign-off | PASS, both | PASS, both | PASS, both |
 
-Open: nothing in `signoff/pending`, which is removed. The row incremental-reroute (no route of a few changed nets on the routed database ended without markers) is closed by run reroute_3: a route of 8 opened nets of the final database with every standing net held ends with no router marker in 200 s and passes sign-off's routing check (and its DRC on the method's earlier form). What that run left open is listed among the weaknesses below: the route did not settle for the repair's 77 nets, so the flow keeps the whole block's second route.
+Open: nothing in `signoff/pending`, which is removed. The row incremental-reroute (no route of a few changed nets on the routed database ended without markers) is closed by run reroute_3: a route of 8 opened nets of the final database with every standing net held ends with no router marker in 200 s and passes sign-off's routing and DRC checks. What that run left open is listed among the weaknesses below: the route did not settle for the repair's 77 nets, so the flow keeps the whole block's second route.
 
 Closed in this release's work: the hold wall (10,944 hold buffers in route_4, 1,015 now, under the aim of 2,000), the
 clock tree redesigned from its report (insertion 582.7 to 470.5 ps and skew 107.3 to 81.7 ps at the slow corner), the
