@@ -278,6 +278,39 @@ ci-flow: place
 	openroad -no_init -threads $(REPORT_THREADS) -exit flow/check.tcl 2>&1 | tee $(LOGS)/check.log
 	$(MAKE) check-floorplan early
 
+# revision 1.1 sources
+# The counter clear of revision 1.1 is a patch on copies of the released RTL and bench, so
+# that release 1.0 still builds from rtl/ and tb/ as they stand.
+REV11_DIR := build/rev1_1
+REV11_PATCHES := eco/rev1_1_rtl.patch $(wildcard eco/rev1_1_bench.patch)
+
+.PHONY: rev1_1-sources
+rev1_1-sources:
+	rm -rf $(REV11_DIR)/rtl $(REV11_DIR)/tb
+	mkdir -p $(REV11_DIR)
+	cp -r rtl tb $(REV11_DIR)/
+	for patch in $(REV11_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(REV11_DIR) < $$patch; done
+
+# synthesis of the revision 1.1 RTL, the reference of the equivalence check
+# The layout of revision 1.1 is not synthesized from it: its gates come from point edits on
+# release 1.0's database (flow/clear_edit.tcl).
+REV11_FLOW := $(REV11_DIR)/flow
+REV11_ORFS := $(abspath $(REV11_DIR))/orfs
+REV11_ORFS_ARGS := $(subst WORK_HOME=$(ORFS_DIR),WORK_HOME=$(REV11_ORFS),$(subst RTL_FILES="$(addprefix $(ROOT)/,$(RTL_FILES))",RTL_FILES="$(addprefix $(ROOT)/$(REV11_DIR)/,$(RTL_FILES))",$(ORFS_ARGS)))
+
+$(STAMPS)/synth11.key: FORCE
+	$(call update_key,$(RTL_FILES) $(REV11_PATCHES) flow/config.mk,$(RTL_FILES) '$(SYNTH_KEY_ARGS)')
+
+$(REV11_FLOW)/1_synth.v: $(STAMPS)/synth11.key
+	@mkdir -p $(LOGS) $(REV11_FLOW)
+	$(MAKE) rev1_1-sources
+	$(MAKE) $(REV11_ORFS_ARGS) clean_synth
+	/usr/bin/time -f 'synth11 %e s' -a -o $(TIMES) $(MAKE) $(REV11_ORFS_ARGS) $(REV11_ORFS)/results/asap7/perlite/base/1_2_yosys.v
+	cp $(REV11_ORFS)/results/asap7/perlite/base/1_2_yosys.v $@
+	cp $(REV11_ORFS)/reports/asap7/perlite/base/synth_stat.txt $(REV11_FLOW)/1_synth_stat.txt
+
+synth-1.1: $(REV11_FLOW)/1_synth.v
+
 # reference model and generated bench inputs
 model:
 	python3 model/gen_cases.py
@@ -290,6 +323,9 @@ model-check:
 
 bench:
 	signoff run signoff/perlite.toml --only design,bench --out build/signoff-bench
+
+bench-1.1: rev1_1-sources
+	signoff run signoff/perlite11.toml --only design,bench --out build/signoff-bench11
 
 # continuous integration
 ci: model-check
