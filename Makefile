@@ -311,6 +311,56 @@ $(REV11_FLOW)/1_synth.v: $(STAMPS)/synth11.key
 
 synth-1.1: $(REV11_FLOW)/1_synth.v
 
+# revision 1.1 on release 1.0's routed database
+# The stages run on the final database of release 1.0 in build/flow, which make builds first,
+# and write their own folder; the timing ECO stage of release 1.0 runs again there.
+FLOW11 := build/flow11
+STAMPS11 := $(FLOW11)/stamps
+REV11_TIMING := $(TIMING_INPUTS) flow/settings.tcl
+
+define stage11
+$(STAMPS11)/$(1).key: $(2) FORCE
+	@mkdir -p $(STAMPS11)
+	@{ cat $(2) $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key changed: $(1)"; fi
+
+$(FLOW11)/$(4).odb: $(STAMPS11)/$(1).key | $(5)
+	@mkdir -p $(FLOW11)/logs
+	@rm -f $$@
+	FLOW_DIR=$(FLOW11) /usr/bin/time -f '$(1) %e s' -a -o $(FLOW11)/times.txt \
+	  openroad -no_init -threads $(THREADS) -exit $(6) 2>&1 | tee $(FLOW11)/logs/$(1).log
+	@test -f $$@
+
+.PHONY: $(1)
+$(1): $(FLOW11)/$(4).odb
+endef
+$(eval $(call stage11,clear_edit,$(STAMPS)/finish.key,flow/clear_edit.tcl $(REV11_TIMING),6_1_clear_edit,$(FINAL).odb,flow/clear_edit.tcl))
+$(eval $(call stage11,clear_route,$(STAMPS11)/clear_edit.key,flow/clear_route.tcl flow/clear_route_block.tcl flow/route_held.tcl flow/route_held_round.tcl flow/reroute.tcl flow/settings.tcl,6_2_clear_route,$(FLOW11)/6_1_clear_edit.odb,flow/clear_route.tcl))
+$(eval $(call stage11,clear_repair,$(STAMPS11)/clear_route.key,flow/clear_repair.tcl flow/clear_swaps.tcl flow/route_extract.tcl flow/swap_masters.tcl $(REV11_TIMING),6_3_clear_repair,$(FLOW11)/6_2_clear_route.odb,flow/clear_repair.tcl))
+$(eval $(call stage11,clear_finish,$(STAMPS11)/clear_repair.key,flow/clear_finish.tcl $(REV11_TIMING),6_final,$(FLOW11)/6_3_clear_repair.odb,flow/clear_finish.tcl))
+$(eval $(call stage11,eco11,$(STAMPS11)/clear_finish.key,flow/eco.tcl flow/eco_apply.tcl flow/swap_masters.tcl $(ECO_SDC_FILES) $(REV11_TIMING),7_eco,$(FLOW11)/6_final.odb,flow/eco.tcl))
+
+KLAYOUT_TECH11 := $(FLOW11)/klayout/perlite.lyt
+$(KLAYOUT_TECH11): $(KLAYOUT_TECH)
+	@mkdir -p $(dir $@)
+	sed 's|$(ROOT)/$(FLOW_DIR)|$(ROOT)/$(FLOW11)|g' $< > $@
+	cp $(dir $<)/asap7_tech.lef $(dir $@)/
+
+define gds11_rule
+$(1).gds: $(1).odb $(KLAYOUT_TECH11)
+	/usr/bin/time -f '$(2) %e s' -a -o $(FLOW11)/times.txt \
+	  env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=perlite -rd in_def=$(1).def \
+	  -rd in_files="$(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
+	  -rd seal_file= -rd out_file=$$@ -rd tech_file=$(KLAYOUT_TECH11) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW11)/logs/$(2).log
+endef
+$(eval $(call gds11_rule,$(FLOW11)/6_final,gds11))
+$(eval $(call gds11_rule,$(FLOW11)/7_eco,eco_gds11))
+
+.PHONY: base-1.1 eco-1.1
+base-1.1: $(FLOW11)/6_final.gds $(REV11_FLOW)/1_synth.v
+eco-1.1: $(FLOW11)/7_eco.gds
+
 # reference model and generated bench inputs
 model:
 	python3 model/gen_cases.py
@@ -330,6 +380,8 @@ bench-1.1: rev1_1-sources
 # continuous integration
 ci: model-check
 	signoff run signoff/perlite.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) rev1_1-sources
+	signoff run signoff/perlite11.toml --only design,bench,coverage,mutants --out build/signoff-ci11
 	$(MAKE) ci-flow
 
 # sign-off

@@ -109,3 +109,63 @@ The last column names the bench run (``+test=NAME``), flow run or check that cov
      - The ready and valid registers clear at the first edge, the rest of the front end one cycle later, and no command is
        sent from the first edge on.
      - ``axi_reset``: a handshake on the first ``aclk`` edge with ``s_axi_aresetn`` low is dropped
+
+Revision 1.1
+------------
+
+The counter clear of revision 1.1 was reviewed against the requirements and release 1.0 as built. Each row names the check or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - About 660 nets are opened around the new cells, where the route with every standing net held had settled only for 8
+       nets and stopped at 47 markers on the 77 nets of the repair after routing.
+     - high
+     - One route with the standing nets held, of at most 30 minutes, then the whole block from its guides if markers remain.
+       No target is set on standing wires, and the record gives the nets rerouted.
+     - ``clear_route`` stage and run clear_1
+   * - E2
+     - Sign-off's frozen check has no kind for macros or the grid, and the 1.0 ECO's table, which freezes M1 to M9, fails on
+       the first new wire.
+     - high
+     - Frozen against release 1.0: ports, pins, pin order, outline, clock tree, placement with fill excepted, and the grid
+       layers M8, M9, V7 and V8. The grid below M8 is judged by the grid, IR-drop and LVS checks.
+     - the ``frozen`` and ``goals`` checks of ``signoff/perlite11.toml``
+   * - E3
+     - Copying the changed registers' cones from a fresh synthesis, with the ID change and nine incrementers, adds and removes
+       thousands of cells in the register block, far over the bound.
+     - high
+     - Point edits on release 1.0's database: one gate per counter bit (two for each counter's bit 0), a buffered clear decoded
+       from the command start, and one term for each changed ID bit. 334 cells, counted before the targets were set.
+     - ``flow/clear_edit.tcl`` and run clear_1
+   * - E4
+     - A committed gate-level change goes stale with any synthesis change, and the bench, gate-level and rtl checks would read
+       the 1.0 RTL and bench, which expect SLVERR for opcode 3 and the old ID.
+     - high
+     - Release 1.0's RTL and scripts stay. The 1.1 RTL and bench changes are patches in ``eco/`` applied to a copy in the
+       build, the gate-level change is made by a script in every build, and the 1.1 configurations name their own design file.
+     - ``signoff/perlite11.toml`` (equiv against the synthesis of the patched RTL, rtl against the patched RTL)
+   * - E5
+     - The counters have no clock gate, so no gate needs the clear.
+     - low
+     - None needed.
+     - the point edits touch only D pins
+   * - E6
+     - A fresh synthesis of the patched RTL might leave ``equiv`` with undecided points.
+     - low
+     - The 1.0 synthesized netlist with the same point edits is the fallback reference.
+     - ``equiv`` proved every point against the fresh synthesis, so the fallback was not needed (run clear_1)
+   * - E7
+     - After a clear, keys and probes in flight make ``HITS`` plus ``MISSES`` exceed ``KEYS`` and ``WASTEDn`` exceed
+       ``PROBESn``, and an AXI reset after an executed clear leaves it done with no response.
+     - low
+     - The interface states both outcomes.
+     - 1.1 bench run ``clear``

@@ -496,3 +496,38 @@ resizer on the base's extracted wires, with a setup margin of 10 ps at the slow 
 database in a session of their own. The stage then checks that every change is a swap in place, that every routed net keeps
 its wires, and that hold is met in both modes at the fast corner, and stops otherwise. Because a swap to SLVT only speeds a
 cell up, a hold miss is not repaired inside the round: it would call for buffers and a routed change.
+
+Revision 1.1: counter clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.1 adds a clear of the statistics counters, so that software can clear them while the block classifies traffic.
+Opcode 3 of ``COMMAND``, written with all four byte strobes, clears ``KEYS``, ``HITS``, ``MISSES`` and every ``PROBESn``
+and ``WASTEDn`` at the ``clk`` edge at which the core executes it, and is answered OKAY. An event in that cycle is counted
+after the clear, so the counter reads 1. The clear is decoded from the existing command start, so it adds no register,
+port, SRAM, clock gate or crossing, and a commit in progress neither blocks it nor is affected by it. The ``ID`` register's
+revision field (bits 15:8) reads 2. The interface gives the outcomes where a clear meets other requests.
+
+Release 1.0's RTL, bench and flow stay as they are, so ``make`` still rebuilds its databases. The 1.1 changes to the RTL
+and the bench are patches (``eco/rev1_1_rtl.patch``, ``eco/rev1_1_bench.patch``) that ``make rev1_1-sources`` applies to
+copies in ``build/rev1_1/``, and ``eco/design_1_1.json`` lists the patched copies. The patched RTL is synthesized in the
+build only as the reference of the equivalence check.
+
+The layout of 1.1 is a functional ECO on release 1.0's final database. ``flow/clear_edit.tcl`` finds each object by its
+name in that database and makes point edits:
+
+* a gate at the D pin of each counter bit: an AND with the low-active clear for bits 1 to 31, and for bit 0 a XOR of D with
+  the clear AND the bit, which gives the event, since D is the event XOR the bit;
+* the clear, decoded from the flops behind the command start (request and acknowledge toggles, the table, reset and AXI
+  reset flags, the request's address, write flag, strobes and opcode), gated by ``rst_n`` so that the core reset keeps
+  priority, and buffered through three branch and 18 leaf buffers, each leaf for 16 counter bits;
+* a gate at the D pin of the response code's upper bit, so that the clear is answered OKAY;
+* one term for each ``ID`` bit that changes: bit 8 falls and bit 9 rises on a read of word 0.
+
+These are 334 cells. Each is placed where its flop stands and legalized with every other cell locked, into room taken out
+of the fill over the register block (76 to 122 um by 1 to 28 um). The nets on the new cells are routed with every standing
+net held (``flow/route_held.tcl``) in one route of at most 30 minutes, and the whole block is routed again from its guides
+where markers remain. Timing is then repaired by threshold swaps alone, the fill is put back, and the timing ECO of release
+1.0 (``flow/eco.tcl``) runs again on the result for 1.1 at 1,000 ps. Sign-off holds the 1.1 base to release 1.0's ports,
+pins, outline, clock tree, placement (fill aside) and grid layers M8, M9, V7 and V8, with at most 1,205 cells changed and
+84.6 um2 of cell area added (``signoff/perlite11.toml``), and the 1.1 ECO to the 1.1 base as the 1.0 ECO is held to its base
+(``signoff/perlite11_eco.toml``).

@@ -60,8 +60,9 @@ proc add_cell {name master pins place {kind decode}} {
   dict incr edits $kind
   return $inst
 }
+# a net is named after its driver with _y, since Verilog keeps nets and cells in one name space
 proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_y]
   if {$net eq "NULL"} {
     error "clear_edit: cannot create net $name"
   }

@@ -25,36 +25,4 @@ if {[dict get $result markers] == 0 && [dict get $result conflicts] == 0 && $ela
 
 # the whole block from its guides
 puts "clear_route: the held route did not finish clean, the block is routed again"
-source flow/reroute.tcl
-read_db $flow_dir/6_1_clear_edit.odb
-set block [ord::get_db_block]
-set no_guide 0
-set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
-    incr no_guide
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
-  }
-}
-if {$no_guide > 0} {
-  error "clear_route: $no_guide nets have no route guide"
-}
-set_routing_layers -signal $detail_route_bottom_layer-$top_signal_layer -clock $clock_layers
-detailed_route -output_drc $flow_dir/reports/clear_route_drc.rpt -verbose 1
-set markers [drt::detailed_route_num_drvs]
-if {$markers != 0} {
-  error "clear_route: $markers markers after the whole route"
-}
-set unrouted [unrouted_nets]
-if {[llength $unrouted] > 0} {
-  error "clear_route: [llength $unrouted] nets without a wire"
-}
-puts "clear_route: whole route of $removed nets, no marker"
-write_db $flow_dir/6_2_clear_route.odb
+exec openroad -no_init -threads [ord::thread_count] -exit flow/clear_route_block.tcl >@ stdout 2>@ stderr
