@@ -21,7 +21,7 @@ export FLOW_HOME
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report rc-calibration reroute-check signoff ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report rc-calibration reroute-check signoff signoff-1.0 ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
 all: place
 
 # stage keys
@@ -278,6 +278,12 @@ ci-flow: place
 	openroad -no_init -threads $(REPORT_THREADS) -exit flow/check.tcl 2>&1 | tee $(LOGS)/check.log
 	$(MAKE) check-floorplan early
 
+# release 1.0's final DEF files against those of run route_9 (runs/release_1_0.sha256, written
+# by sha256sum in build/flow from route_9's build)
+.PHONY: check-release-1.0
+check-release-1.0:
+	cd $(FLOW_DIR) && sha256sum --check $(ROOT)/runs/release_1_0.sha256
+
 # revision 1.1 sources
 # The counter clear of revision 1.1 is a patch on copies of the released RTL and bench, so
 # that release 1.0 still builds from rtl/ and tb/ as they stand.
@@ -392,7 +398,7 @@ SIGNOFF_OUT := build/signoff/perlite
 SIGNOFF_ECO_OUT := build/signoff/perlite_eco
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
-signoff: $(FINAL).gds $(ECO_FINAL).gds
+signoff-1.0: $(FINAL).gds $(ECO_FINAL).gds
 	@failed=""; \
 	signoff run signoff/perlite.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & \
 	base_run=$$!; \
@@ -416,6 +422,41 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds
 	$(MAKE) slvt SLVT_DB=$(ECO_FINAL).odb || failed="$$failed eco-slvt"; \
 	PLACED_DB=$(ECO_FINAL).odb openroad -no_init -threads $(REPORT_THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan_eco.log || failed="$$failed eco-check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+
+# release 1.1: its base on release 1.0's routed database and its timing ECO, each run of the
+# command beside the other, then the project's own checks on both final databases
+SIGNOFF11_OUT := build/signoff/perlite11
+SIGNOFF11_ECO_OUT := build/signoff/perlite11_eco
+FINAL11 := $(FLOW11)/6_final
+ECO_FINAL11 := $(FLOW11)/7_eco
+signoff: $(FINAL11).gds $(ECO_FINAL11).gds $(REV11_FLOW)/1_synth.v
+	@mkdir -p $(FLOW11)/logs
+	@failed=""; \
+	$(MAKE) rev1_1-sources; \
+	signoff run signoff/perlite11.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF11_OUT) $(SIGNOFF_ARGS) > $(FLOW11)/logs/signoff.log 2>&1 & \
+	base_run=$$!; \
+	signoff run signoff/perlite11_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF11_ECO_OUT) $(SIGNOFF_ARGS) > $(FLOW11)/logs/signoff_eco.log 2>&1 & \
+	eco_run=$$!; \
+	wait $$base_run || failed="$$failed signoff"; \
+	wait $$eco_run || failed="$$failed signoff-eco"; \
+	tail -n 3 $(FLOW11)/logs/signoff.log $(FLOW11)/logs/signoff_eco.log; \
+	grep -q '^SIGNOFF PASS' $(FLOW11)/logs/signoff.log || failed="$$failed signoff-verdict"; \
+	grep -q '^SIGNOFF PASS' $(FLOW11)/logs/signoff_eco.log || failed="$$failed signoff-eco-verdict"; \
+	$(MAKE) scan-sim SCAN_DB=$(FINAL11).odb DFT_DIR=build/dft/rev1_1 || failed="$$failed scan-sim"; \
+	$(MAKE) reset-sim RESET_NETLIST=$(FINAL11).odb DFT_DIR=build/dft/rev1_1 || failed="$$failed reset-sim"; \
+	$(MAKE) dft-selftest SCAN_DB=$(FINAL11).odb DFT_DIR=build/dft/rev1_1 || failed="$$failed dft-selftest"; \
+	$(MAKE) slvt SLVT_DB=$(FINAL11).odb || failed="$$failed slvt"; \
+	FLOW_DIR=$(FLOW11) $(MAKE) cell-report || failed="$$failed cell-report"; \
+	PLACED_DB=$(FINAL11).odb openroad -no_init -threads $(REPORT_THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FLOW11)/logs/check_floorplan_final.log || failed="$$failed check-floorplan"; \
+	$(MAKE) scan-sim SCAN_DB=$(ECO_FINAL11).odb DFT_DIR=build/dft/rev1_1_eco || failed="$$failed eco-scan-sim"; \
+	$(MAKE) reset-sim RESET_NETLIST=$(ECO_FINAL11).odb DFT_DIR=build/dft/rev1_1_eco || failed="$$failed eco-reset-sim"; \
+	$(MAKE) slvt SLVT_DB=$(ECO_FINAL11).odb || failed="$$failed eco-slvt"; \
+	PLACED_DB=$(ECO_FINAL11).odb openroad -no_init -threads $(REPORT_THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FLOW11)/logs/check_floorplan_eco.log || failed="$$failed eco-check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
