@@ -305,7 +305,7 @@ REV11_ORFS := $(abspath $(REV11_DIR))/orfs
 REV11_ORFS_ARGS := $(subst WORK_HOME=$(ORFS_DIR),WORK_HOME=$(REV11_ORFS),$(subst RTL_FILES="$(addprefix $(ROOT)/,$(RTL_FILES))",RTL_FILES="$(addprefix $(ROOT)/$(REV11_DIR)/,$(RTL_FILES))",$(ORFS_ARGS)))
 
 $(STAMPS)/synth11.key: FORCE
-	$(call update_key,$(RTL_FILES) $(REV11_PATCHES) flow/config.mk,$(RTL_FILES) '$(SYNTH_KEY_ARGS)')
+	$(call update_key,$(RTL_FILES) eco/rev1_1_rtl.patch flow/config.mk,$(RTL_FILES) '$(SYNTH_KEY_ARGS)')
 
 $(REV11_FLOW)/1_synth.v: $(STAMPS)/synth11.key
 	@mkdir -p $(LOGS) $(REV11_FLOW)
@@ -368,13 +368,16 @@ base-1.1: $(FLOW11)/6_final.gds $(REV11_FLOW)/1_synth.v
 eco-1.1: $(FLOW11)/7_eco.gds
 
 # reference model and generated bench inputs
+# Revision 1.1's cases go to tests/cases/rev1_1, beside release 1.0's.
 model:
 	python3 model/gen_cases.py
+	python3 model/gen_cases.py --revision 1.1
 
 # the committed cases must be what the generator writes now
 model-check:
 	rm -rf build/model-cases
 	python3 model/gen_cases.py --out build/model-cases
+	python3 model/gen_cases.py --revision 1.1 --out build/model-cases/rev1_1
 	diff -r -x README.rst build/model-cases tests/cases
 
 bench:

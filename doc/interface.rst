@@ -2,7 +2,8 @@ Perlite-ACL interface
 =====================
 
 This document states what is seen at the ports and registers of ``perlite``. The lookup function, the scheduling rules and the
-reset behaviour are defined in spec.rst.
+reset behaviour are defined in spec.rst. It serves release 1.0 and revision 1.1, which adds a command that clears the counters.
+Behaviour that only one of them has is marked with its revision.
 
 Ports
 -----
@@ -55,8 +56,8 @@ Response     Code      Cause
 ============ ========= =========================================================================
 OKAY         ``2'b00`` the access was executed
 SLVERR       ``2'b10`` a table command for a lane whose commit has not finished; a command
-                       write with ``s_axi_wstrb`` other than ``4'hf``; an undefined opcode; a
-                       table command for a lane at or above ``LANES``; a transfer cut by a
+                       write with ``s_axi_wstrb`` other than ``4'hf``; opcode 3 in release 1.0;
+                       a table command for a lane at or above ``LANES``; a transfer cut by a
                        core reset
 DECERR       ``2'b11`` an address outside the register map; the access has no effect and a read
                        returns 0
@@ -86,9 +87,12 @@ are ignored and answered with OKAY. Reads of the command register return 0. All 
 ============ ============== ===== ==================================================================
 Address      Name           Type  Contents
 ============ ============== ===== ==================================================================
-``0x0000``   ``ID``         RO    ``0x5041_0100`` plus ``LANES`` in bits 7:0
+``0x0000``   ``ID``         RO    ``0x5041`` in bits 31:16, the revision in bits 15:8 (1 in release
+                                  1.0, 2 in revision 1.1) and ``LANES`` in bits 7:0, so
+                                  ``0x5041_0103`` and ``0x5041_0203`` with three lanes
 ``0x0004``   ``STATUS``     RO    bits 3:0 commit busy per lane, bits 7:4 active copy per lane
-``0x0008``   ``COMMAND``    WO    starts a table command, fields below
+``0x0008``   ``COMMAND``    WO    starts a table command, or a counter clear in revision 1.1; fields
+                                  below
 ``0x000c``   ``LIST_COUNT`` RO    valid subtables in each lane's list, 6 bits per lane at bits
                                   ``8*lane + 5 : 8*lane``
 ``0x0040``   ``RULE_KEY0``  RW    masked key bits 31:0 of the staged rule
@@ -105,7 +109,9 @@ Address      Name           Type  Contents
 ``0x0114``   ``WASTED0``    RO    wasted probes of lane 0; lane ``n`` at ``0x0114 + 8*n``
 ============ ============== ===== ==================================================================
 
-Counters are 32 bits, wrap, and are cleared only by the core reset. A table write is not a probe. With ``LANES`` below 4, the
+Counters are 32 bits and wrap. They are cleared by the core reset, and in revision 1.1 also by the clear counters command.
+``KEYS`` counts at the edge that accepts a key, ``HITS`` and ``MISSES`` when a context retires, ``PROBESn`` when a probe is
+issued and ``WASTEDn`` when a wasted probe reaches the merge stage. A table write is not a probe. With ``LANES`` below 4, the
 registers of the missing lanes answer DECERR.
 
 Command register
@@ -114,7 +120,8 @@ Command register
 =========== ============ ==========================================================================
 Bits        Field        Meaning
 =========== ============ ==========================================================================
-1:0         ``opcode``   0 write rule, 1 write descriptor, 2 commit, 3 undefined (SLVERR)
+1:0         ``opcode``   0 write rule, 1 write descriptor, 2 commit, 3 clear counters (revision 1.1;
+                         SLVERR in 1.0)
 3:2         ``lane``     lane number
 4           ``way``      way of a rule write
 15:8        ``bucket``   bucket of a rule write
@@ -125,6 +132,10 @@ A rule write stores ``RULE_KEY0`` to ``RULE_KEY3`` into the way's key memory and
 at the given bucket. A descriptor write stores ``DESC0`` to ``DESC7`` at the given subtable of the lane's inactive copy. A commit
 starts the commit of the lane. The response of a rule or descriptor write comes after the memory write, and that of a commit once
 the commit has started. Other fields are ignored.
+
+In revision 1.1, clear counters sets ``KEYS``, ``HITS``, ``MISSES`` and every ``PROBESn`` and ``WASTEDn`` to 0 at the ``clk``
+edge at which the core executes it, and is answered OKAY after that edge. Every field but the opcode is ignored, the lane field
+included, so the command is never refused for a lane.
 
 Where requests meet
 -------------------
@@ -156,4 +167,20 @@ a core reset during an AXI command                  SLVERR unless the core ackno
 an AXI reset during an AXI command                  no response; a started table write or commit completes
 a transfer whose handshake falls on the first       dropped, no response, no effect
 ``aclk`` edge with ``s_axi_aresetn`` low
+a clear and a counter event in one cycle (1.1)      the event is counted after the clear, so the counter reads 1
+a clear while a lane's commit is in progress (1.1)  OKAY, the counters are cleared and the commit goes on unchanged
+a clear with ``s_axi_wstrb`` other than ``4'hf``    SLVERR and no effect
+(1.1)
+keys and probes in flight at a clear (1.1)          counted when they finish: a key accepted before the clear and
+                                                    retired after it counts in ``HITS`` or ``MISSES`` but not in
+                                                    ``KEYS``, and a probe issued before it and wasted after it counts
+                                                    in ``WASTEDn`` but not in ``PROBESn``, so ``HITS`` plus
+                                                    ``MISSES`` can exceed ``KEYS`` and ``WASTEDn`` can exceed
+                                                    ``PROBESn``; a result retired before the clear and delivered after
+                                                    it is not counted again
+an AXI reset after the core has executed a clear    the clear is done, no response, as for a table command
+(1.1)
+a core reset around a clear (1.1)                   every counter is 0 when the reset ends, whether or not the clear
+                                                    ran; a clear cut by the reset before the core acknowledged it
+                                                    gets SLVERR, as other commands do
 =================================================== ================================================================

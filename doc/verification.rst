@@ -128,3 +128,97 @@ netlist equivalent to the frozen RTL and to the synthesized netlist (equiv and r
 (``runs/eco_1.rst``) all of these passed, with the same 24 of 28,381 compare points resting on random cycles as in the base,
 and ``make scan-sim``, ``make reset-sim`` and ``make slvt`` passed on the ECO's database. The design-for-test self-test was
 not repeated on the ECO, because its scripts and the chains are the base's.
+
+Revision 1.1
+------------
+
+The 1.1 bench is ``tb/perlite_tb.sv`` with ``eco/rev1_1_bench.patch``, which ``make rev1_1-sources`` applies to a copy in
+``build/rev1_1/tb/``. It reads ``tests/cases/rev1_1/``, which ``python3 model/gen_cases.py --revision 1.1`` writes through
+the model of revision 1.1. The runs are release 1.0's ten, in which ``ID`` reads ``0x5041_0203`` and the two opcode-3
+writes of the ``axi`` run are answered OKAY and clear the counters, and the ``clear`` run. Release 1.0's bench and cases are
+unchanged.
+
+A clear can be executed at any ``clk`` edge between its handshake and its response, and the ports do not show which.
+The 1.1 bench therefore keeps each key's acceptance, delivery, result and probe bounds, and checks the counters against
+every edge from which they may count: the edge after the last core reset, or every edge after a clear's handshake and at
+least one before its response is seen. A clear whose response is lost in an AXI reset before it is seen adds its edges to
+the earlier ones, since it may not have been executed. The counters pass when one edge fits all of them:
+
+- ``KEYS`` equals the keys accepted at or after the edge.
+- ``HITS`` and ``MISSES`` count at retirement, which the ports do not show. Their sum lies between the results of keys
+  accepted at or after the edge and the results delivered at or after it, and because results leave in retirement order,
+  ``HITS`` equals the hits among that many last results.
+- ``PROBESn`` lies between the least probes of the keys accepted at or after the edge and the most probes of those keys
+  and of the keys still probing at it. ``WASTEDn`` is bounded as in release 1.0, plus the spare probes of the keys in flight
+  at the edge, so it can exceed ``PROBESn``.
+
+Without a clear the fitting edge is the one after the core reset, and the check is release 1.0's. The ``clear`` run holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - Checked
+   * - ``ID`` at the start and the end
+     - ``0x5041_0203``
+   * - clears at idle with lane fields 0 to 3 and random bits in the other fields
+     - OKAY, every counter 0
+   * - six partial strobe patterns after traffic
+     - SLVERR, counters unchanged
+   * - six clears in full two-probe traffic (a key every two cycles, every lane issuing in every cycle), and reads of
+       ``KEYS`` while it counts after one
+     - ``KEYS`` to one edge pair, ``WASTEDn`` 0, ``PROBESn`` equal in every lane and within the probes of the five or so
+       keys in flight at the clear
+   * - eight keys whose results wait at a result port held low, then a clear
+     - ``HITS`` plus ``MISSES`` above ``KEYS``
+   * - clears for the busy lane and another lane while a commit is held by back-pressure
+     - OKAY, ``STATUS`` still busy, the commit finishes and later keys use the new copy
+   * - an AXI reset while the clear's response is held, one swept over twelve delays after a clear's handshake, and a
+       clear whose handshake falls on the first AXI reset edge
+     - no response and the counters cleared; OKAY or no response; dropped and the counters kept
+   * - a core reset with its first edge before and on a clear's handshake, swept over fourteen delays after it, and a clear
+       as the first transfer after a core reset
+     - SLVERR when cut, the counters counting from the reset
+   * - clears with empty lists, so that keys are accepted and results sent in every cycle
+     - ``KEYS`` to one edge
+   * - a slow key that needs four probes in two long lanes, and a quick key decided in the short lane that starts eight or
+       nine cycles later, when the slow key's third and fourth probes hold the long lanes; in two layouts, so that every
+       lane is long once
+     - at least one wasted probe in each long lane, from the pipeline timing in spec.rst
+   * - the same pair in the first layout with the clear at nine delays for five offsets
+     - ``WASTEDn`` above ``PROBESn`` where the clear falls between the quick key's last probes and their merge
+
+The figures below are from ``signoff run signoff/perlite11.toml`` with ``--only design,bench``, ``--only coverage,mutants``
+and ``--only mutants`` with ``--seed 2`` and ``--seed 3``, on the sources that ``make rev1_1-sources`` writes from
+``eco/rev1_1_rtl.patch`` and ``eco/rev1_1_bench.patch``:
+
+============================= ==========================================
+Item                          Result
+============================= ==========================================
+bench                         all eleven runs pass, about 7 s together
+``cycles_per_key``            2.000 (limit 2.0)
+coverage                      100% of lines (447) and branches (156)
+mutants, default draw         28 of 30 and 19 of 20 caught
+mutants, ``--seed 2``         28 of 30 and 20 of 20 caught
+mutants, ``--seed 3``         26 of 30 and 18 of 20 caught
+============================= ==========================================
+
+No draw placed a mutant in the clear's own logic. The survivors of the default and second draws are of the kinds listed for
+release 1.0 above. The third draw adds four in the scheduler's priority comparisons and list-length test, which were not
+worked through, and the top bit of ``KEYS``, which no run of this length reaches. Its mutant that stops the counting of wasted
+probes survived a first version of the ``clear`` run, because the counter checks bounded ``WASTEDn`` only from above. The slow
+and quick key pair now gives a lower bound, and the mutant is caught by the ``clear`` run.
+
+The 1.1 bench fails on release 1.0's RTL in ten of its eleven runs, each on its first ``ID`` read, and the ``clear`` run also
+on the SLVERR of every clear. Faults made by hand in a copy of the 1.1 RTL were run against the ``clear`` run as well. A clear
+that leaves ``MISSES``, ``PROBESn`` or ``WASTEDn`` standing, that never takes effect, that is taken for every opcode, that is
+refused for a busy lane or taken with partial strobes, or that sets ``KEYS`` to 1 without an event, fails it, and so does a
+scheduler that never counts wasted probes, in every lane or in lane 2 alone.
+
+A clear that drops the event of its own edge, in every counter or in ``KEYS`` or ``HITS`` alone, passes every run. From the
+ports it looks the same as a clear executed one edge later, because the edge at which the core executes a command, and the
+edges of retirements and probes, are not visible, and the interface bounds the command's edge only by its handshake and its
+response. The row for a clear and a counter event in one cycle is therefore exercised, with keys and results in every cycle
+across the clear, but not verified. ``PROBESn`` after a clear in full traffic is checked within the probes of the keys in
+flight, not exactly. The gate-level runs of the 1.1 bench (gatesim) and the whole 1.1 sign-off were not run for these figures.

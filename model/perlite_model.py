@@ -16,6 +16,10 @@ DECERR = 3
 OPCODE_RULE = 0
 OPCODE_DESCRIPTOR = 1
 OPCODE_COMMIT = 2
+OPCODE_CLEAR = 3
+
+# revision field of the ID register, bits 15:8
+REVISIONS = {"1.0": 1, "1.1": 2}
 
 ADDRESS_ID = 0x0000
 ADDRESS_STATUS = 0x0004
@@ -191,8 +195,11 @@ def lookup(key, lane_lists, read_entry):
 class Perlite:
     """Architectural state: SRAM contents, active copies, sorted lists, staging registers."""
 
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, revision="1.0"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
         self.lanes = lanes
+        self.revision = revision
         self.descriptors = [[[None] * SUBTABLES for _ in range(2)] for _ in range(lanes)]
         self.entries = [[[None] * BUCKETS for _ in range(WAYS)] for _ in range(lanes)]
         self.active = [0] * lanes
@@ -259,7 +266,7 @@ class Perlite:
             return 0, DECERR
         name, index = register
         if name == "id":
-            return 0x5041_0100 + self.lanes, OKAY
+            return 0x5041_0000 + (REVISIONS[self.revision] << 8) + self.lanes, OKAY
         if name == "status":
             busy = sum(1 << lane for lane in range(self.lanes) if self.busy[lane])
             active = sum(self.active[lane] << (4 + lane) for lane in range(self.lanes))
@@ -297,7 +304,11 @@ class Perlite:
         way = (data >> 4) & 1
         bucket = (data >> 8) & 0xFF
         subtable = (data >> 16) & 0x1F
-        if opcode == 3 or lane >= self.lanes:
+
+        # counter clear, revision 1.1 only; the counters are the bench's own tallies
+        if opcode == OPCODE_CLEAR and self.revision != "1.0":
+            return OKAY
+        if opcode == OPCODE_CLEAR or lane >= self.lanes:
             return SLVERR
         if self.busy[lane]:
             return SLVERR
