@@ -274,3 +274,27 @@ functional SDC. Its Liberty views differ from the base's only in the library nam
 ``rst_n``'s falling edge (139.7 against 154.9 ps slow, 38.9 against 45.2 ps fast, run handoff_3), since the swaps sped up
 ``rst_n``'s paths. The library name and the ``create_clock`` period in ``perlite_func.sdc`` are therefore
 the plain way to tell the two revisions apart.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the counter clear, opcode 3 of ``COMMAND`` (doc/interface.rst). It is a functional ECO on release 1.0's
+routed base, so its outline, pins, pin order, macros, grid layers M8 and M9 and clock tree are release 1.0's, and its LEF is
+meant to equal 1.0's. Its own timing ECO at 1,000 ps is made on the 1.1 base as release 1.0's is made on the 1.0 base. Four
+revisions therefore exist:
+
+============ ============ ================================ ======================================================
+Revision     ``clk``      ``ID`` register                  Folder and database
+============ ============ ================================ ======================================================
+1.0 base     1,040 ps     ``0x5041_0103``                  ``build/flow/6_final.odb``, ``make handoff``
+1.0 ECO      1,000 ps     ``0x5041_0103``                  ``build/flow/7_eco.odb``, ``make eco-handoff``
+1.1 base     1,040 ps     ``0x5041_0203``                  ``build/flow11/6_final.odb``
+1.1 ECO      1,000 ps     ``0x5041_0203``                  ``build/flow11/7_eco.odb``
+============ ============ ================================ ======================================================
+
+Software tells 1.1 from 1.0 by the revision field of ``ID`` (bits 15:8), and the base from the ECO by the clock that the
+chip gives the block, as the views' functional SDC does. For software, the only change is that opcode 3 clears the
+counters and is answered OKAY, where 1.0 answers it SLVERR with no effect. After a clear, keys and probes that were in flight
+are counted when they finish, so ``HITS`` plus ``MISSES`` can exceed ``KEYS`` and ``WASTEDn`` can exceed ``PROBESn`` until
+the pipeline has drained. Hand-off folders of the 1.1 revisions have not been written yet (run clear_1), so the figures above
+in this document are release 1.0's.
