@@ -365,6 +365,23 @@ typical-only views and are estimates.
      - n/a
      - n/a
      - n/a
+   * - `clear_1 <clear_1.rst>`_
+     - revision 1.1 base: 334 point edits on route_9's final database, held route (2 markers, not used), whole route,
+       5 threshold swaps, fill
+     - +6.1 (flow)
+     - 0
+     - +0.6 (flow)
+     - not run
+     - 2 after the held route; 0 after the whole route
+     - 60,625 cells, 8,492.8 um2
+   * - `clear_1 <clear_1.rst>`_ (ECO)
+     - revision 1.1 timing ECO at 1,000 ps on the 1.1 base: 48 threshold swaps in place, no wire changed
+     - +10.3 (flow)
+     - 0
+     - +0.6 (flow)
+     - not run
+     - 0 (no reroute)
+     - unchanged
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

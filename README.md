@@ -4,7 +4,8 @@ Perlite-ACL is the priority tuple-space search classifier of a DPU's virtual-swi
 packet parser, searches up to 32 wildcard subtables in each of three probe lanes, one probe per lane per cycle, and returns the
 best matching rule (hit, 15-bit rule ID, 16-bit priority) with the key's tag to the action stage. Tables are loaded and counters
 read over a 32-bit AXI4-Lite port. The block is one flat level in ASAP7 with an L-shaped outline and 15 SRAM macros, to be
-signed off at a 1,040 ps clock and then brought to 1,000 ps by a timing ECO on the routed database.
+signed off at a 1,040 ps clock and then brought to 1,000 ps by a timing ECO on the routed database. Revision 1.1 adds a clear
+of the statistics counters, made as a functional ECO on release 1.0's routed database.
 
 ![routed layout of run route_9](runs/routed.png)
 
@@ -13,9 +14,47 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 [doc/design_review.rst](doc/design_review.rst) and the verification plan and results in
 [doc/verification.rst](doc/verification.rst). Every run of the flow is recorded in [runs/](runs/README.rst).
 
-## Status
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`: the base signed off at 1,040 ps and its timing ECO at 1,000 ps, with their hand-off folders. Both revisions were built from a clean clone of commit bfe620f, with `build` linked to an empty folder, in
+| Release | Commit | Revisions | State |
+|---|---|---|---|
+| 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
+| 1.1 | not released | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | not signed off: in progress, see below |
+
+A release is named by its commit, since a tag may not travel with the repository.
+
+## Revision 1.1
+
+Opcode 3 of `COMMAND` clears every statistics counter while the block classifies traffic, and the `ID` register's revision
+field reads 2 ([doc/interface.rst](doc/interface.rst), [doc/spec.rst](doc/spec.rst)). Release 1.0's RTL, bench and flow
+stay as they are. The RTL and bench changes are patches in `eco/` that make applies to copies in `build/rev1_1/`, and the
+layout is made by point edits on release 1.0's final database (`flow/clear_edit.tcl`), then routed, repaired by threshold
+swaps and filled by the stages `clear_route`, `clear_repair` and `clear_finish`, after which the timing ECO stage of release 1.0
+runs again on the 1.1 base. The record is [runs/clear_1.rst](runs/clear_1.rst).
+
+Where revision 1.1 stands (run clear_1, build of release 1.0 from run route_9):
+
+- The 1.1 bench, coverage and mutants pass on the patched RTL: 11 runs, 2.0 cycles per key, 100% lines and branches,
+  mutants 28 of 30 and 19 of 20 (seeds 2 and 3 also pass). Release 1.0's bench still passes on release 1.0's RTL.
+- The point edits (334 cells, 661 nets opened, no start cell moved) pass `equiv` against the synthesis of the patched RTL
+  (every point proved) and `rtl` against the patched RTL (24 of 28,381 points on random cycles, as in release 1.0).
+- The route with the standing nets held ended with 2 markers and 70 held corners too close, so the whole block was routed
+  again from its guides.
+- The whole route ended with no marker (3,044 s). Five threshold swaps met setup on the reset's path into the clear, and the
+  flow's own extraction, which equalled sign-off's for release 1.0, reads +6.1 ps setup and +0.6 ps hold at 1,040 ps. The
+  1.1 timing ECO swapped 48 cells and reads +10.3 ps and +0.6 ps at 1,000 ps.
+- Release 1.1 is not signed off: the sign-off runs of both 1.1 revisions had not ended when this was written.
+
+Open in revision 1.1: the hand-off folders of both 1.1 revisions (so the LEF's equality with 1.0's and the port timing of
+the Liberty views against 1.0's are not checked), a build of release 1.1 from an empty folder (clear_1 ran in a copy of
+route_9's build folder, where no stage of release 1.0 ran again), the held route's failure at new cells' pins (the whole
+route is the method that finished), hold at +0.6 ps with no margin, and the bench's check of a clear and a counter event in
+one cycle, which the ports cannot tell from a clear one edge later (the row is exercised, and `equiv` and `rtl` prove the
+layout equal to the patched RTL, but no test checks the RTL's choice against the specification).
+
+## Release 1.0
+
+Release 1.0 is commit 5610eac (tagged `v1.0` where the tag travelled): the base signed off at 1,040 ps and its timing ECO at 1,000 ps, with their hand-off folders. Both revisions were built from a clean clone of commit bfe620f, with `build` linked to an empty folder, in
 one `make signoff THREADS=8 SIGNOFF_ARGS=--record` ([runs/route_9.rst](runs/route_9.rst)): SIGNOFF PASS for the base at
 1,040 ps (run route_9, 27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) and for the ECO at 1,000 ps (run eco_5, 28 passed, the frozen check against the base
 among them), both modes at the slow, typical and fast corners, and the project's own checks passed on both final
@@ -119,23 +158,28 @@ creates a plain folder when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: generated cases up to date, signoff `--only lock,design,bench,coverage,mutants`, and the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the test command: generated cases up to date, signoff `--only lock,design,bench,coverage,mutants` on release 1.0 and `--only design,bench,coverage,mutants` on revision 1.1, and the flow through placement with its checks and `signoff run --early` |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
 | `make route`, `make gds`, `make handoff` | clock tree, routing, the repair after it (with a second full route when it needs more than threshold swaps) and the clock trim; fill and GDS; the hand-off folder with every view and the LEF check |
 | `make eco`, `make eco-gds`, `make eco-handoff` | the timing ECO to 1,000 ps on the routed database, its GDS, and its hand-off folder |
 | `make handoff-ports`, `make eco-handoff-ports` | port timing of the Liberty views against the netlist and SPEF at both corners, and the written SDC read back |
-| `make signoff` | the whole sign-off run of the base and of the ECO, and the project's own checks on both final databases |
+| `make signoff` | release 1.1: release 1.0's base as the start, both 1.1 revisions, both sign-off runs of 1.1 and the project's own checks on both 1.1 final databases |
+| `make signoff-1.0` | release 1.0: the whole sign-off run of its base and of its ECO, and the project's own checks on both final databases |
+| `make check-release-1.0` | release 1.0's final DEF files against run route_9's (`runs/release_1_0.sha256`) |
+| `make rev1_1-sources`, `make bench-1.1`, `make synth-1.1` | the 1.1 RTL and bench as patched copies in `build/rev1_1/`, the 1.1 bench through signoff, the synthesis of the 1.1 RTL that `equiv` compares with |
+| `make base-1.1`, `make eco-1.1` | the 1.1 base (stages `clear_edit`, `clear_route`, `clear_repair`, `clear_finish` in `build/flow11/`) and its GDS; the timing ECO of the 1.1 base and its GDS |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
 | `make dft-selftest` | both simulations on damaged copies of the netlist, where each must fail |
 | `make reroute-check` | a detailed route of 8 opened nets (`REROUTE_NETS`) of a routed database (`REROUTE_DB`, the final one by default) with every standing net held; fails on a router marker, a held corner left too close, a lost or changed wire or the time bound (`REROUTE_SECONDS`) |
 
 A stage of the flow is redone only when the content of its inputs changes. `.ci/run` calls `make ci`.
 
-To rebuild both revisions and their views from a checkout: link `build` to an empty folder outside the checkout, then run
-`make signoff THREADS=8` (every stage of the base, the ECO, both GDS files, both sign-off runs and the own checks; about
-2 h 30 min at 8 threads on route_8's machine when the repair after routing needs the second route, and 48 GB of memory is
+To rebuild release 1.0's revisions and their views from a checkout: link `build` to an empty folder outside the checkout, then run
+`make signoff-1.0 THREADS=8` (every stage of the base, the ECO, both GDS files, both sign-off runs and the own checks; the
+same work, named `make signoff` at commit 5610eac, took 3 h 15 min at 8 threads from a clean checkout, where route_9's own
+build had taken 3 h 0 min, and 48 GB of memory is
 enough for the detailed route's 29 GB), then `make handoff eco-handoff handoff-ports eco-handoff-ports THREADS=8`. Runs repeat exactly only at the
 same thread count. Release 1.0 was built so at commit bfe620f (run route_9, with the hand-off at 4 threads, run handoff_4),
 and then checked with `signoff run signoff/perlite.toml --release` and `signoff run signoff/perlite_eco.toml --release`,
