@@ -363,6 +363,38 @@ endef
 $(eval $(call gds11_rule,$(FLOW11)/6_final,gds11))
 $(eval $(call gds11_rule,$(FLOW11)/7_eco,eco_gds11))
 
+# hand-off views of the 1.1 revisions, written as release 1.0's are; the LEF must equal 1.0's
+HANDOFF11 := $(FLOW11)/handoff
+ECO_HANDOFF11 := $(FLOW11)/handoff_eco
+HANDOFF11_VIEWS := $(addprefix $(HANDOFF11)/,$(HANDOFF_NAMES))
+ECO_HANDOFF11_VIEWS := $(addprefix $(ECO_HANDOFF11)/,$(HANDOFF_NAMES))
+
+$(STAMPS11)/handoff.key: $(STAMPS11)/clear_finish.key FORCE
+	@{ cat $(STAMPS11)/clear_finish.key $(HANDOFF_INPUTS); echo rev11_base; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: handoff"; fi
+
+$(STAMPS11)/eco_handoff.key: $(STAMPS11)/eco11.key FORCE
+	@{ cat $(STAMPS11)/eco11.key $(HANDOFF_INPUTS) $(ECO_SDC_FILES); echo rev11_eco; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: eco_handoff"; fi
+
+$(HANDOFF11_VIEWS) &: FLOW_DIR := $(FLOW11)
+$(HANDOFF11_VIEWS) &: LOGS := $(FLOW11)/logs
+$(HANDOFF11_VIEWS) &: TIMES := $(FLOW11)/times.txt
+$(HANDOFF11_VIEWS) &: $(STAMPS11)/handoff.key $(FLOW11)/6_final.gds
+	$(call write_handoff,6_final,constraints/perlite_func.sdc,constraints/perlite_shift.sdc,$(HANDOFF11),rev11_base)
+	cmp $(HANDOFF11)/perlite.lef $(HANDOFF)/perlite.lef
+
+$(ECO_HANDOFF11_VIEWS) &: FLOW_DIR := $(FLOW11)
+$(ECO_HANDOFF11_VIEWS) &: LOGS := $(FLOW11)/logs
+$(ECO_HANDOFF11_VIEWS) &: TIMES := $(FLOW11)/times.txt
+$(ECO_HANDOFF11_VIEWS) &: $(STAMPS11)/eco_handoff.key $(FLOW11)/7_eco.gds
+	$(call write_handoff,7_eco,eco/perlite_func.sdc,constraints/perlite_shift.sdc,$(ECO_HANDOFF11),rev11_eco)
+	cmp $(ECO_HANDOFF11)/perlite.lef $(ECO_HANDOFF)/perlite.lef
+
+.PHONY: handoff-1.1 eco-handoff-1.1
+handoff-1.1: $(HANDOFF11_VIEWS)
+eco-handoff-1.1: $(ECO_HANDOFF11_VIEWS)
+
 .PHONY: base-1.1 eco-1.1
 base-1.1: $(FLOW11)/6_final.gds $(REV11_FLOW)/1_synth.v
 eco-1.1: $(FLOW11)/7_eco.gds

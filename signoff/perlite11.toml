@@ -23,8 +23,7 @@ sdc = ["constraints/perlite_shift.sdc"]
 start = "build/flow/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["FILLER*"]
-reason = "the counter clear adds gates and wires below M8 and takes fill out where its gates go, so fill is the only start cell that may go; M8 and M9 carry the grid alone, and the grid below them is judged by the grid, ir and lvs checks"
+reason = "the counter clear adds gates and wires below M8 and moves no start cell (a first run with fill excepted found no fill change to except); M8 and M9 carry the grid alone, and the grid below them is judged by the grid, ir and lvs checks"
 
 # the functional ECO's own targets
 # 334 point edits were counted on release 1.0's database before these were set (flow/clear_edit.tcl)
