@@ -382,13 +382,17 @@ $(HANDOFF11_VIEWS) &: LOGS := $(FLOW11)/logs
 $(HANDOFF11_VIEWS) &: TIMES := $(FLOW11)/times.txt
 $(HANDOFF11_VIEWS) &: $(STAMPS11)/handoff.key $(FLOW11)/6_final.gds
 	$(call write_handoff,6_final,constraints/perlite_func.sdc,constraints/perlite_shift.sdc,$(HANDOFF11),rev11_base)
-	cmp $(HANDOFF11)/perlite.lef $(HANDOFF)/perlite.lef
 
 $(ECO_HANDOFF11_VIEWS) &: FLOW_DIR := $(FLOW11)
 $(ECO_HANDOFF11_VIEWS) &: LOGS := $(FLOW11)/logs
 $(ECO_HANDOFF11_VIEWS) &: TIMES := $(FLOW11)/times.txt
 $(ECO_HANDOFF11_VIEWS) &: $(STAMPS11)/eco_handoff.key $(FLOW11)/7_eco.gds
 	$(call write_handoff,7_eco,eco/perlite_func.sdc,constraints/perlite_shift.sdc,$(ECO_HANDOFF11),rev11_eco)
+
+# the 1.1 LEF against release 1.0's, since outline and pins are frozen
+.PHONY: check-lef-1.1
+check-lef-1.1:
+	cmp $(HANDOFF11)/perlite.lef $(HANDOFF)/perlite.lef
 	cmp $(ECO_HANDOFF11)/perlite.lef $(ECO_HANDOFF)/perlite.lef
 
 .PHONY: handoff-1.1 eco-handoff-1.1

@@ -296,5 +296,6 @@ Software tells 1.1 from 1.0 by the revision field of ``ID`` (bits 15:8), and the
 chip gives the block, as the views' functional SDC does. For software, the only change is that opcode 3 clears the
 counters and is answered OKAY, where 1.0 answers it SLVERR with no effect. After a clear, keys and probes that were in flight
 are counted when they finish, so ``HITS`` plus ``MISSES`` can exceed ``KEYS`` and ``WASTEDn`` can exceed ``PROBESn`` until
-the pipeline has drained. Hand-off folders of the 1.1 revisions have not been written yet (run clear_1), so the figures above
-in this document are release 1.0's.
+the pipeline has drained. The 1.1 base's hand-off folder (``make handoff-1.1``) passes the LEF check, and its LEF equals release 1.0's
+in the pins, the outline and every metal layer; it differs only in the threshold implant layers over the new cells. The 1.1
+ECO's folder was not written (run clear_1), and the figures above in this document are release 1.0's.

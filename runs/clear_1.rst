@@ -126,7 +126,20 @@ eco_gds11           12         make
 Sign-off
 --------
 
-The sign-off runs of both 1.1 revisions (`make signoff`) had not ended when this record was written.
+The first ``make signoff`` found two faults of the configurations. The base's frozen table excepted ``FILLER*``, and the check
+failed with ``frozen.except names that match no change: FILLER*`` (10 of 11 items passed), so the exception was taken out
+(commit 47f8501). The ECO's run passed 29 checks and failed only ``record``: ``runs/signoff.csv has no row for
+perlite11_eco: run once with --record, and commit it``. Both were then run again with ``--record``, side by side at 7 jobs
+each:
+
+- 1.1 base at 1,040 ps: SIGNOFF PASS (29 passed) (setup +5.9 ps, hold +0.6 ps, 338 cells changed against 1,205 allowed, 30.86 um2 added against 84.6, 90.9 mW estimated)
+- 1.1 ECO at 1,000 ps: SIGNOFF PASS (29 passed) (setup +10.3 ps, hold +0.6 ps, 48 cells changed against 3,031, 0.006 um2 added, 93.1 mW estimated, 2.0 cycles per key)
+
+The project's own checks of ``make signoff`` passed on both final databases (scan shift, reset simulation, the self-test on
+damaged netlists, SLVT share, cell report, floorplan and chains). The frozen check found no fill change to except: fill goes
+back under its old names where no new cell stands. The hand-off folder of the base (``make handoff-1.1``) passes the LEF check;
+its LEF differs from release 1.0's only in the threshold implant layers (166 lines), and equals it in the pins, the outline
+and M1 to M9.
 
 Open
 ----
@@ -134,7 +147,7 @@ Open
 - The route with the standing nets held cannot reach a new cell's pins under held wires, so this change needs the whole
   block's route (51 minutes). Leaving the pins of new cells free of held wires (opening the held nets over them) was not
   tried.
-- The hand-off folders of the 1.1 revisions were not written, so the LEF's equality with release 1.0's and the Liberty port
-  timing against release 1.0's are not checked.
+- The 1.1 ECO's hand-off folder and the Liberty port timing against release 1.0's were not run, nor ``signoff run
+  --release`` for either 1.1 configuration.
 - The 1.1 revisions were built in a copy of route_9's build folder, not from an empty one.
 - Hold at +0.57 ps leaves no margin in either 1.1 revision.

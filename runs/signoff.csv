@@ -12,6 +12,36 @@ perlite,setup_slack_ns,0.003558
 perlite,synth_cells,57817
 perlite,timed_endpoints,39474
 perlite,wire_length_um,603933
+perlite11,bench_cycles_per_key,2
+perlite11,cell_area_um2,8492.81
+perlite11,clear_added_area_um2,30.8563
+perlite11,clear_changed_cells,338
+perlite11,core_area_um2,64719.5
+perlite11,die_area_um2,65832.7
+perlite11,excepted_endpoints,0
+perlite11,exceptions,2
+perlite11,hold_slack_ns,0.000565
+perlite11,period_ns,1.04
+perlite11,power_mw,90.9297
+perlite11,setup_slack_ns,0.005892
+perlite11,synth_cells,56913
+perlite11,timed_endpoints,39474
+perlite11,wire_length_um,604996
+perlite11_eco,bench_cycles_per_key,2
+perlite11_eco,cell_area_um2,8492.81
+perlite11_eco,core_area_um2,64719.5
+perlite11_eco,die_area_um2,65832.7
+perlite11_eco,eco_added_area_um2,0.00626
+perlite11_eco,eco_changed_cells,48
+perlite11_eco,excepted_endpoints,0
+perlite11_eco,exceptions,2
+perlite11_eco,hold_slack_ns,0.000565
+perlite11_eco,period_ns,1
+perlite11_eco,power_mw,93.0955
+perlite11_eco,setup_slack_ns,0.010315
+perlite11_eco,synth_cells,56913
+perlite11_eco,timed_endpoints,39474
+perlite11_eco,wire_length_um,604996
 perlite_eco,bench_cycles_per_key,2
 perlite_eco,cell_area_um2,8461.95
 perlite_eco,core_area_um2,64719.5

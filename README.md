@@ -19,7 +19,7 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 | Release | Commit | Revisions | State |
 |---|---|---|---|
 | 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
-| 1.1 | not released | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | not signed off: in progress, see below |
+| 1.1 | not released | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS for both (run clear_1); release runs, ECO hand-off and a clean build open, see below |
 
 A release is named by its commit, since a tag may not travel with the repository.
 
@@ -43,10 +43,20 @@ Where revision 1.1 stands (run clear_1, build of release 1.0 from run route_9):
 - The whole route ended with no marker (3,044 s). Five threshold swaps met setup on the reset's path into the clear, and the
   flow's own extraction, which equalled sign-off's for release 1.0, reads +6.1 ps setup and +0.6 ps hold at 1,040 ps. The
   1.1 timing ECO swapped 48 cells and reads +10.3 ps and +0.6 ps at 1,000 ps.
-- Release 1.1 is not signed off: the sign-off runs of both 1.1 revisions had not ended when this was written.
+- Sign-off (`signoff run ... --record`, run clear_1, build folder of route_9 at commit 47f8501): SIGNOFF PASS (29 passed) for the 1.1 base at
+  1,040 ps (setup +5.9 ps, hold +0.6 ps, 338 cells changed against 1,205 allowed, 30.86 um2 added against 84.6, 90.9 mW estimated) and SIGNOFF PASS (29 passed) for the 1.1 ECO at 1,000 ps (setup +10.3 ps, hold +0.6 ps, 48 cells changed against 3,031, 0.006 um2 added, 93.1 mW estimated, 2.0 cycles per key). A first pair of runs found two
+  faults of the configurations, not of the layout: the base's frozen table excepted fill that no change matched, and neither
+  configuration had its row in `runs/signoff.csv` yet. The project's own checks passed on both 1.1 final databases:
+  scan shift through every chain, the four-state reset simulation, the damaged-netlist self-test, the floorplan and chain
+  check, the SLVT share (0.1% of 60,625 cells in the base) and the cell report (60,625 cells, 8,492.8 um2).
+- The 1.1 base's hand-off folder was written (`make handoff-1.1`), and its LEF check passes. Its LEF equals release 1.0's in
+  the pins, the outline and every metal layer, and differs only in the threshold implant layers over the new cells, as the
+  1.0 ECO's LEF differs from the 1.0 base's. The 1.1 ECO's hand-off folder and the port timing of the 1.1 Liberty views
+  against 1.0's were not run.
 
-Open in revision 1.1: the hand-off folders of both 1.1 revisions (so the LEF's equality with 1.0's and the port timing of
-the Liberty views against 1.0's are not checked), a build of release 1.1 from an empty folder (clear_1 ran in a copy of
+Open in revision 1.1: release 1.1 is not released, since the items here stand; the 1.1 ECO's hand-off folder, the port
+timing of the 1.1 Liberty views against 1.0's, and `signoff run --release` for both 1.1 configurations were not run; the LEF
+differs from 1.0's in its implant layers (above); a build of release 1.1 from an empty folder (clear_1 ran in a copy of
 route_9's build folder, where no stage of release 1.0 ran again), the held route's failure at new cells' pins (the whole
 route is the method that finished), hold at +0.6 ps with no margin, and the bench's check of a clear and a counter event in
 one cycle, which the ports cannot tell from a clear one edge later (the row is exercised, and `equiv` and `rtl` prove the
