@@ -166,20 +166,20 @@ HANDOFF_NAMES := perlite.gds perlite.lef perlite_slow.lib perlite_fast.lib perli
 HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_lef.py scripts/check_lef.tcl flow/settings.tcl $(TIMING_INPUTS)
 
 define write_handoff
-	@mkdir -p $(LOGS)
+	@mkdir -p $(6)/logs
 	rm -rf $(4)
 	for view in slow fast func shift; do \
-	  HANDOFF_VIEW=$$view HANDOFF_DB=$(1) HANDOFF_SDC_FUNC=$(2) HANDOFF_SDC_SHIFT=$(3) HANDOFF_DIR=$(4) HANDOFF_REVISION=$(5) \
-	    /usr/bin/time -f "handoff_$(1)_$$view %e s" -a -o $(TIMES) \
-	    openroad -no_init -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$(1)_$$view.log; \
+	  FLOW_DIR=$(6) HANDOFF_VIEW=$$view HANDOFF_DB=$(1) HANDOFF_SDC_FUNC=$(2) HANDOFF_SDC_SHIFT=$(3) HANDOFF_DIR=$(4) \
+	    HANDOFF_REVISION=$(5) /usr/bin/time -f "handoff_$(1)_$$view %e s" -a -o $(6)/times.txt \
+	    openroad -no_init -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(6)/logs/handoff_$(1)_$$view.log; \
 	done
-	cp $(FLOW_DIR)/$(1).gds $(4)/perlite.gds
-	cp $(FLOW_DIR)/$(1).v $(4)/perlite.v
-	cp $(FLOW_DIR)/$(1).def $(4)/perlite.def
-	for corner in slow fast; do cp $(FLOW_DIR)/$(1).spef $(4)/perlite_$$corner.spef; done
+	cp $(6)/$(1).gds $(4)/perlite.gds
+	cp $(6)/$(1).v $(4)/perlite.v
+	cp $(6)/$(1).def $(4)/perlite.def
+	for corner in slow fast; do cp $(6)/$(1).spef $(4)/perlite_$$corner.spef; done
 	@for name in $(HANDOFF_NAMES); do test -s $(4)/$$name || { echo "handoff: $(4)/$$name is missing or empty"; exit 1; }; done
-	HANDOFF_LEF=$(4)/perlite.lef HANDOFF_DEF=$(4)/perlite.def \
-	  openroad -no_init -threads $(THREADS) -exit scripts/check_lef.tcl 2>&1 | tee $(LOGS)/check_lef_$(1).log
+	FLOW_DIR=$(6) HANDOFF_LEF=$(4)/perlite.lef HANDOFF_DEF=$(4)/perlite.def \
+	  openroad -no_init -threads $(THREADS) -exit scripts/check_lef.tcl 2>&1 | tee $(6)/logs/check_lef_$(1).log
 endef
 
 HANDOFF := $(FLOW_DIR)/handoff
@@ -189,7 +189,7 @@ $(STAMPS)/handoff.key: $(STAMPS)/finish.key FORCE
 	$(call update_key,$(STAMPS)/finish.key $(HANDOFF_INPUTS),6_final base constraints/perlite_func.sdc constraints/perlite_shift.sdc)
 
 $(HANDOFF_VIEWS) &: $(STAMPS)/handoff.key $(FINAL).gds
-	$(call write_handoff,6_final,constraints/perlite_func.sdc,constraints/perlite_shift.sdc,$(HANDOFF),base)
+	$(call write_handoff,6_final,constraints/perlite_func.sdc,constraints/perlite_shift.sdc,$(HANDOFF),base,$(FLOW_DIR))
 
 # the ECO moves only the functional clocks
 ECO_HANDOFF := $(FLOW_DIR)/handoff_eco
@@ -199,7 +199,7 @@ $(STAMPS)/eco_handoff.key: $(STAMPS)/eco.key FORCE
 	$(call update_key,$(STAMPS)/eco.key $(HANDOFF_INPUTS) $(ECO_SDC_FILES),7_eco eco eco/perlite_func.sdc constraints/perlite_shift.sdc)
 
 $(ECO_HANDOFF_VIEWS) &: $(STAMPS)/eco_handoff.key $(ECO_FINAL).gds
-	$(call write_handoff,7_eco,eco/perlite_func.sdc,constraints/perlite_shift.sdc,$(ECO_HANDOFF),eco)
+	$(call write_handoff,7_eco,eco/perlite_func.sdc,constraints/perlite_shift.sdc,$(ECO_HANDOFF),eco,$(FLOW_DIR))
 
 handoff: $(HANDOFF_VIEWS)
 eco-handoff: $(ECO_HANDOFF_VIEWS)
@@ -210,39 +210,38 @@ eco-handoff: $(ECO_HANDOFF_VIEWS)
 # derates set in the top. Each mode's written SDC is then read back on the netlist and SPEF.
 # The hand-off folder is read as it stands, so a missing view fails here and never starts the
 # flow.
-PORTS_DIR := $(FLOW_DIR)/handoff_ports
 PORT_RUNS := netlist:1:netlist netlist:0:netlist_plain liberty:0:liberty liberty:1:liberty_derated
 
 define compare_ports
-	@mkdir -p $(PORTS_DIR)/$(1) $(LOGS)
+	@mkdir -p $(4)/handoff_ports/$(1) $(4)/logs
 	for corner in slow fast; do \
 	  for run in $(PORT_RUNS); do \
 	    IFS=: read view derate name <<< "$$run"; \
 	    PORT_VIEW=$$view PORT_DERATE=$$derate PORT_CORNER=$$corner HANDOFF_DIR=$(2) PORT_CLOCKS=$(3) \
-	      PORT_OUT=$(PORTS_DIR)/$(1)/$${name}_$$corner.txt \
-	      sta -no_init -threads $(REPORT_THREADS) -exit scripts/port_timing.tcl > $(LOGS)/ports_$(1)_$${name}_$$corner.log 2>&1 \
-	      || { tail -5 $(LOGS)/ports_$(1)_$${name}_$$corner.log; exit 1; }; \
+	      PORT_OUT=$(4)/handoff_ports/$(1)/$${name}_$$corner.txt \
+	      sta -no_init -threads $(REPORT_THREADS) -exit scripts/port_timing.tcl > $(4)/logs/ports_$(1)_$${name}_$$corner.log 2>&1 \
+	      || { tail -5 $(4)/logs/ports_$(1)_$${name}_$$corner.log; exit 1; }; \
 	  done; \
 	  for pair in netlist_plain:liberty netlist:liberty netlist:liberty_derated; do \
 	    IFS=: read reference name <<< "$$pair"; \
 	    echo "$(1), $$corner corner, $$name against $$reference"; \
-	    $(PYTHON_EXE) scripts/port_compare.py $(PORTS_DIR)/$(1)/$${reference}_$$corner.txt \
-	      $(PORTS_DIR)/$(1)/$${name}_$$corner.txt | tee $(PORTS_DIR)/$(1)/$${name}_$${reference}_$$corner.txt; \
+	    $(PYTHON_EXE) scripts/port_compare.py $(4)/handoff_ports/$(1)/$${reference}_$$corner.txt \
+	      $(4)/handoff_ports/$(1)/$${name}_$$corner.txt | tee $(4)/handoff_ports/$(1)/$${name}_$${reference}_$$corner.txt; \
 	  done; \
 	done
 	for mode in func shift; do \
 	  HANDOFF_DIR=$(2) SDC_MODE=$$mode sta -no_init -threads $(REPORT_THREADS) -exit scripts/sdc_timing.tcl \
-	    > $(LOGS)/sdc_$(1)_$$mode.log 2>&1 || { tail -5 $(LOGS)/sdc_$(1)_$$mode.log; exit 1; }; \
-	  grep '^sdc_timing:' $(LOGS)/sdc_$(1)_$$mode.log; \
+	    > $(4)/logs/sdc_$(1)_$$mode.log 2>&1 || { tail -5 $(4)/logs/sdc_$(1)_$$mode.log; exit 1; }; \
+	  grep '^sdc_timing:' $(4)/logs/sdc_$(1)_$$mode.log; \
 	done
 endef
 
 .PHONY: handoff-ports eco-handoff-ports
 handoff-ports:
-	$(call compare_ports,base,$(HANDOFF),constraints/clocks_func.sdc)
+	$(call compare_ports,base,$(HANDOFF),constraints/clocks_func.sdc,$(FLOW_DIR))
 
 eco-handoff-ports:
-	$(call compare_ports,eco,$(ECO_HANDOFF),eco/clocks_func.sdc)
+	$(call compare_ports,eco,$(ECO_HANDOFF),eco/clocks_func.sdc,$(FLOW_DIR))
 
 # reports and checks
 # These read the databases as they stand and never start the flow, because the thread count is
@@ -363,7 +362,9 @@ endef
 $(eval $(call gds11_rule,$(FLOW11)/6_final,gds11))
 $(eval $(call gds11_rule,$(FLOW11)/7_eco,eco_gds11))
 
-# hand-off views of the 1.1 revisions, written as release 1.0's are; the LEF must equal 1.0's
+# hand-off views of the 1.1 revisions, written as release 1.0's are
+# The flow folder is the sixth argument of write_handoff, not a target-specific variable, since
+# make hands those on to the prerequisites and would run release 1.0's stages in build/flow11.
 HANDOFF11 := $(FLOW11)/handoff
 ECO_HANDOFF11 := $(FLOW11)/handoff_eco
 HANDOFF11_VIEWS := $(addprefix $(HANDOFF11)/,$(HANDOFF_NAMES))
@@ -377,23 +378,61 @@ $(STAMPS11)/eco_handoff.key: $(STAMPS11)/eco11.key FORCE
 	@{ cat $(STAMPS11)/eco11.key $(HANDOFF_INPUTS) $(ECO_SDC_FILES); echo rev11_eco; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: eco_handoff"; fi
 
-$(HANDOFF11_VIEWS) &: FLOW_DIR := $(FLOW11)
-$(HANDOFF11_VIEWS) &: LOGS := $(FLOW11)/logs
-$(HANDOFF11_VIEWS) &: TIMES := $(FLOW11)/times.txt
 $(HANDOFF11_VIEWS) &: $(STAMPS11)/handoff.key $(FLOW11)/6_final.gds
-	$(call write_handoff,6_final,constraints/perlite_func.sdc,constraints/perlite_shift.sdc,$(HANDOFF11),rev11_base)
+	$(call write_handoff,6_final,constraints/perlite_func.sdc,constraints/perlite_shift.sdc,$(HANDOFF11),rev11_base,$(FLOW11))
 
-$(ECO_HANDOFF11_VIEWS) &: FLOW_DIR := $(FLOW11)
-$(ECO_HANDOFF11_VIEWS) &: LOGS := $(FLOW11)/logs
-$(ECO_HANDOFF11_VIEWS) &: TIMES := $(FLOW11)/times.txt
 $(ECO_HANDOFF11_VIEWS) &: $(STAMPS11)/eco_handoff.key $(FLOW11)/7_eco.gds
-	$(call write_handoff,7_eco,eco/perlite_func.sdc,constraints/perlite_shift.sdc,$(ECO_HANDOFF11),rev11_eco)
+	$(call write_handoff,7_eco,eco/perlite_func.sdc,constraints/perlite_shift.sdc,$(ECO_HANDOFF11),rev11_eco,$(FLOW11))
 
-# the 1.1 LEF against release 1.0's, since outline and pins are frozen
-.PHONY: check-lef-1.1
+# the 1.1 LEF against release 1.0's of the same revision, since outline and pins are frozen
+# scripts/lef_compare.py names each part that differs (header, pins, obstructions by layer) and
+# fails on any difference; lef-compare-selftest shows it failing on one change in each part.
+.PHONY: check-lef-1.1 lef-compare-selftest
 check-lef-1.1:
-	cmp $(HANDOFF11)/perlite.lef $(HANDOFF)/perlite.lef
-	cmp $(ECO_HANDOFF11)/perlite.lef $(ECO_HANDOFF)/perlite.lef
+	@failed=""; \
+	for pair in $(HANDOFF)/perlite.lef:$(HANDOFF11)/perlite.lef $(ECO_HANDOFF)/perlite.lef:$(ECO_HANDOFF11)/perlite.lef; do \
+	  IFS=: read reference candidate <<< "$$pair"; \
+	  echo "$$candidate against $$reference"; \
+	  $(PYTHON_EXE) scripts/lef_compare.py $$reference $$candidate || failed="$$failed $$candidate"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-lef-1.1: differs from release 1.0:$$failed"; exit 1; fi
+
+lef-compare-selftest:
+	$(PYTHON_EXE) scripts/lef_compare.py tests/cases/lef/reference.lef tests/cases/lef/reference.lef
+	for case in pin_moved implant_changed size_changed; do \
+	  if $(PYTHON_EXE) scripts/lef_compare.py tests/cases/lef/reference.lef tests/cases/lef/$$case.lef; then \
+	    echo "lef-compare-selftest: $$case passed"; exit 1; fi; \
+	done
+	@echo "lef-compare-selftest: every changed case failed"
+
+# port timing of the 1.1 views
+# Each view is judged against its own netlist and wires as release 1.0's are, and then against
+# release 1.0's view of the same revision, port by port and at both corners, with the same
+# small top and the clock of that revision.
+define compare_release
+	@mkdir -p $(FLOW11)/handoff_ports/release_1_0/$(1)
+	for corner in slow fast; do \
+	  for run in liberty:0:liberty liberty:1:liberty_derated; do \
+	    IFS=: read view derate name <<< "$$run"; \
+	    PORT_VIEW=$$view PORT_DERATE=$$derate PORT_CORNER=$$corner HANDOFF_DIR=$(2) PORT_CLOCKS=$(3) \
+	      PORT_OUT=$(FLOW11)/handoff_ports/release_1_0/$(1)/$${name}_$$corner.txt \
+	      sta -no_init -threads $(REPORT_THREADS) -exit scripts/port_timing.tcl \
+	      > $(FLOW11)/logs/ports_1_0_$(1)_$${name}_$$corner.log 2>&1 \
+	      || { tail -5 $(FLOW11)/logs/ports_1_0_$(1)_$${name}_$$corner.log; exit 1; }; \
+	    echo "$(1), $$corner corner, 1.1 $$name against 1.0's"; \
+	    $(PYTHON_EXE) scripts/port_compare.py --names 1.0 1.1 \
+	      $(FLOW11)/handoff_ports/release_1_0/$(1)/$${name}_$$corner.txt $(FLOW11)/handoff_ports/$(1)/$${name}_$$corner.txt \
+	      | tee $(FLOW11)/handoff_ports/$(1)/$${name}_release_1_0_$$corner.txt; \
+	  done; \
+	done
+endef
+
+.PHONY: handoff-ports-1.1
+handoff-ports-1.1:
+	$(call compare_ports,base,$(HANDOFF11),constraints/clocks_func.sdc,$(FLOW11))
+	$(call compare_ports,eco,$(ECO_HANDOFF11),eco/clocks_func.sdc,$(FLOW11))
+	$(call compare_release,base,$(HANDOFF),constraints/clocks_func.sdc)
+	$(call compare_release,eco,$(ECO_HANDOFF),eco/clocks_func.sdc)
 
 .PHONY: handoff-1.1 eco-handoff-1.1
 handoff-1.1: $(HANDOFF11_VIEWS)
@@ -414,7 +453,7 @@ model-check:
 	rm -rf build/model-cases
 	python3 model/gen_cases.py --out build/model-cases
 	python3 model/gen_cases.py --revision 1.1 --out build/model-cases/rev1_1
-	diff -r -x README.rst build/model-cases tests/cases
+	diff -r -x README.rst -x lef build/model-cases tests/cases
 
 bench:
 	signoff run signoff/perlite.toml --only design,bench --out build/signoff-bench
@@ -423,7 +462,7 @@ bench-1.1: rev1_1-sources
 	signoff run signoff/perlite11.toml --only design,bench --out build/signoff-bench11
 
 # continuous integration
-ci: model-check
+ci: model-check lef-compare-selftest
 	signoff run signoff/perlite.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) rev1_1-sources
 	signoff run signoff/perlite11.toml --only design,bench,coverage,mutants --out build/signoff-ci11

@@ -55,7 +55,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="port timing of the netlist with its routed wires")
     parser.add_argument("view", help="port timing of the liberty view")
+    parser.add_argument("--names", nargs=2, metavar=("FIRST", "SECOND"),
+                        help="headings of two tables of one kind, such as two releases' views; each "
+                             "check then gives the largest difference in both directions")
     args = parser.parse_args()
+    first, second = args.names or ("netlist", "view")
 
     netlist = read_table(args.netlist)
     view = read_table(args.view)
@@ -74,13 +78,13 @@ def main():
         reference, modelled = netlist[key], view[key]
         if (reference is None) != (modelled is None):
             shown = ["no path" if value is None else f"{value:.1f} ps" for value in (reference, modelled)]
-            failures.append(f"{port} {check}: {shown[0]} in the netlist against {shown[1]} in the view")
+            failures.append(f"{port} {check}: {shown[0]} in the {first} against {shown[1]} in the {second}")
             continue
         if reference is None:
             continue
         rows.setdefault((group, check), []).append((port, reference, modelled))
 
-    print(f"{'ports':16} {'check':6} {'count':>5} {'netlist':>9} {'view':>9} {'view-net':>9}  {'largest at':18}")
+    print(f"{'ports':16} {'check':6} {'count':>5} {first[:9]:>9} {second[:9]:>9} {'difference':>10}  {'largest at':18}")
     largest = 0.0
     for group, _ in GROUPS:
         for check in WORST:
@@ -92,13 +96,20 @@ def main():
             difference = modelled - reference
             largest = max(largest, abs(difference))
             print(f"{group:16} {check:6} {len(entries):5d} {pick(e[1] for e in entries):9.1f} "
-                  f"{pick(e[2] for e in entries):9.1f} {difference:+9.1f}  {port}")
+                  f"{pick(e[2] for e in entries):9.1f} {difference:+10.1f}  {port}")
 
     for check, sign in FLATTERS.items():
         entries = [entry for (group, name), group_entries in rows.items() if name == check for entry in group_entries]
         if entries:
             port, reference, modelled = max(entries, key=lambda entry: sign * (entry[2] - entry[1]))
-            print(f"{check}: the view is optimistic by at most {max(0.0, sign * (modelled - reference)):.1f} ps ({port})")
+            if args.names:
+                print(f"{check}: {second} reads better than {first} by at most "
+                      f"{max(0.0, sign * (modelled - reference)):.1f} ps ({port})")
+                port, reference, modelled = min(entries, key=lambda entry: sign * (entry[2] - entry[1]))
+                print(f"{check}: {second} reads worse than {first} by at most "
+                      f"{max(0.0, -sign * (modelled - reference)):.1f} ps ({port})")
+            else:
+                print(f"{check}: the view is optimistic by at most {max(0.0, sign * (modelled - reference)):.1f} ps ({port})")
 
     for failure in failures:
         print(f"FAIL {failure}")
