@@ -288,14 +288,48 @@ Revision     ``clk``      ``ID`` register                  Folder and database
 ============ ============ ================================ ======================================================
 1.0 base     1,040 ps     ``0x5041_0103``                  ``build/flow/6_final.odb``, ``make handoff``
 1.0 ECO      1,000 ps     ``0x5041_0103``                  ``build/flow/7_eco.odb``, ``make eco-handoff``
-1.1 base     1,040 ps     ``0x5041_0203``                  ``build/flow11/6_final.odb``
-1.1 ECO      1,000 ps     ``0x5041_0203``                  ``build/flow11/7_eco.odb``
+1.1 base     1,040 ps     ``0x5041_0203``                  ``build/flow11/6_final.odb``, ``make handoff-1.1``
+1.1 ECO      1,000 ps     ``0x5041_0203``                  ``build/flow11/7_eco.odb``, ``make eco-handoff-1.1``
 ============ ============ ================================ ======================================================
 
 Software tells 1.1 from 1.0 by the revision field of ``ID`` (bits 15:8), and the base from the ECO by the clock that the
-chip gives the block, as the views' functional SDC does. For software, the only change is that opcode 3 clears the
-counters and is answered OKAY, where 1.0 answers it SLVERR with no effect. After a clear, keys and probes that were in flight
-are counted when they finish, so ``HITS`` plus ``MISSES`` can exceed ``KEYS`` and ``WASTEDn`` can exceed ``PROBESn`` until
-the pipeline has drained. The 1.1 base's hand-off folder (``make handoff-1.1``) passes the LEF check, and its LEF equals release 1.0's
-in the pins, the outline and every metal layer; it differs only in the threshold implant layers over the new cells. The 1.1
-ECO's folder was not written (run clear_1), and the figures above in this document are release 1.0's.
+chip gives the block, as the views' functional SDC does. The views tell them apart by the Liberty library name:
+``perlite_base_*`` and ``perlite_eco_*`` for release 1.0, ``perlite_rev11_base_*`` and ``perlite_rev11_eco_*`` for 1.1.
+For software, the only change is that opcode 3 clears the counters and is answered OKAY, where 1.0 answers it SLVERR with
+no effect. After a clear, keys and probes that were in flight are counted when they finish, so ``HITS`` plus ``MISSES`` can
+exceed ``KEYS`` and ``WASTEDn`` can exceed ``PROBESn`` until the pipeline has drained.
+
+Views of revision 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Both 1.1 hand-off folders hold every view of release 1.0's (LEF, Liberty at both corners, netlist, DEF, GDS, SPEF at both
+corners, SDC of both modes) and pass the LEF check above. Figures of this part are from run release_1_1.
+
+The LEF (``make check-lef-1.1``, ``scripts/lef_compare.py``) equals release 1.0's of the same revision in its header, in all
+371 pins (layer, shape and place) and in the obstructions on M1 to M9. It differs in the obstructions on the threshold
+implant layers, which the abstract writer draws from each cell's implant: every cell that the clear adds or that a swap
+changes moves them. In the base, 19 shapes on LVTN and LVTP are only in 1.0's file and 25 only in 1.1's, 15 and 16 on RVTN
+and RVTP, and 1 and 7 on SLVTN and SLVTP; in the ECO, 64 and 63, 17 and 18, and 22 and 23. Release 1.0's ECO LEF differs
+from its base LEF in the same way. A top that reads the LEF for placement and routing sees the same block; the difference
+is listed as open in ``signoff/pending``, since the LEF was to equal 1.0's.
+
+Port timing (``make handoff-ports-1.1``): each 1.1 Liberty view against its own netlist and SPEF gives the same bounds as
+release 1.0's views (at the slow corner the view is optimistic by at most 49.0 ps in setup, 48.7 ps in hold, 41.5 ps in late
+and 93.9 ps in early output arrival, as in the section above), and the written SDC of each mode, read back on the netlist
+and SPEF, gives the base +6.1 ps setup and +0.6 ps hold in the functional mode, and the ECO +10.3 ps and +0.6 ps. Each 1.1 view
+against release 1.0's view of the same revision, port by port, with the same small top:
+
+================================ ================================ ================================
+Largest change, 1.1 against 1.0  base, slow / fast (ps)           ECO, slow / fast (ps)
+================================ ================================ ================================
+input setup slack, worse         4.3 / 4.1                        4.3 / 4.1
+input hold slack, worse          5.2 / 2.0                        15.1 / 3.7 (``rst_n``)
+output late arrival, later       4.1 / 2.8                        4.1 / 2.8
+output early arrival, earlier    14.7 / 10.7 (``res_tag[7]``)     14.7 / 10.7 (``res_tag[7]``)
+================================ ================================ ================================
+
+In the base, the worst port of each group moved by at most 2.9 ps at the slow corner and 4.1 ps at the fast one (``scan_en``
+setup); ``res_tag[7]``, routed anew like every net in the whole block's route of the clear, is not its group's worst. In the
+1.1 ECO the hold check of ``rst_n`` at the top is 15.1 ps tighter than with release 1.0's ECO view (-379.5 against -364.4 ps at the slow corner) and its setup 17.5 ps looser, since the 1.1 round
+swapped other cells on the reset's paths. A top closed on release 1.0's views should time again with the 1.1 views rather than
+take these margins for granted.

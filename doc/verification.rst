@@ -221,4 +221,6 @@ ports it looks the same as a clear executed one edge later, because the edge at 
 edges of retirements and probes, are not visible, and the interface bounds the command's edge only by its handshake and its
 response. The row for a clear and a counter event in one cycle is therefore exercised, with keys and results in every cycle
 across the clear, but not verified. ``PROBESn`` after a clear in full traffic is checked within the probes of the keys in
-flight, not exactly. The gate-level runs of the 1.1 bench (gatesim) and the whole 1.1 sign-off were not run for these figures.
+flight, not exactly. The figures above are from the bench runs on the patched RTL. The whole 1.1 sign-off then ran the 1.1 bench on both 1.1
+final netlists (``gatesim``, 22 of 22 items in each configuration) and the coverage and mutant checks again, all passing,
+in runs clear_1 and release_1_1.

@@ -383,6 +383,24 @@ typical-only views and are estimates.
      - 0 (no reroute)
      - unchanged
 
+   * - `eco_6 <eco_6.rst>`_
+     - the 1.1 timing ECO round of run clear_1 in full: worst paths before, 48 threshold swaps by kind, figures before and after
+     - +10.3 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     - not run
+     - 0 (no reroute)
+     - unchanged
+   * - `release_1_1 <release_1_1.rst>`_
+     - release 1.1 from an empty folder: release 1.0's base (final DEF files equal route_9's), both 1.1 revisions (final DEF
+       files equal clear_1's), both sign-off runs and ``--release`` runs, four hand-off folders, LEF and port comparisons
+     - +5.9 / +10.3 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     - not run
+     - 0
+     - 60,625 cells, 8,492.8 um2
+
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 
 The calibration of global routing's parasitic estimate against the extraction is recorded in

@@ -147,7 +147,6 @@ Open
 - The route with the standing nets held cannot reach a new cell's pins under held wires, so this change needs the whole
   block's route (51 minutes). Leaving the pins of new cells free of held wires (opening the held nets over them) was not
   tried.
-- The 1.1 ECO's hand-off folder and the Liberty port timing against release 1.0's were not run, nor ``signoff run
-  --release`` for either 1.1 configuration.
-- The 1.1 revisions were built in a copy of route_9's build folder, not from an empty one.
+- The 1.1 ECO's hand-off folder, the Liberty port timing against release 1.0's, ``signoff run --release`` for both 1.1
+  configurations and a build from an empty folder were not run here; run release_1_1 ran them.
 - Hold at +0.57 ps leaves no margin in either 1.1 revision.

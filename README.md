@@ -19,7 +19,7 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 | Release | Commit | Revisions | State |
 |---|---|---|---|
 | 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
-| 1.1 | not released | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS for both (run clear_1); release runs, ECO hand-off and a clean build open, see below |
+| 1.1 | see below (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; not signed off in full: the LEF item in `signoff/pending` stands |
 
 A release is named by its commit, since a tag may not travel with the repository.
 
@@ -30,37 +30,64 @@ field reads 2 ([doc/interface.rst](doc/interface.rst), [doc/spec.rst](doc/spec.r
 stay as they are. The RTL and bench changes are patches in `eco/` that make applies to copies in `build/rev1_1/`, and the
 layout is made by point edits on release 1.0's final database (`flow/clear_edit.tcl`), then routed, repaired by threshold
 swaps and filled by the stages `clear_route`, `clear_repair` and `clear_finish`, after which the timing ECO stage of release 1.0
-runs again on the 1.1 base. The record is [runs/clear_1.rst](runs/clear_1.rst).
+runs again on the 1.1 base. The records are [runs/clear_1.rst](runs/clear_1.rst) (the functional ECO),
+[runs/eco_6.rst](runs/eco_6.rst) (the 1.1 timing ECO round) and [runs/release_1_1.rst](runs/release_1_1.rst) (the release run).
 
-Where revision 1.1 stands (run clear_1, build of release 1.0 from run route_9):
+Release 1.1 was built from an empty folder in one `make signoff THREADS=8` of a clean clone of commit b12e8ba (run
+release_1_1, 3 h 32 min), which builds release 1.0's base from synthesis as the ECO's start and then both 1.1 revisions.
+Release 1.0's final DEF files came out equal to route_9's and eco_5's (`make check-release-1.0`), and the 1.1 final DEF
+files equal run clear_1's, so clear_1's figures stand for this build. At commit 59904bd on the same build (no stage's key
+changed), `signoff run --release` passed for both 1.1 configurations and the four hand-off folders were written.
 
-- The 1.1 bench, coverage and mutants pass on the patched RTL: 11 runs, 2.0 cycles per key, 100% lines and branches,
-  mutants 28 of 30 and 19 of 20 (seeds 2 and 3 also pass). Release 1.0's bench still passes on release 1.0's RTL.
-- The point edits (334 cells, 661 nets opened, no start cell moved) pass `equiv` against the synthesis of the patched RTL
-  (every point proved) and `rtl` against the patched RTL (24 of 28,381 points on random cycles, as in release 1.0).
-- The route with the standing nets held ended with 2 markers and 70 held corners too close, so the whole block was routed
-  again from its guides.
-- The whole route ended with no marker (3,044 s). Five threshold swaps met setup on the reset's path into the clear, and the
-  flow's own extraction, which equalled sign-off's for release 1.0, reads +6.1 ps setup and +0.6 ps hold at 1,040 ps. The
-  1.1 timing ECO swapped 48 cells and reads +10.3 ps and +0.6 ps at 1,000 ps.
-- Sign-off (`signoff run ... --record`, run clear_1, build folder of route_9 at commit 47f8501): SIGNOFF PASS (29 passed) for the 1.1 base at
-  1,040 ps (setup +5.9 ps, hold +0.6 ps, 338 cells changed against 1,205 allowed, 30.86 um2 added against 84.6, 90.9 mW estimated) and SIGNOFF PASS (29 passed) for the 1.1 ECO at 1,000 ps (setup +10.3 ps, hold +0.6 ps, 48 cells changed against 3,031, 0.006 um2 added, 93.1 mW estimated, 2.0 cycles per key). A first pair of runs found two
-  faults of the configurations, not of the layout: the base's frozen table excepted fill that no change matched, and neither
-  configuration had its row in `runs/signoff.csv` yet. The project's own checks passed on both 1.1 final databases:
-  scan shift through every chain, the four-state reset simulation, the damaged-netlist self-test, the floorplan and chain
-  check, the SLVT share (0.1% of 60,625 cells in the base) and the cell report (60,625 cells, 8,492.8 um2).
-- The 1.1 base's hand-off folder was written (`make handoff-1.1`), and its LEF check passes. Its LEF equals release 1.0's in
-  the pins, the outline and every metal layer, and differs only in the threshold implant layers over the new cells, as the
-  1.0 ECO's LEF differs from the 1.0 base's. The 1.1 ECO's hand-off folder and the port timing of the 1.1 Liberty views
-  against 1.0's were not run.
+| Target | Limit | 1.1 base (1,040 ps) | 1.1 ECO (1,000 ps) |
+|---|---|---|---|
+| Sign-off, `make signoff` | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed |
+| `signoff run --release` | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed |
+| Setup, both modes, every corner | slack at least 0 | +5.9 ps | +10.3 ps |
+| Hold | slack at least 0 | +0.6 ps (+0.57) | +0.6 ps (+0.57) |
+| Cells changed | 2% of 60,291 (1,205); ECO 5% of 60,625 (3,031) | 338 | 48 |
+| Cell area added | 1% (84.6 um2); ECO 1% (84.92 um2) | 30.86 um2 | 0.006 um2 |
+| SLVT share | at most 35% | 0.1% (75 cells) | 0.2% (123 cells) |
+| Frozen items | ports, pins, pin order, outline, clock tree, placement, M8, M9, V7, V8 | pass against 1.0's base | pass against the 1.1 base |
+| Equivalence, RTL match | proved | `equiv` 6 of 6 against the synthesis of the patched RTL, every point proved; `rtl` 24 of 28,381 points by random cycles | the same |
+| Bench on RTL and both netlists | all runs pass | 11 runs pass; `gatesim` 22 of 22 | `gatesim` 22 of 22 |
+| Sustained rate | at most 2.0 cycles per key | 2.0 | 2.0 |
+| Coverage, mutants (1.1 RTL) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 19 of 20 | the same |
+| Power (estimate) | reported | 90.9 mW | 93.1 mW |
+| Own checks: scan shift, reset simulation, floorplan and chains | pass | pass (and the damaged-netlist self-test fails as it must) | pass |
+| Cells, cell area (own cell report, no fill) | reported | 60,625 cells, 8,492.8 um2 | 60,625 cells |
+| LEF equal to release 1.0's | equal | pins, header, M1 to M9 equal; implant layers differ | the same |
+| Liberty port timing against 1.0's | compared | worst port of each group within 4.1 ps | `rst_n` hold 15.1 ps tighter |
 
-Open in revision 1.1: release 1.1 is not released, since the items here stand; the 1.1 ECO's hand-off folder, the port
-timing of the 1.1 Liberty views against 1.0's, and `signoff run --release` for both 1.1 configurations were not run; the LEF
-differs from 1.0's in its implant layers (above); a build of release 1.1 from an empty folder (clear_1 ran in a copy of
-route_9's build folder, where no stage of release 1.0 ran again), the held route's failure at new cells' pins (the whole
-route is the method that finished), hold at +0.6 ps with no margin, and the bench's check of a clear and a counter event in
-one cycle, which the ports cannot tell from a clear one edge later (the row is exercised, and `equiv` and `rtl` prove the
-layout equal to the patched RTL, but no test checks the RTL's choice against the specification).
+Figures from run release_1_1 (which equal clear_1's); power rests on the SRAMs' typical-only views.
+
+Closed in revision 1.1: the counter clear in RTL, bench and model; the point edits on release 1.0's routed database with no
+start cell moved; the route (the held route ended with 2 markers at new cells' pins, so the whole block was routed again
+from its guides, with no marker); the repair by 5 threshold swaps; sign-off of both revisions within the ECO targets and
+requirement 8; the hand-off folders of both revisions with every view; the Liberty port timing against release 1.0's
+([doc/integration.rst](doc/integration.rst)); the clean build and the release runs.
+
+Open in revision 1.1:
+
+- The LEF of each 1.1 revision differs from release 1.0's of the same revision in the threshold implant obstructions
+  (`make check-lef-1.1` fails; pins, header and M1 to M9 are equal). The abstract writer draws every cell's implant as an
+  obstruction, so no change that adds or swaps a cell can keep them. The row stands in `signoff/pending`, and release 1.1 is
+  therefore not signed off in full.
+- Hold is +0.57 ps in both 1.1 revisions (the `ID` term's path), with no margin.
+- The held route cannot reach a new cell's pins under held wires, so the clear needed the whole block's route (about 42 minutes in run release_1_1).
+- The bench cannot check a clear and a counter event in one cycle, which the ports cannot tell from a clear one edge later
+  (the row is exercised, and `equiv` and `rtl` prove the layout equal to the patched RTL, but no test checks the RTL's
+  choice against the specification); `PROBESn` after a clear in full traffic is checked within bounds, not exactly.
+- The reset gating of the clear decode sits on the whole clear tree, so the reset's path runs through it; gating only
+  bit 0's term would take the tree off that path (not made, since it needs another whole route).
+- In the 1.1 ECO's Liberty view the top's hold check on `rst_n` is 15.1 ps tighter than with release 1.0's ECO view.
+
+To rebuild release 1.1 and its views from a checkout: link `build` to an empty folder outside the checkout, then run
+`make signoff THREADS=8` (release 1.0's base, both 1.1 revisions, both sign-off runs and the own checks; 3 h 32 min in run
+release_1_1, 29 GB of memory at the detailed routes), `make eco-gds check-release-1.0 THREADS=8` (release 1.0's ECO and
+the DEF comparison), `make handoff eco-handoff handoff-1.1 eco-handoff-1.1 THREADS=4`, then `make handoff-ports-1.1` and
+`make check-lef-1.1`, and `signoff run signoff/perlite11.toml --release` and `signoff run signoff/perlite11_eco.toml
+--release`, each with an `--out` of its own. `make signoff-1.0` signs off release 1.0 on the same build.
 
 ## Release 1.0
 
@@ -168,7 +195,7 @@ creates a plain folder when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: generated cases up to date, signoff `--only lock,design,bench,coverage,mutants` on release 1.0 and `--only design,bench,coverage,mutants` on revision 1.1, and the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the test command: generated cases up to date, the LEF comparison's self-test, signoff `--only lock,design,bench,coverage,mutants` on release 1.0 and `--only design,bench,coverage,mutants` on revision 1.1, and the flow through placement with its checks and `signoff run --early` |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
@@ -180,6 +207,9 @@ creates a plain folder when it is missing.
 | `make check-release-1.0` | release 1.0's final DEF files against run route_9's (`runs/release_1_0.sha256`) |
 | `make rev1_1-sources`, `make bench-1.1`, `make synth-1.1` | the 1.1 RTL and bench as patched copies in `build/rev1_1/`, the 1.1 bench through signoff, the synthesis of the 1.1 RTL that `equiv` compares with |
 | `make base-1.1`, `make eco-1.1` | the 1.1 base (stages `clear_edit`, `clear_route`, `clear_repair`, `clear_finish` in `build/flow11/`) and its GDS; the timing ECO of the 1.1 base and its GDS |
+| `make handoff-1.1`, `make eco-handoff-1.1` | the hand-off folders of the 1.1 base and ECO in `build/flow11/`, with every view and the LEF check |
+| `make handoff-ports-1.1` | port timing of each 1.1 Liberty view against its netlist and SPEF, the written SDC read back, and each view against release 1.0's port by port |
+| `make check-lef-1.1`, `make lef-compare-selftest` | each 1.1 LEF against release 1.0's, part by part (fails on any difference); the comparison on hand-made cases in `tests/cases/lef/`, where each changed case must fail |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
 | `make dft-selftest` | both simulations on damaged copies of the netlist, where each must fail |
 | `make reroute-check` | a detailed route of 8 opened nets (`REROUTE_NETS`) of a routed database (`REROUTE_DB`, the final one by default) with every standing net held; fails on a router marker, a held corner left too close, a lost or changed wire or the time bound (`REROUTE_SECONDS`) |
