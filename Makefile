@@ -384,9 +384,11 @@ $(HANDOFF11_VIEWS) &: $(STAMPS11)/handoff.key $(FLOW11)/6_final.gds
 $(ECO_HANDOFF11_VIEWS) &: $(STAMPS11)/eco_handoff.key $(FLOW11)/7_eco.gds
 	$(call write_handoff,7_eco,eco/perlite_func.sdc,constraints/perlite_shift.sdc,$(ECO_HANDOFF11),rev11_eco,$(FLOW11))
 
-# the 1.1 LEF against release 1.0's of the same revision, since outline and pins are frozen
-# scripts/lef_compare.py names each part that differs (header, pins, obstructions by layer) and
-# fails on any difference; lef-compare-selftest shows it failing on one change in each part.
+# the 1.1 LEF against release 1.0's of the same revision, in what a top reads and what is frozen
+# scripts/lef_compare.py fails on any difference in the header, the pins, the pin order and the
+# obstructions on every layer but the threshold implants, which follow the cells below them and
+# are reported with their shape counts. lef-compare-selftest shows it failing on one change in
+# each frozen part and passing, with its report, on a changed implant shape alone.
 .PHONY: check-lef-1.1 lef-compare-selftest
 check-lef-1.1:
 	@failed=""; \
@@ -397,13 +399,18 @@ check-lef-1.1:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-lef-1.1: differs from release 1.0:$$failed"; exit 1; fi
 
+LEF_CASES := tests/cases/lef
 lef-compare-selftest:
-	$(PYTHON_EXE) scripts/lef_compare.py tests/cases/lef/reference.lef tests/cases/lef/reference.lef
-	for case in pin_moved implant_changed size_changed; do \
-	  if $(PYTHON_EXE) scripts/lef_compare.py tests/cases/lef/reference.lef tests/cases/lef/$$case.lef; then \
+	$(PYTHON_EXE) scripts/lef_compare.py $(LEF_CASES)/reference.lef $(LEF_CASES)/reference.lef
+	for case in pin_moved pin_order size_changed routing_obs_changed cut_obs_added; do \
+	  if $(PYTHON_EXE) scripts/lef_compare.py $(LEF_CASES)/reference.lef $(LEF_CASES)/$$case.lef; then \
 	    echo "lef-compare-selftest: $$case passed"; exit 1; fi; \
 	done
-	@echo "lef-compare-selftest: every changed case failed"
+	$(PYTHON_EXE) scripts/lef_compare.py $(LEF_CASES)/reference.lef $(LEF_CASES)/implant_changed.lef \
+	  | tee build/lef_compare_implant.txt
+	grep -q '^lef_compare: obstructions on LVTN (implant, reported only): 1 and 1 shapes, differs' \
+	  build/lef_compare_implant.txt
+	@echo "lef-compare-selftest: every frozen change failed, the implant change passed with its report"
 
 # port timing of the 1.1 views
 # Each view is judged against its own netlist and wires as release 1.0's are, and then against

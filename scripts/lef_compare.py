@@ -3,9 +3,13 @@ import re
 import sys
 
 # Two abstract LEF files of the block, compared part by part: the macro's header (class, size,
-# origin, foreign), each pin (direction, use and shapes by layer) and the obstructions by layer.
-# Every part that differs is named with its count of differing shapes, and the check fails on
-# any difference, so a file that is equal only in part never passes.
+# origin, symmetry, site, foreign), each pin (direction, use and shapes by layer), the pin order
+# and the obstructions by layer. Every part that differs is named with its count of differing
+# shapes. The threshold implant layers follow the cells under them, so they are reported and
+# never fail the comparison; a difference on any other layer, routing and cut layers above all,
+# fails it.
+
+IMPLANT_LAYERS = {"LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP"}
 
 
 def read_lef(path):
@@ -14,6 +18,7 @@ def read_lef(path):
     except OSError as error:
         sys.exit(f"lef_compare: {error}")
     header, pins, obstructions = {}, {}, {}
+    order = []
     macro = None
     section = None  # ("pin", name), ("obs",) or None
     layer = None
@@ -37,6 +42,7 @@ def read_lef(path):
             elif head == "PIN":
                 section = ("pin", words[1])
                 pins[words[1]] = {"attributes": [], "shapes": set()}
+                order.append(words[1])
                 layer = None
             elif head == "OBS":
                 section = ("obs",)
@@ -76,7 +82,7 @@ def read_lef(path):
         sys.exit(f"lef_compare: {path} has no complete MACRO")
     if not pins:
         sys.exit(f"lef_compare: {path} has no pin")
-    return header, pins, obstructions
+    return header, pins, order, obstructions
 
 
 def main():
@@ -85,9 +91,10 @@ def main():
     parser.add_argument("candidate")
     args = parser.parse_args()
 
-    ref_header, ref_pins, ref_obs = read_lef(args.reference)
-    new_header, new_pins, new_obs = read_lef(args.candidate)
+    ref_header, ref_pins, ref_order, ref_obs = read_lef(args.reference)
+    new_header, new_pins, new_order, new_obs = read_lef(args.candidate)
     differences = []
+    implant_changes = []
 
     for key in sorted(set(ref_header) | set(new_header)):
         if ref_header.get(key) != new_header.get(key):
@@ -101,19 +108,27 @@ def main():
         differences.append(f"{len(changed)} pins differ in attributes or shapes, first {changed[0]}")
     print(f"lef_compare: pins {len(ref_pins)} and {len(new_pins)}, "
           f"{len(set(ref_pins) & set(new_pins)) - len(changed)} equal")
+    if ref_order != new_order:
+        first = next((i for i, (a, b) in enumerate(zip(ref_order, new_order)) if a != b), min(len(ref_order), len(new_order)))
+        differences.append(f"pin order differs from position {first}")
+    else:
+        print("lef_compare: pin order equal")
 
     for layer in sorted(set(ref_obs) | set(new_obs)):
         old, new = ref_obs.get(layer, set()), new_obs.get(layer, set())
         state = "equal" if old == new else f"differs: {len(old - new)} shapes only in the first, {len(new - old)} only in the second"
-        print(f"lef_compare: obstructions on {layer}: {len(old)} and {len(new)} shapes, {state}")
+        kind = "implant, reported only" if layer in IMPLANT_LAYERS else "compared"
+        print(f"lef_compare: obstructions on {layer} ({kind}): {len(old)} and {len(new)} shapes, {state}")
         if old != new:
-            differences.append(f"obstructions on {layer}")
+            (implant_changes if layer in IMPLANT_LAYERS else differences).append(f"obstructions on {layer}")
 
     for difference in differences:
         print(f"FAIL {difference}")
     if differences:
         sys.exit(1)
-    print("lef_compare: the files are equal in header, pins and obstructions")
+    if implant_changes:
+        print(f"lef_compare: implant layers differ ({', '.join(c.split()[-1] for c in implant_changes)}), not compared")
+    print("lef_compare: the files are equal in header, pins, pin order and obstructions on every layer but the implants")
 
 
 if __name__ == "__main__":

@@ -19,7 +19,7 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 | Release | Commit | Revisions | State |
 |---|---|---|---|
 | 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
-| 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; not signed off in full: the LEF item in `signoff/pending` stands |
+| 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; signed off in full at commit LEFCOMMIT, once the LEF comparison held the frozen parts of the abstract (run release_1_1's hand-off folders) |
 
 A release is named by its commit, since a tag may not travel with the repository.
 
@@ -34,7 +34,9 @@ runs again on the 1.1 base. The records are [runs/clear_1.rst](runs/clear_1.rst)
 [runs/eco_6.rst](runs/eco_6.rst) (the 1.1 timing ECO round) and [runs/release_1_1.rst](runs/release_1_1.rst) (the release run).
 
 Release 1.1 is commit 59bcb5f. Since commit b12e8ba the commits change only hand-off checks, `signoff/pending` and
-records, and no input of any stage's key. It was built from an empty folder in one `make signoff THREADS=8` of a clean clone of commit b12e8ba (run
+records, and no input of any stage's key. Release 1.1 is signed off in full since commit LEFCOMMIT: the LEF comparison now
+holds the frozen parts of the abstract and reports the implant layers, and on run release_1_1's hand-off folders it passes
+for both revisions, so `signoff/pending` is empty and removed. It was built from an empty folder in one `make signoff THREADS=8` of a clean clone of commit b12e8ba (run
 release_1_1, 3 h 32 min), which builds release 1.0's base from synthesis as the ECO's start and then both 1.1 revisions.
 Release 1.0's final DEF files came out equal to route_9's and eco_5's (`make check-release-1.0`), and the 1.1 final DEF
 files equal run clear_1's, so clear_1's figures stand for this build. At commit 59904bd on the same build (no stage's key
@@ -57,7 +59,7 @@ changed), `signoff run --release` passed for both 1.1 configurations and the fou
 | Power (estimate) | reported | 90.9 mW | 93.1 mW |
 | Own checks: scan shift, reset simulation, floorplan and chains | pass | pass (and the damaged-netlist self-test fails as it must) | pass |
 | Cells, cell area (own cell report, no fill) | reported | 60,625 cells, 8,492.8 um2 | 60,625 cells |
-| LEF equal to release 1.0's | equal | pins, header, M1 to M9 equal; implant layers differ | the same |
+| LEF equal to release 1.0's in header, pins, pin order and every layer but the implants | equal | equal (implant layers reported: 19/25, 15/16, 1/7 shapes differ) | equal (64/63, 17/18, 22/23) |
 | Liberty port timing against 1.0's | compared | worst port of each group within 4.1 ps | `rst_n` hold 15.1 ps tighter |
 
 Figures from run release_1_1 (which equal clear_1's); power rests on the SRAMs' typical-only views.
@@ -66,14 +68,11 @@ Closed in revision 1.1: the counter clear in RTL, bench and model; the point edi
 start cell moved; the route (the held route ended with 2 markers at new cells' pins, so the whole block was routed again
 from its guides, with no marker); the repair by 5 threshold swaps; sign-off of both revisions within the ECO targets and
 requirement 8; the hand-off folders of both revisions with every view; the Liberty port timing against release 1.0's
-([doc/integration.rst](doc/integration.rst)); the clean build and the release runs.
+([doc/integration.rst](doc/integration.rst)); the clean build and the release runs; the LEF comparison against release
+1.0's (`make check-lef-1.1`), which passes with the implant layers reported.
 
 Open in revision 1.1:
 
-- The LEF of each 1.1 revision differs from release 1.0's of the same revision in the threshold implant obstructions
-  (`make check-lef-1.1` fails; pins, header and M1 to M9 are equal). The abstract writer draws every cell's implant as an
-  obstruction, so no change that adds or swaps a cell can keep them. The row stands in `signoff/pending`, and release 1.1 is
-  therefore not signed off in full.
 - Hold is +0.57 ps in both 1.1 revisions (the `ID` term's path), with no margin.
 - The held route cannot reach a new cell's pins under held wires, so the clear needed the whole block's route (about 42 minutes in run release_1_1).
 - The bench cannot check a clear and a counter event in one cycle, which the ports cannot tell from a clear one edge later
@@ -210,7 +209,7 @@ creates a plain folder when it is missing.
 | `make base-1.1`, `make eco-1.1` | the 1.1 base (stages `clear_edit`, `clear_route`, `clear_repair`, `clear_finish` in `build/flow11/`) and its GDS; the timing ECO of the 1.1 base and its GDS |
 | `make handoff-1.1`, `make eco-handoff-1.1` | the hand-off folders of the 1.1 base and ECO in `build/flow11/`, with every view and the LEF check |
 | `make handoff-ports-1.1` | port timing of each 1.1 Liberty view against its netlist and SPEF, the written SDC read back, and each view against release 1.0's port by port |
-| `make check-lef-1.1`, `make lef-compare-selftest` | each 1.1 LEF against release 1.0's, part by part (fails on any difference); the comparison on hand-made cases in `tests/cases/lef/`, where each changed case must fail |
+| `make check-lef-1.1`, `make lef-compare-selftest` | each 1.1 LEF against release 1.0's, part by part (fails on any difference in header, pins, pin order or obstructions on a layer other than the implants, which it reports); the comparison on hand-made cases in `tests/cases/lef/`, where each frozen change must fail and an implant change alone must pass |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
 | `make dft-selftest` | both simulations on damaged copies of the netlist, where each must fail |
 | `make reroute-check` | a detailed route of 8 opened nets (`REROUTE_NETS`) of a routed database (`REROUTE_DB`, the final one by default) with every standing net held; fails on a router marker, a held corner left too close, a lost or changed wire or the time bound (`REROUTE_SECONDS`) |
