@@ -19,7 +19,7 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 | Release | Commit | Revisions | State |
 |---|---|---|---|
 | 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
-| 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; signed off in full at commit LEFCOMMIT, once the LEF comparison held the frozen parts of the abstract (run release_1_1's hand-off folders) |
+| 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; signed off in full at commit e654b3b, once the LEF comparison held the frozen parts of the abstract (run release_1_1's hand-off folders) |
 
 A release is named by its commit, since a tag may not travel with the repository.
 
@@ -34,7 +34,7 @@ runs again on the 1.1 base. The records are [runs/clear_1.rst](runs/clear_1.rst)
 [runs/eco_6.rst](runs/eco_6.rst) (the 1.1 timing ECO round) and [runs/release_1_1.rst](runs/release_1_1.rst) (the release run).
 
 Release 1.1 is commit 59bcb5f. Since commit b12e8ba the commits change only hand-off checks, `signoff/pending` and
-records, and no input of any stage's key. Release 1.1 is signed off in full since commit LEFCOMMIT: the LEF comparison now
+records, and no input of any stage's key. Release 1.1 is signed off in full since commit e654b3b: the LEF comparison now
 holds the frozen parts of the abstract and reports the implant layers, and on run release_1_1's hand-off folders it passes
 for both revisions, so `signoff/pending` is empty and removed. It was built from an empty folder in one `make signoff THREADS=8` of a clean clone of commit b12e8ba (run
 release_1_1, 3 h 32 min), which builds release 1.0's base from synthesis as the ECO's start and then both 1.1 revisions.
