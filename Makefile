@@ -469,7 +469,7 @@ bench-1.1: rev1_1-sources
 	signoff run signoff/perlite11.toml --only design,bench --out build/signoff-bench11
 
 # continuous integration
-ci: model-check lef-compare-selftest
+ci: model-check lef-compare-selftest release-keys release-keys-selftest
 	signoff run signoff/perlite.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) rev1_1-sources
 	signoff run signoff/perlite11.toml --only design,bench,coverage,mutants --out build/signoff-ci11
@@ -615,3 +615,39 @@ dft-selftest:
 
 slvt:
 	SLVT_MAX=$(SLVT_MAX) openroad -no_init -threads 4 -db $(SLVT_DB) -exit scripts/slvt_share.tcl
+
+# four-lane part
+include perlite4/perlite4.mk
+
+# stage keys of the released revisions
+# Every key of release 1.0's and 1.1's stages is computed in a folder of its own, without
+# running a stage, and compared with runs/release_keys.txt, so that later work that
+# changes an input of a released stage fails here. release-keys-selftest adds an SDC to
+# constraints/ in a copy of the checkout, where the comparison must fail.
+KEYS_DIR ?= build/release-keys
+RELEASE_KEYS_FILE := runs/release_keys.txt
+RELEASE_KEYS := $(addprefix $(KEYS_DIR)/flow/stamps/,$(addsuffix .key,synth $(STAGES) handoff eco_handoff synth11)) \
+  $(addprefix $(KEYS_DIR)/flow11/stamps/,$(addsuffix .key,clear_edit clear_route clear_repair clear_finish eco11 handoff eco_handoff))
+
+.PHONY: release-keys release-keys-update release-keys-selftest
+release-keys:
+	rm -rf $(KEYS_DIR)
+	$(MAKE) --no-print-directory FLOW_DIR=$(KEYS_DIR)/flow FLOW11=$(KEYS_DIR)/flow11 $(RELEASE_KEYS) > /dev/null
+	for key in $(RELEASE_KEYS); do echo "$${key#$(KEYS_DIR)/} $$(cut -d' ' -f1 $$key)"; done > $(KEYS_DIR)/keys.txt
+	@test $$(wc -l < $(KEYS_DIR)/keys.txt) -eq $(words $(RELEASE_KEYS))
+	@diff $(RELEASE_KEYS_FILE) $(KEYS_DIR)/keys.txt || { echo "release-keys: a released stage's inputs changed"; exit 1; }
+	@echo "release-keys: $(words $(RELEASE_KEYS)) stage keys of releases 1.0 and 1.1 unchanged"
+
+release-keys-update:
+	$(MAKE) release-keys RELEASE_KEYS_FILE=/dev/null || true
+	cp $(KEYS_DIR)/keys.txt $(RELEASE_KEYS_FILE)
+
+release-keys-selftest:
+	rm -rf $(KEYS_DIR)-selftest
+	mkdir -p $(KEYS_DIR)-selftest
+	cp -r Makefile design.json flow scripts constraints eco rtl runs perlite4 $(KEYS_DIR)-selftest/
+	$(MAKE) --no-print-directory -C $(KEYS_DIR)-selftest release-keys KEYS_DIR=keys
+	echo 'set_max_fanout 32 [current_design]' > $(KEYS_DIR)-selftest/constraints/extra.sdc
+	if $(MAKE) --no-print-directory -C $(KEYS_DIR)-selftest release-keys KEYS_DIR=keys; then \
+	  echo "release-keys-selftest: a new SDC in constraints/ went unseen"; exit 1; fi
+	@echo "release-keys-selftest: the comparison failed on a new SDC in constraints/"

@@ -1,0 +1,68 @@
+# four-lane part
+# Its sources, settings and flow are copies of revision 1.1's with the patches of perlite4/
+# applied, in a tree of their own (build/perlite4), so that no input of a released stage
+# changes. The tree holds the Makefile and the flow as released, and runs them on its own
+# design file, settings and netlist in build/flow4.
+P4_TREE := build/perlite4
+P4_FLOW := $(ROOT)/build/flow4
+P4_PARTS := Makefile design.json flow scripts constraints eco signoff rtl tb perlite4
+P4_MAKE := $(MAKE) --no-print-directory -C $(P4_TREE) -f Makefile FLOW_DIR=$(P4_FLOW) THREADS=$(THREADS)
+
+.PHONY: perlite4-sources perlite4-synth perlite4-place perlite4-route perlite4-gds perlite4-ci-flow \
+  perlite4-check-floorplan perlite4-early perlite4-image perlite4-routed-image bench-4
+
+# The tree is written again on every call and compared by content, so that stage keys in
+# build/flow4 move only when a file's content does.
+perlite4-sources:
+	rm -rf $(P4_TREE).new
+	mkdir -p $(P4_TREE).new
+	cp -r $(P4_PARTS) $(P4_TREE).new/
+	for patch in $(REV11_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(P4_TREE).new < $$patch; done
+	for patch in perlite4/rtl.patch perlite4/bench.patch perlite4/flow.patch; do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(P4_TREE).new < $$patch; done
+	mv $(P4_TREE).new/rtl/perlite.v $(P4_TREE).new/rtl/perlite4.v
+	cat perlite4/settings.tcl >> $(P4_TREE).new/flow/settings.tcl
+	sed 's|build/perlite4/||' perlite4/design.json > $(P4_TREE).new/design.json
+	mkdir -p $(P4_TREE)
+	rsync -rc --delete $(P4_TREE).new/ $(P4_TREE)/
+	rm -rf $(P4_TREE).new
+
+perlite4-synth: perlite4-sources
+	$(P4_MAKE) synth
+
+perlite4-place: perlite4-sources
+	$(P4_MAKE) place
+
+perlite4-route: perlite4-sources
+	$(P4_MAKE) route
+
+perlite4-gds: perlite4-sources
+	$(P4_MAKE) gds
+
+perlite4-check-floorplan: perlite4-sources
+	$(P4_MAKE) check-floorplan
+
+perlite4-image: perlite4-sources
+	$(P4_MAKE) image
+	cp $(P4_TREE)/runs/placed.png runs/perlite4_placed.png
+
+perlite4-routed-image: perlite4-sources
+	$(P4_MAKE) routed-image
+	cp $(P4_TREE)/runs/routed.png runs/perlite4_routed.png
+
+perlite4-early:
+	signoff run signoff/perlite4.toml --early $(P4_FLOW)/3_3_placed.odb --out build/signoff-early4
+
+perlite4-ci-flow: perlite4-sources
+	$(P4_MAKE) place
+	cd $(P4_TREE) && FLOW_DIR=$(P4_FLOW) openroad -no_init -threads $(REPORT_THREADS) -exit flow/check.tcl 2>&1 \
+	  | tee $(P4_FLOW)/logs/check.log
+	$(P4_MAKE) check-floorplan
+	$(MAKE) perlite4-early
+
+bench-4: perlite4-sources
+	signoff run signoff/perlite4.toml --only design,bench --out build/signoff-bench4
+
+# any stage or target of the tree's Makefile, for example perlite4-do-scan
+perlite4-do-%: perlite4-sources
+	$(P4_MAKE) $*
