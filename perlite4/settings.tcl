@@ -9,5 +9,5 @@ set notch_height 127.440
 
 # repair keeps 80 ps of setup margin from placement on, because the three-lane base lost 81 ps
 # between detailed placement and sign-off, and the repair at zero margin left far-spread nets
-# buffered in series (run perlite4_placed_2)
+# buffered in series (run placed_4a)
 set timing_setup_margin 80
