@@ -474,6 +474,7 @@ ci: model-check lef-compare-selftest release-keys release-keys-selftest
 	$(MAKE) rev1_1-sources
 	signoff run signoff/perlite11.toml --only design,bench,coverage,mutants --out build/signoff-ci11
 	$(MAKE) ci-flow
+	$(MAKE) perlite4-ci-flow
 
 # sign-off
 # The command's whole run on the base and on the ECO, side by side on SIGNOFF_JOBS cores each,

@@ -169,3 +169,52 @@ run that covers it.
      - low
      - The interface states both outcomes.
      - 1.1 bench run ``clear``
+
+Four-lane part
+--------------
+
+The four-lane part was reviewed against the requirements, the locked limits and the project as released. Each row names the
+check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A gate of 5% of the period at placement lets through a base that cannot close. The four-lane placement of run
+       placed_3 had +67.0 ps on the scheduler's merge, and the three-lane base lost 81 ps from detailed placement to
+       sign-off, so the base would end near -14 ps at 1,040 ps and -54 ps at 1,000 ps.
+     - high
+     - Placed slack of at least +80 ps at 1,040 ps with ideal clocks before the first detailed route, a short path fixed at
+       its cause. The follow index and the counters were changed in the RTL, and every repair keeps 80 ps of margin.
+     - runs placed_4a, placed_4b and placed_4c (+15.3, +9.5 and +90.0 ps)
+   * - D2
+     - Renaming only the LEF macro and the Liberty cell leaves the GDS top cell, netlist, DEF and SPEF named ``perlite``, so
+       a top that holds both parts meets two cells of one name and its LVS fails.
+     - high
+     - The part's top module is ``perlite4`` in its RTL copy (``perlite4/rtl.patch``), and the flow names it so
+       (``perlite4/flow.patch``).
+     - run route_4a (netlist, DEF and GDS top cell ``perlite4``); the hand-off check follows with the part's release
+   * - D3
+     - Two sign-off runs side by side need 25 to 31 GB each at four lanes, and a 40 GB route leaves room for none.
+     - high
+     - One heavy run at a time: a detailed route or one sign-off run, and the two sign-off configurations one after the
+       other.
+     - run route_4a's record of peak memory by stage
+   * - D4
+     - The plan's cell estimate ignored the four-lane synthesis already measured (74,809 cells in run placed_3).
+     - low
+     - The plan quotes it. The part's own synthesis gave 72,065 cells, then 73,757 with its two RTL changes.
+     - runs placed_4a and placed_4c
+   * - D5
+     - A new SDC in ``constraints/`` or ``eco/`` enters the keys of released stages, so the part would rebuild releases 1.0
+       and 1.1.
+     - low
+     - The part's files are in ``perlite4/`` and its build in a tree of its own, and CI compares every stage key of both
+       releases with committed values.
+     - ``make release-keys`` and ``make release-keys-selftest`` in CI

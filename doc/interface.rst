@@ -3,7 +3,8 @@ Perlite-ACL interface
 
 This document states what is seen at the ports and registers of ``perlite``. The lookup function, the scheduling rules and the
 reset behaviour are defined in spec.rst. It serves release 1.0 and revision 1.1, which adds a command that clears the counters.
-Behaviour that only one of them has is marked with its revision.
+Behaviour that only one of them has is marked with its revision. The four-lane part ``perlite4`` has revision 1.1's ports,
+registers and behaviour at ``LANES`` = 4, so its registers of lane 3 answer as those of the other lanes.
 
 Ports
 -----
@@ -89,7 +90,8 @@ Address      Name           Type  Contents
 ============ ============== ===== ==================================================================
 ``0x0000``   ``ID``         RO    ``0x5041`` in bits 31:16, the revision in bits 15:8 (1 in release
                                   1.0, 2 in revision 1.1) and ``LANES`` in bits 7:0, so
-                                  ``0x5041_0103`` and ``0x5041_0203`` with three lanes
+                                  ``0x5041_0103`` and ``0x5041_0203`` with three lanes, and
+                                  ``0x5041_0204`` in the four-lane part
 ``0x0004``   ``STATUS``     RO    bits 3:0 commit busy per lane, bits 7:4 active copy per lane
 ``0x0008``   ``COMMAND``    WO    starts a table command, or a counter clear in revision 1.1; fields
                                   below

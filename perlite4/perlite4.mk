@@ -66,3 +66,33 @@ bench-4: perlite4-sources
 # any stage or target of the tree's Makefile, for example perlite4-do-scan
 perlite4-do-%: perlite4-sources
 	$(P4_MAKE) $*
+
+# sign-off of the four-lane base, then the project's own checks on its final database
+# One heavy run at a time: the command's run alone, after the flow has finished.
+P4_SIGNOFF_OUT := build/signoff/perlite4
+P4_LOGS := $(P4_FLOW)/logs
+.PHONY: perlite4-signoff perlite4-own-checks
+perlite4-signoff: perlite4-gds
+	@failed=""; \
+	signoff run signoff/perlite4.toml -j $(SIGNOFF_JOBS) --out $(P4_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(P4_LOGS)/signoff.log 2>&1 \
+	  || failed="$$failed signoff"; \
+	tail -n 3 $(P4_LOGS)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(P4_LOGS)/signoff.log || failed="$$failed signoff-verdict"; \
+	$(MAKE) perlite4-own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "perlite4-signoff: failed:$$failed"; exit 1; fi; \
+	echo "perlite4-signoff: every check passed"
+
+perlite4-own-checks: perlite4-sources
+	@failed=""; \
+	$(P4_MAKE) scan-sim SCAN_DB=$(P4_FLOW)/6_final.odb SCAN_CHAINS=$(P4_FLOW)/scan_chains.txt DFT_DIR=$(ROOT)/build/dft/perlite4 \
+	  || failed="$$failed scan-sim"; \
+	$(P4_MAKE) reset-sim RESET_NETLIST=$(P4_FLOW)/6_final.odb DFT_DIR=$(ROOT)/build/dft/perlite4 || failed="$$failed reset-sim"; \
+	$(P4_MAKE) dft-selftest SCAN_DB=$(P4_FLOW)/6_final.odb SCAN_CHAINS=$(P4_FLOW)/scan_chains.txt DFT_DIR=$(ROOT)/build/dft/perlite4 \
+	  || failed="$$failed dft-selftest"; \
+	$(P4_MAKE) slvt SLVT_DB=$(P4_FLOW)/6_final.odb || failed="$$failed slvt"; \
+	$(P4_MAKE) cell-report || failed="$$failed cell-report"; \
+	$(P4_MAKE) final-clock-report || failed="$$failed final-clock-report"; \
+	cd $(P4_TREE) && PLACED_DB=$(P4_FLOW)/6_final.odb FLOW_DIR=$(P4_FLOW) openroad -no_init -threads $(REPORT_THREADS) \
+	  -exit scripts/check_floorplan.tcl 2>&1 | tee $(P4_LOGS)/check_floorplan_final.log || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "perlite4-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "perlite4-own-checks: every check passed"
