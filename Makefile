@@ -450,16 +450,19 @@ base-1.1: $(FLOW11)/6_final.gds $(REV11_FLOW)/1_synth.v
 eco-1.1: $(FLOW11)/7_eco.gds
 
 # reference model and generated bench inputs
-# Revision 1.1's cases go to tests/cases/rev1_1, beside release 1.0's.
+# Revision 1.1's cases go to tests/cases/rev1_1 and the four-lane part's to tests/cases/perlite4,
+# beside release 1.0's.
 model:
 	python3 model/gen_cases.py
 	python3 model/gen_cases.py --revision 1.1
+	python3 model/gen_cases.py --revision 1.1 --lanes 4
 
 # the committed cases must be what the generator writes now
 model-check:
 	rm -rf build/model-cases
 	python3 model/gen_cases.py --out build/model-cases
 	python3 model/gen_cases.py --revision 1.1 --out build/model-cases/rev1_1
+	python3 model/gen_cases.py --revision 1.1 --lanes 4 --out build/model-cases/perlite4
 	diff -r -x README.rst -x lef build/model-cases tests/cases
 
 bench:
@@ -473,6 +476,8 @@ ci: model-check lef-compare-selftest release-keys release-keys-selftest
 	signoff run signoff/perlite.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) rev1_1-sources
 	signoff run signoff/perlite11.toml --only design,bench,coverage,mutants --out build/signoff-ci11
+	$(MAKE) perlite4-sources
+	signoff run signoff/perlite4.toml --only design,bench,coverage,mutants --out build/signoff-ci4
 	$(MAKE) ci-flow
 	$(MAKE) perlite4-ci-flow
 

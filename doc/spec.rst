@@ -531,3 +531,81 @@ where markers remain. Timing is then repaired by threshold swaps alone, the fill
 pins, outline, clock tree, placement (fill aside) and grid layers M8, M9, V7 and V8, with at most 1,205 cells changed and
 84.6 um2 of cell area added (``signoff/perlite11.toml``), and the 1.1 ECO to the 1.1 base as the 1.0 ECO is held to its base
 (``signoff/perlite11_eco.toml``).
+
+Four-lane part
+--------------
+
+The four-lane part ``perlite4`` holds 2,048 rules in 20 SRAMs, the memory plan of the requirements, for pipelines with
+larger rule sets. It has revision 1.1's function, ports, clocks, modes and targets at ``LANES`` = 4, so ``ID`` reads
+``0x5041_0204``, and it ships as the three-lane part does: a base at 1,040 ps and a timing ECO at 1,000 ps within the ECO
+limits. Its top module is ``perlite4``, so that the netlist, DEF, SPEF, GDS top cell, LEF macro and Liberty cell carry one
+name and a top can hold both parts.
+
+Source
+~~~~~~
+
+The part is built from revision 1.1's sources with the patches in ``perlite4/``: ``rtl.patch`` renames the top and sets
+four lanes, and changes two units where the larger block would not meet its placement budget (below); ``bench.patch`` runs
+the 1.1 bench at four lanes on the cases in ``tests/cases/perlite4/``; ``flow.patch`` names the top in the flow;
+``settings.tcl`` holds the outline and the repair margin, and the flow patch sets the repair after routing to no margin. ``make perlite4-sources`` writes the patched tree to
+``build/perlite4/``, where the released Makefile and flow run it into ``build/flow4/``. Releases 1.0 and 1.1 are built from
+their own files, which the part does not change, and ``make release-keys`` in CI compares every stage key of both releases
+with ``runs/release_keys.txt``.
+
+The two RTL changes keep every port's behaviour cycle for cycle:
+
+* The scheduler reads the list entry that follows a returning probe through an index register. The index is formed one cycle
+  ahead, from the context in stage R5 and its count of completed probes, with a result of the same context returning in
+  that cycle counted in. Before, the index was decoded from the returning probe in U6, so the decode, the list's 32-way
+  select and the context's priority register lay in one cycle across the hub (+15.3 ps at placement, run placed_4a).
+* Each statistics counter steps in two 16-bit halves, and a registered flag tells that the low half is about to wrap, so a
+  count event from the scheduler crosses a 16-bit increment instead of a 32-bit one (+48.4 ps at placement, run placed_4a).
+
+No stage is added, so a probe still takes at most nine cycles from issue to the stop decision and the sustained workload
+keeps its rate.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+=============================================== ======================================
+Figure (four-lane netlist, run placed_4a)       Value
+=============================================== ======================================
+synthesized cells                               72,065
+standard cells after scan                       9,818.1 um2
+macros (8 x 256x128, 8 x 256x64, 4 x 64x256)    23,078.2 um2
+core area of the L at 52%                       63,262 um2 wanted, 63,119.6 um2 drawn
+core box                                        331.128 x 254.340 um
+notch                                           165.564 x 127.440 um
+die, with a 1.08 um margin                      333.288 x 256.500 um, six corners
+die area                                        64,388.9 um2 (bounding box 85,488.4 um2)
+=============================================== ======================================
+
+The box is 1.3 to 1, its height rounded down to pairs of rows and its width to the site, and the notch is half of each.
+With the two RTL changes the netlist after scan holds 9,963.2 um2 of cells (run placed_4c), which fills the L to 52.3%, and
+the floorplan check holds it to 52% within one point.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is the three-lane part's at four lanes, as the macro script places it from the lanes it finds. The north
+arm holds lanes 0 and 1 in six columns, flush with the west and north core edges. The east arm holds lanes 2 and 3 in six
+columns, flush with the south and east edges, and the result egress stands at the east edge below the notch. The
+descriptor macros of lanes 0 and 1 face each other below the north arm, and those of lanes 2 and 3 stand against the east
+arm, facing the hub. Channels between facing pin edges are 16.2 um wide. Halos, pin-access blockages, the grid pattern
+with supply pins on M9 and the eight scan chains (seven of about 1,500 ``clk`` flops and one of the ``aclk`` flops) carry
+over. Pins keep their edges, layers and order, spread over their spans: 179 on the west edge in 119.1 um, 50 on the east
+edge in 35.7 um and 140 on the south edge in 139.9 um.
+
+Clock plan and budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree follows the three-lane part's plan with eight SRAM groups, the ways of each lane and each lane's
+descriptor, each with its own trunk from the clock port and the same offset ahead of the registers (70 to 90 ps at the fast
+corner), so that no SRAM input takes a hold buffer. Every register on a port path must stay within 50 ps of the registers'
+mean arrival.
+
+Timing budgets are the three-lane part's (above). Because the three-lane base lost 81 ps between detailed placement and
+sign-off, placed timing at the slow corner, with scan flops, clock gates, derates and uncertainty in and ideal clocks, must
+show at least +80 ps at 1,040 ps before the first detailed route. Every repair before routing keeps 80 ps of setup
+margin for the estimates' error. The repair on the extracted wires keeps none, as in the three-lane part, because a repair
+there that goes beyond threshold swaps costs a second route of the whole block.

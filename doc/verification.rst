@@ -224,3 +224,80 @@ across the clear, but not verified. ``PROBESn`` after a clear in full traffic is
 flight, not exactly. The figures above are from the bench runs on the patched RTL. The whole 1.1 sign-off then ran the 1.1 bench on both 1.1
 final netlists (``gatesim``, 22 of 22 items in each configuration) and the coverage and mutant checks again, all passing,
 in runs clear_1 and release_1_1.
+
+Four-lane part
+--------------
+
+The four-lane part runs revision 1.1's bench and model at four lanes. ``make perlite4-sources`` writes the bench to
+``build/perlite4/tb/`` with ``eco/rev1_1_bench.patch`` and then ``perlite4/bench.patch``, which sets the bench's lane count to
+four, instantiates ``perlite4`` and reads ``tests/cases/perlite4/``. ``python3 model/gen_cases.py --revision 1.1 --lanes 4``
+writes those cases through the model at four lanes, and ``make model-check`` compares them with the committed ones. The runs
+are revision 1.1's eleven, in which ``ID`` reads ``0x5041_0204``.
+
+Every run builds its tables for the lane count it is given. At four lanes the ``basic`` run keeps its lane without
+subtables. The ``axi`` run, which addresses a lane that the three-lane part lacks, reads lane 3's counters and those past the
+last lane (DECERR), writes rules into every other lane at the way and bucket of a live entry, and lists a descriptor in lane 3
+alone for 40 keys. Four runs end with parts that only the four-lane cases hold, so that the three-lane cases stay as released.
+Where a part compares two results, each pair of rules differs in one bit of ``{prio, rule ID}`` or wins at one bit and loses
+at the next lower one, for every bit, and each side holds the better rule in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - Run
+     - Part
+     - Checked
+   * - ``basic``
+     - both ways of a bucket matching, in every lane, and two lanes matching in the subtables that they probe in one cycle,
+       for every pair of lanes
+     - every result
+   * - ``backpressure``
+     - a second match in a lane against the best match from the subtable before it, in every lane, each key eight times back
+       to back from an idle block so that every context takes it
+     - every result
+   * - ``ranking``
+     - 31 subtables of one ``max_prio`` with a rule each, and a last subtable filled above them that differs from them in one
+       even bit, for each even bit, so that the comparator of every list slot decides at that bit
+     - a key for each of the 31, which misses if its subtable drops out of the list
+   * - ``clear``
+     - 2,048 keys that miss after one probe per listed subtable, bringing ``PROBES0`` to 65,535 and ``PROBES1`` to 65,536,
+       then a clear with lane 0 at 65,535
+     - ``PROBESn`` exactly, before and after the clear
+
+The figures below are from ``signoff run signoff/perlite4.toml`` with ``--only design,bench,coverage,mutants``, ``--only
+mutants`` with ``--seed 2`` and ``--seed 3``, and ``--only gatesim``, on the sources that ``make perlite4-sources`` writes and
+the netlist that ``make perlite4-synth`` writes to ``build/flow4/1_synth.v``:
+
+============================= ==========================================
+Item                          Result
+============================= ==========================================
+bench                         all eleven runs pass, 13 to 15 s of simulation together
+``cycles_per_key``            2.000 (goal 2.0)
+coverage                      100% of lines (436) and branches (149)
+mutants, default draw         28 of 30 and 18 of 20 caught
+mutants, ``--seed 2``         27 of 30 and 20 of 20 caught
+mutants, ``--seed 3``         28 of 30 and 19 of 20 caught
+gate level, synthesized       every run passes from three random starts and from all ones
+gate level, final netlist     fails, since ``build/flow4/6_final.odb`` does not exist before the part is routed
+============================= ==========================================
+
+The default draw's survivors are of the kinds listed for release 1.0 above: lane 0's way 0 SRAM enable stuck at 1, at the
+macro pin and on its wire (which one run set aside and another counted a survivor), bit 4 of the subtable written into slot
+25 of lane 2's list, and the bucket of a rule write reloaded every cycle.
+
+On the cases before these parts, the second and third draws left five survivors each among all modules. Five of them
+were comparator faults: lane 3's way comparator, a
+node of lane 3's list comparator, two nodes of the comparator between lane results, and a node of the comparator between a
+returning result and a context's best match. The parts of the ``basic``, ``backpressure`` and ``ranking`` runs above were
+written for them, and each of the five now fails its run. The others are a descriptor SRAM enable stuck at 1 (reads that no
+probe uses), the AXI side's copy of the core reset hold flag stuck at 1 (above), and two faults that only shift a probe or
+the freeing of a context by one cycle. One makes lane 0 of context 7 count a probe in flight for a cycle after its stop
+decision. The other makes lane 2 of context 4 take an odd list length as one shorter when it sets the want flag after a
+grant. The bench times only keys that need the same number of probes in every lane, and it does not check the cycle at which
+``key_ready`` rises after a context is freed, so neither is seen.
+
+The four-lane RTL steps each counter in two 16-bit halves. Three faults made by hand in a copy of its ``csr.v`` fail the
+``clear`` run: a high half that never steps, one that steps an event early, and a clear that leaves the carry flag set. Only
+``PROBESn`` reaches the high half in any run. ``KEYS``, ``HITS``, ``MISSES`` and ``WASTEDn`` stay below 65,536, because a run
+holds at most 8,192 keys, so their high halves are not checked.

@@ -400,6 +400,30 @@ typical-only views and are estimates.
      - not run
      - 0
      - 60,625 cells, 8,492.8 um2
+   * - `placed_4a <placed_4a.rst>`_
+     - four-lane part, first synthesis and detailed placement; outline fixed
+     - +15.3
+     - 0
+     - -10.9
+     - not routed
+     - not routed
+     - 33,223
+   * - `placed_4b <placed_4b.rst>`_
+     - four-lane part, detailed placement with the follow index from a register
+     - +9.5
+     - 0
+     - -11.6
+     - not routed
+     - not routed
+     - 33,438
+   * - `placed_4c <placed_4c.rst>`_
+     - four-lane part, detailed placement with counters in two halves and an 80 ps repair margin
+     - +90.0
+     - 0
+     - -11.3
+     - not routed
+     - not routed
+     - 33,329
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

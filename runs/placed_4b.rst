@@ -41,6 +41,7 @@ the scheduler runs through buffers at the south edge and back (place16610 at 121
       4   29.7  252.4  214.7  587.2 ^ _097956_/Y (INVx2_ASAP7_75t_R)
 
 The cause is the repair's zero margin: a path that meets timing is left as the first buffering placed it. The four-lane
-settings (``perlite4/settings.tcl``) therefore set a setup margin of 80 ps for every repair of the part, the budget that
-the three-lane base lost between placement and sign-off. The settings file's comment names this run as placed_4a, an
+settings (``perlite4/settings.tcl``) therefore set a setup margin of 80 ps for the part's repairs, the budget that the
+three-lane base lost between placement and sign-off. The repair on the extracted wires was later set back to no margin in
+the flow patch (run route_4a). The settings file's comment names this run as placed_4a, an
 error that enters every stage key of the part and is left until its next rebuild.
