@@ -195,7 +195,7 @@ creates a plain folder when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: generated cases up to date, the LEF comparison's self-test, signoff `--only lock,design,bench,coverage,mutants` on release 1.0 and `--only design,bench,coverage,mutants` on revision 1.1, and the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the test command: generated cases up to date, the LEF comparison's self-test, the released stage keys against `runs/release_keys.txt` and that comparison's self-test, signoff `--only lock,design,bench,coverage,mutants` on release 1.0 and `--only design,bench,coverage,mutants` on revision 1.1 and on the four-lane part, and the flow through placement with its checks and `signoff run --early`, for release 1.0 and for the four-lane part |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
@@ -210,6 +210,11 @@ creates a plain folder when it is missing.
 | `make handoff-1.1`, `make eco-handoff-1.1` | the hand-off folders of the 1.1 base and ECO in `build/flow11/`, with every view and the LEF check |
 | `make handoff-ports-1.1` | port timing of each 1.1 Liberty view against its netlist and SPEF, the written SDC read back, and each view against release 1.0's port by port |
 | `make check-lef-1.1`, `make lef-compare-selftest` | each 1.1 LEF against release 1.0's, part by part (fails on any difference in header, pins, pin order or obstructions on a layer other than the implants, which it reports); the comparison on hand-made cases in `tests/cases/lef/`, where each frozen change must fail and an implant change alone must pass |
+| `make perlite4-sources` | the four-lane part's tree in `build/perlite4/`: revision 1.1's sources with the patches and settings of `perlite4/` |
+| `make perlite4-place`, `make perlite4-gds`, `make perlite4-do-STAGE` | the four-lane flow in `build/flow4/` through detailed placement, to GDS, or to any stage of the tree's Makefile |
+| `make perlite4-signoff`, `make perlite4-own-checks` | the four-lane base's whole sign-off run, then the project's own checks on its final database; the own checks alone |
+| `make perlite4-ci-flow`, `make perlite4-early`, `make bench-4` | the four-lane flow through placement with the flow, floorplan and chain checks and `signoff run --early`; the early run alone; the four-lane bench through signoff |
+| `make release-keys`, `make release-keys-selftest` | every stage key of releases 1.0 and 1.1 computed without running a stage and compared with `runs/release_keys.txt`; the comparison on a copy with a new SDC in `constraints/`, where it must fail |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
 | `make dft-selftest` | both simulations on damaged copies of the netlist, where each must fail |
 | `make reroute-check` | a detailed route of 8 opened nets (`REROUTE_NETS`) of a routed database (`REROUTE_DB`, the final one by default) with every standing net held; fails on a router marker, a held corner left too close, a lost or changed wire or the time bound (`REROUTE_SECONDS`) |
