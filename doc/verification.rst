@@ -267,7 +267,8 @@ at the next lower one, for every bit, and each side holds the better rule in tur
 
 The figures below are from ``signoff run signoff/perlite4.toml`` with ``--only design,bench,coverage,mutants``, ``--only
 mutants`` with ``--seed 2`` and ``--seed 3``, and ``--only gatesim``, on the sources that ``make perlite4-sources`` writes and
-the netlist that ``make perlite4-synth`` writes to ``build/flow4/1_synth.v``:
+the netlist that ``make perlite4-synth`` writes to ``build/flow4/1_synth.v``, and the final netlist's row from the whole
+sign-off run of run route_4a:
 
 ============================= ==========================================
 Item                          Result
@@ -279,7 +280,7 @@ mutants, default draw         28 of 30 and 18 of 20 caught
 mutants, ``--seed 2``         27 of 30 and 20 of 20 caught
 mutants, ``--seed 3``         28 of 30 and 19 of 20 caught
 gate level, synthesized       every run passes from three random starts and from all ones
-gate level, final netlist     fails, since ``build/flow4/6_final.odb`` does not exist before the part is routed
+gate level, final netlist     every run passes (run route_4a, in the whole sign-off run)
 ============================= ==========================================
 
 The default draw's survivors are of the kinds listed for release 1.0 above: lane 0's way 0 SRAM enable stuck at 1, at the

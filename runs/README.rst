@@ -424,6 +424,15 @@ typical-only views and are estimates.
      - not routed
      - not routed
      - 33,329
+   * - `route_4a <route_4a.rst>`_
+     - four-lane part, first full pass: clock tree, route, repair by 7 threshold swaps, clock trim, GDS and sign-off
+       (SIGNOFF FAIL: port skew, one routing marker, record)
+     - +25.6 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     - 0
+     - 1
+     - 78,182 cells, 10,717.4 um2
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

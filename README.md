@@ -5,7 +5,8 @@ packet parser, searches up to 32 wildcard subtables in each of three probe lanes
 best matching rule (hit, 15-bit rule ID, 16-bit priority) with the key's tag to the action stage. Tables are loaded and counters
 read over a 32-bit AXI4-Lite port. The block is one flat level in ASAP7 with an L-shaped outline and 15 SRAM macros, to be
 signed off at a 1,040 ps clock and then brought to 1,000 ps by a timing ECO on the routed database. Revision 1.1 adds a clear
-of the statistics counters, made as a functional ECO on release 1.0's routed database.
+of the statistics counters, made as a functional ECO on release 1.0's routed database. A four-lane part with 20 SRAMs is in
+its first full pass.
 
 ![routed layout of run route_9](runs/routed.png)
 
@@ -22,6 +23,63 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 | 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; signed off in full at commit e654b3b, once the LEF comparison held the frozen parts of the abstract (run release_1_1's hand-off folders) |
 
 A release is named by its commit, since a tag may not travel with the repository.
+
+## Four-lane part
+
+`perlite4` is a second part for pipelines with larger rule sets: revision 1.1's function, ports, clocks, modes and targets at
+four lanes, 2,048 rules in 20 SRAMs, on an outline of its own (331.1 x 254.3 um core box, notch 165.6 x 127.4 um), with
+`ID` reading `0x5041_0204`. Its RTL, bench, flow and outline are patches and settings in `perlite4/`, built in a tree of
+their own (`make perlite4-sources`, `build/perlite4/`, databases in `build/flow4/`); [doc/spec.rst](doc/spec.rst) gives its
+size, outline, floorplan, clock plan and budgets. Releases 1.0 and 1.1 are unchanged: `make release-keys` in CI shows every
+stage key of both equal to the committed values.
+
+State as built from commit 485489f (runs placed_4c and route_4a): a first full pass, not signed off. From RTL through placement the part meets its plan; the first
+route reached GDS and a sign-off run with three misses, which stand in `signoff/pending`. Closure, the timing ECO to
+1,000 ps, the hand-off and the release follow.
+
+| Target | Limit | First pass (1,040 ps) | Source |
+|---|---|---|---|
+| Bench at four lanes, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 11 runs pass; 100% lines and branches; 28 of 30, 18 of 20 | sign-off, route_4a |
+| Sustained rate | at most 2.0 cycles per key | 2.0 | sign-off, route_4a |
+| Placed slack, ideal clocks | at least +80 ps | +90.0 ps | placed_4c |
+| Starting utilization | 52% within one point | 52.3% | placed_4c |
+| Setup, both modes, every corner | slack at least 0 | +25.6 ps | sign-off, route_4a |
+| Hold | slack at least 0 | +0.5 ps | sign-off, route_4a |
+| Port-register skew | at most 52 ps | 60.0 ps at the slow corner (1 of 1,656 registers) | sign-off, route_4a (open) |
+| Routing rules | none broken | 1 M4 spacing marker | sign-off, route_4a (open) |
+| DRC, LVS, equivalence, gate level | pass | pass | sign-off, route_4a |
+| Static IR drop | at most 3% per rail | 1.21% VDD, 1.22% VSS (estimates) | sign-off, route_4a |
+| SLVT share | at most 35% | 0.1% | sign-off, route_4a |
+| Cells | at most 96,000 | 78,182 placed (73,737 synthesized) | sign-off, route_4a |
+| Power | reported | 119.7 mW on the workload (estimate) | sign-off, route_4a |
+
+Closed for the part: the four-lane RTL (two changes at the cause of short placed paths, run placed_4a, which keep every port
+cycle for cycle), bench, model and cases, with coverage and mutants in CI; the outline from the first synthesis; the
+floorplan and chain check, the flow through placement and `signoff run --early` in CI; placed slack of +90.0 ps; a first
+full pass to GDS and sign-off, with its record, in [runs/route_4a.rst](runs/route_4a.rst).
+
+Open for the part:
+
+- Port-register skew at the slow corner is 60.0 ps against 52 ps: the sorted lists' gated-clock leaves run 60 ps ahead
+  of the registers' mean, and the clock trim has no slower threshold left on them (`signoff/pending`).
+- One M4 spacing marker stays after the detailed route, between a lane 2 descriptor net and lane 3's descriptor macro,
+  where the two descriptor macros stand side by side (`signoff/pending`).
+- The cell report fails its own consistency check on one delay cell at the `rst_n` port that the setup repair resized
+  (`signoff/pending`).
+- Setup is led by the reset's paths (+25.6 ps at the slow corner): every reset register counts as a port register, and the
+  `rst_n` tree carries a delay cell from hold repair at its port.
+- Hold is +0.5 ps at the fast corner, with no margin.
+- The settings file's comment on the repair margin names run placed_4a where placed_4b is meant, and says that the margin
+  holds from placement on, while the repair after routing keeps none; the file enters every stage key of the part, so the
+  comments are left until its next rebuild.
+- Mutant survivors of the default draw (28 of 30 and 18 of 20 caught) are reasoned equivalent, not proved; two further
+  draws leave two faults that only shift timing by a cycle, which the bench cannot see ([doc/verification.rst](doc/verification.rst)).
+- CI with the part's bench and flow took 22 min at 4 threads beside a detailed route, over its 20-minute aim.
+- The hand-off views, the timing ECO at 1,000 ps and the release are not made yet.
+
+To build it: `make perlite4-place THREADS=8` (about 10 minutes), `make perlite4-gds THREADS=8` (clock tree to GDS, about 75
+minutes, 33 GB at the detailed route), then `make perlite4-signoff` (the command's run, about 30 minutes, then the own
+checks).
 
 ## Revision 1.1
 
