@@ -79,6 +79,43 @@ Sign-off
        at 149.922 47.928 um
   error run: runs/signoff.csv has no row for perlite4: run once with --record, and commit it
 
+Each check's verdict::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 25 s
+  PASS  structure    7 of 7 items passed, 27 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  coverage     3 of 3 items passed, 73 s
+  PASS  bench        15 of 15 items passed, 73 s
+  PASS  design       14 of 14 items passed, 85 s
+  PASS  crossings    2 of 2 items passed, 102 s
+  PASS  equiv        6 of 6 items passed, 113 s
+  PASS  placement    4 of 4 items passed, 196 s
+  PASS  lvs          7 of 7 items passed, 330 s
+  PASS  parasitics   3 of 3 items passed, 482 s
+  PASS  electrical   13 of 13 items passed, 483 s
+  PASS  slack        36 of 36 items passed, 484 s
+  PASS  corners      11 of 11 items passed, 484 s
+  PASS  power        4 of 4 items passed, 488 s
+  PASS  gatesim      22 of 22 items passed, 494 s
+  PASS  rtl          7 of 7 items passed, 506 s
+  PASS  grid         7 of 7 items passed, 608 s
+  PASS  exceptions   3 of 3 items passed, 953 s
+  PASS  constrained  19 of 19 items passed, 953 s
+  FAIL  clocks       15 of 16 items passed, 953 s
+  PASS  sdc          21 of 21 items passed, 953 s
+  PASS  macros       15 of 15 items passed, 986 s
+  PASS  ir           2 of 2 items passed, 1219 s
+  PASS  mutants      2 of 2 items passed, 1279 s
+  PASS  drc          3 of 3 items passed, 1299 s
+  FAIL  routing      5 of 6 items passed, 1752 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  ERROR record       0 of 1 items passed, 0 s
+
 Timing passed in both modes at every corner (36 items): setup +25.6 ps at the slow corner (``rst_n`` to
 ``u_result_egress.fill[1]``), key outputs +44.9 ps (``rst_n`` to ``key_ready``), hold +0.5 ps at the fast corner
 (``u_axi_front.write_data[24]`` to ``u_csr.rule_stage[2].value[24]``) and +2.8 ps at the slow corner on a scan input. The
