@@ -129,8 +129,11 @@ coverage and mutants (5 set aside by rule, 4 survivors) passed.
 
 The port-skew miss comes from the sorted lists' gated clocks: their leaves sit 60 ps ahead of the registers' mean at the
 slow corner, and their leaf buffers are already RVT. The M4 spacing marker is the one violation that the detailed route
-left, between a lane 2 descriptor net and lane 3's descriptor macro where the two macros stand side by side. The record
-row was written by a second run with ``--record`` (below). Each miss is in ``signoff/pending``.
+left, between a lane 2 descriptor net and lane 3's descriptor macro where the two macros stand side by side. A second
+whole run with ``--record`` on the same build wrote the part's row to ``runs/signoff.csv`` (13 figures, each equal to the
+first run's) and gave 26 passed with routing and clocks failed, record not applicable in that run. Both runs started
+before the misses were written to ``signoff/pending``, so each ended FAIL and not OPEN; the record check was not run again
+against the committed row.
 
 Clock tree (``make perlite4-own-checks``, final database)::
 
