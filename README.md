@@ -76,8 +76,8 @@ Open for the part:
   comments are left until its next rebuild.
 - Mutant survivors of the default draw (28 of 30 and 18 of 20 caught) are reasoned equivalent, not proved; two further
   draws leave two faults that only shift timing by a cycle, which the bench cannot see ([doc/verification.rst](doc/verification.rst)).
-- CI with the part's bench and flow took 20 min 13 s at 4 threads beside a sign-off run (a clean clone of commit 5f5e074,
-  empty HOME), at its 20-minute aim with no margin; an earlier run beside a detailed route took 22 min.
+- CI with the part's bench and flow takes about 21 minutes, just over its 20-minute aim: 20 min 50 s at 8 threads on an
+  idle machine (a clean clone of commit 6afea62, empty HOME), 20 min 13 s at 4 threads beside a sign-off run (5f5e074).
 - The hand-off views, the timing ECO at 1,000 ps and the release are not made yet.
 
 To build it: `make perlite4-place THREADS=8` (about 10 minutes), `make perlite4-gds THREADS=8` (clock tree to GDS, about 75
