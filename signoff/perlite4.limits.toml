@@ -65,3 +65,9 @@ fakeram7_64x256 = 2.0
 [[goal]]
 figure = "bench_cycles_per_key"
 max = 2.0
+
+# outline, fixed at the four-lane RTL freeze: a 333.288 x 256.500 um die box with its north-east quarter notched out
+[[goal]]
+figure = "die_area_um2"
+min = 85488
+max = 85489
