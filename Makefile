@@ -21,7 +21,7 @@ export FLOW_HOME
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report rc-calibration reroute-check signoff signoff-1.0 ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report rc-calibration reroute-check signoff signoff-1.0 signoff-1.1 ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
 all: place
 
 # stage keys
@@ -523,7 +523,7 @@ SIGNOFF11_OUT := build/signoff/perlite11
 SIGNOFF11_ECO_OUT := build/signoff/perlite11_eco
 FINAL11 := $(FLOW11)/6_final
 ECO_FINAL11 := $(FLOW11)/7_eco
-signoff: $(FINAL11).gds $(ECO_FINAL11).gds $(REV11_FLOW)/1_synth.v
+signoff-1.1: $(FINAL11).gds $(ECO_FINAL11).gds $(REV11_FLOW)/1_synth.v
 	@mkdir -p $(FLOW11)/logs
 	@failed=""; \
 	$(MAKE) rev1_1-sources; \
@@ -548,6 +548,35 @@ signoff: $(FINAL11).gds $(ECO_FINAL11).gds $(REV11_FLOW)/1_synth.v
 	$(MAKE) slvt SLVT_DB=$(ECO_FINAL11).odb || failed="$$failed eco-slvt"; \
 	PLACED_DB=$(ECO_FINAL11).odb openroad -no_init -threads $(REPORT_THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW11)/logs/check_floorplan_eco.log || failed="$$failed eco-check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "signoff-1.1: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1.1: every check passed"
+
+# release 2.0, the four-lane part: both revisions, their hand-off views and the checks on them,
+# then the command's whole run on the base and after it on the ECO, and the project's own
+# checks on both final databases
+# The two runs never overlap, since each takes 25 to 31 GB of the machine's 48. The builds stop
+# the target when one fails; after them every check runs even when an earlier one fails, and
+# the target fails if any did.
+P4_SIGNOFF_ECO_OUT := build/signoff/perlite4_eco
+P4_HANDOFF_CHECKS := perlite4-handoff perlite4-eco-handoff perlite4-check-names perlite4-check-lef \
+  perlite4-handoff-ports perlite4-eco-handoff-ports
+signoff: perlite4-sources
+	$(P4_MAKE) gds
+	$(P4_MAKE) eco-gds
+	@failed=""; \
+	for target in $(P4_HANDOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	signoff run signoff/perlite4.toml -j $(SIGNOFF_JOBS) --out $(P4_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(P4_LOGS)/signoff.log 2>&1 \
+	  || failed="$$failed signoff"; \
+	tail -n 3 $(P4_LOGS)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(P4_LOGS)/signoff.log || failed="$$failed signoff-verdict"; \
+	signoff run signoff/perlite4_eco.toml -j $(SIGNOFF_JOBS) --out $(P4_SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) \
+	  > $(P4_LOGS)/signoff_eco.log 2>&1 || failed="$$failed signoff-eco"; \
+	tail -n 3 $(P4_LOGS)/signoff_eco.log; \
+	grep -q '^SIGNOFF PASS' $(P4_LOGS)/signoff_eco.log || failed="$$failed signoff-eco-verdict"; \
+	$(MAKE) --no-print-directory perlite4-own-checks || failed="$$failed perlite4-own-checks"; \
+	$(MAKE) --no-print-directory perlite4-eco-own-checks || failed="$$failed perlite4-eco-own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 

@@ -1,4 +1,4 @@
-set input_db 3_3_placed
+set input_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "3_3_placed"}]
 source flow/load.tcl
 
 set block [ord::get_db_block]
@@ -97,8 +97,16 @@ foreach inst [$block getInsts] {
 if {$unconnected > 0} {
   lappend failures "$unconnected supply pins are on no net"
 }
+
+# Before detailed placement the cells sit off the rows and reach no rail, so on a global
+# placement (GLOBAL_PLACEMENT=1) only the grid, the macros and the fixed cells are held to it.
+set grid_options {}
+if {[info exists ::env(GLOBAL_PLACEMENT)] && $::env(GLOBAL_PLACEMENT)} {
+  set grid_options -floorplanning
+  puts "flow check: $input_db is a global placement, its cells' rail contacts are not judged"
+}
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
     lappend failures "$net: $message"
   }
 }

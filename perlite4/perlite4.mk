@@ -8,18 +8,21 @@ P4_FLOW := $(ROOT)/build/flow4
 P4_PARTS := Makefile design.json flow scripts constraints eco signoff rtl tb perlite4
 P4_MAKE := $(MAKE) --no-print-directory -C $(P4_TREE) -f Makefile FLOW_DIR=$(P4_FLOW) THREADS=$(THREADS)
 
-.PHONY: perlite4-sources perlite4-synth perlite4-place perlite4-route perlite4-gds perlite4-ci-flow \
+.PHONY: perlite4-sources perlite4-synth perlite4-place perlite4-route perlite4-gds perlite4-eco-gds perlite4-ci-flow \
   perlite4-check-floorplan perlite4-early perlite4-image perlite4-routed-image bench-4
 
 # The tree is written again on every call and compared by content, so that stage keys in
-# build/flow4 move only when a file's content does.
+# build/flow4 move only when a file's content does. The patches apply in this order, the
+# hand-off and ECO patches where they exist.
+P4_PATCHES := perlite4/rtl.patch perlite4/bench.patch perlite4/flow.patch \
+  $(wildcard perlite4/handoff.patch) $(wildcard perlite4/eco.patch)
+
 perlite4-sources:
 	rm -rf $(P4_TREE).new
 	mkdir -p $(P4_TREE).new
 	cp -r $(P4_PARTS) $(P4_TREE).new/
 	for patch in $(REV11_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(P4_TREE).new < $$patch; done
-	for patch in perlite4/rtl.patch perlite4/bench.patch perlite4/flow.patch; do \
-	  patch -p1 --quiet --no-backup-if-mismatch -d $(P4_TREE).new < $$patch; done
+	for patch in $(P4_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(P4_TREE).new < $$patch; done
 	mv $(P4_TREE).new/rtl/perlite.v $(P4_TREE).new/rtl/perlite4.v
 	cat perlite4/settings.tcl >> $(P4_TREE).new/flow/settings.tcl
 	sed 's|build/perlite4/||' perlite4/design.json > $(P4_TREE).new/design.json
@@ -39,6 +42,10 @@ perlite4-route: perlite4-sources
 perlite4-gds: perlite4-sources
 	$(P4_MAKE) gds
 
+# the timing ECO to 1,000 ps on the routed base, and its GDS
+perlite4-eco-gds: perlite4-sources
+	$(P4_MAKE) eco-gds
+
 perlite4-check-floorplan: perlite4-sources
 	$(P4_MAKE) check-floorplan
 
@@ -50,14 +57,21 @@ perlite4-routed-image: perlite4-sources
 	$(P4_MAKE) routed-image
 	cp $(P4_TREE)/runs/routed.png runs/perlite4_routed.png
 
+# CI takes the flow to the scan stitch after global placement, whose chains are whole, and
+# runs the flow check, the floorplan and chain check and the early run of the command there.
+# Its cells are not legalized yet, so the checks leave the cells' rail contacts and the macro
+# halos to the databases of the full build.
+P4_STITCHED := 3_1b_scan_stitch
+P4_EARLY_DB ?= $(P4_FLOW)/$(P4_STITCHED).odb
+
 perlite4-early:
-	signoff run signoff/perlite4.toml --early $(P4_FLOW)/3_3_placed.odb --out build/signoff-early4
+	signoff run signoff/perlite4.toml -j $(THREADS) --early $(P4_EARLY_DB) --out build/signoff-early4
 
 perlite4-ci-flow: perlite4-sources
-	$(P4_MAKE) place
-	cd $(P4_TREE) && FLOW_DIR=$(P4_FLOW) openroad -no_init -threads $(REPORT_THREADS) -exit flow/check.tcl 2>&1 \
-	  | tee $(P4_FLOW)/logs/check.log
-	$(P4_MAKE) check-floorplan
+	$(P4_MAKE) scan_stitch
+	cd $(P4_TREE) && CHECK_DB=$(P4_STITCHED) GLOBAL_PLACEMENT=1 FLOW_DIR=$(P4_FLOW) openroad -no_init -threads $(REPORT_THREADS) \
+	  -exit flow/check.tcl 2>&1 | tee $(P4_FLOW)/logs/check.log
+	PLACED_DB=$(P4_FLOW)/$(P4_STITCHED).odb GLOBAL_PLACEMENT=1 $(P4_MAKE) check-floorplan
 	$(MAKE) perlite4-early
 
 bench-4: perlite4-sources
@@ -71,7 +85,7 @@ perlite4-do-%: perlite4-sources
 # One heavy run at a time: the command's run alone, after the flow has finished.
 P4_SIGNOFF_OUT := build/signoff/perlite4
 P4_LOGS := $(P4_FLOW)/logs
-.PHONY: perlite4-signoff perlite4-own-checks
+.PHONY: perlite4-signoff perlite4-own-checks perlite4-eco-own-checks
 perlite4-signoff: perlite4-gds
 	@failed=""; \
 	signoff run signoff/perlite4.toml -j $(SIGNOFF_JOBS) --out $(P4_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(P4_LOGS)/signoff.log 2>&1 \
@@ -96,3 +110,18 @@ perlite4-own-checks: perlite4-sources
 	  -exit scripts/check_floorplan.tcl 2>&1 | tee $(P4_LOGS)/check_floorplan_final.log || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "perlite4-own-checks: failed:$$failed"; exit 1; fi; \
 	echo "perlite4-own-checks: every check passed"
+
+# the project's own checks on the ECO's final database
+perlite4-eco-own-checks: perlite4-sources
+	@failed=""; \
+	$(P4_MAKE) scan-sim SCAN_DB=$(P4_FLOW)/7_eco.odb SCAN_CHAINS=$(P4_FLOW)/scan_chains.txt DFT_DIR=$(ROOT)/build/dft/perlite4_eco \
+	  || failed="$$failed eco-scan-sim"; \
+	$(P4_MAKE) reset-sim RESET_NETLIST=$(P4_FLOW)/7_eco.odb DFT_DIR=$(ROOT)/build/dft/perlite4_eco || failed="$$failed eco-reset-sim"; \
+	$(P4_MAKE) slvt SLVT_DB=$(P4_FLOW)/7_eco.odb || failed="$$failed eco-slvt"; \
+	cd $(P4_TREE) && PLACED_DB=$(P4_FLOW)/7_eco.odb FLOW_DIR=$(P4_FLOW) openroad -no_init -threads $(REPORT_THREADS) \
+	  -exit scripts/check_floorplan.tcl 2>&1 | tee $(P4_LOGS)/check_floorplan_eco.log || failed="$$failed eco-check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "perlite4-eco-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "perlite4-eco-own-checks: every check passed"
+
+# hand-off views of both revisions and their checks
+-include perlite4/handoff.mk

@@ -142,15 +142,21 @@ foreach inst $macros {
 }
 
 # no cell inside a macro's halo
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  set cell [$inst getBBox]
-  foreach macro $macros {
-    set b [$macro getBBox]
-    if {[$cell xMax] > [$b xMin] - $halo_dbu && [$cell xMin] < [$b xMax] + $halo_dbu && [$cell yMax] > [$b yMin] - $halo_dbu && [$cell yMin] < [$b yMax] + $halo_dbu} {
-      fail "[$inst getName] lies in the halo of [$macro getName]"
+# Global placement leaves cells in the halos and the legalizer moves them out, so a global
+# placement (GLOBAL_PLACEMENT=1) is not held to this rule.
+if {[info exists ::env(GLOBAL_PLACEMENT)] && $::env(GLOBAL_PLACEMENT)} {
+  puts "check_floorplan: a global placement, the macro halos are not judged"
+} else {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach macro $macros {
+      set b [$macro getBBox]
+      if {[$cell xMax] > [$b xMin] - $halo_dbu && [$cell xMin] < [$b xMax] + $halo_dbu && [$cell yMax] > [$b yMin] - $halo_dbu && [$cell yMin] < [$b yMax] + $halo_dbu} {
+        fail "[$inst getName] lies in the halo of [$macro getName]"
+      }
     }
   }
 }
