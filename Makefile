@@ -463,7 +463,7 @@ model-check:
 	python3 model/gen_cases.py --out build/model-cases
 	python3 model/gen_cases.py --revision 1.1 --out build/model-cases/rev1_1
 	python3 model/gen_cases.py --revision 1.1 --lanes 4 --out build/model-cases/perlite4
-	diff -r -x README.rst -x lef build/model-cases tests/cases
+	diff -r -x README.rst -x lef -x handoff_names build/model-cases tests/cases
 
 bench:
 	signoff run signoff/perlite.toml --only design,bench --out build/signoff-bench
@@ -472,7 +472,7 @@ bench-1.1: rev1_1-sources
 	signoff run signoff/perlite11.toml --only design,bench --out build/signoff-bench11
 
 # continuous integration
-ci: model-check lef-compare-selftest release-keys release-keys-selftest
+ci: model-check lef-compare-selftest release-keys release-keys-selftest perlite4-check-names-selftest
 	signoff run signoff/perlite.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) rev1_1-sources
 	signoff run signoff/perlite11.toml --only design,bench,coverage,mutants --out build/signoff-ci11
