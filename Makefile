@@ -21,7 +21,7 @@ export FLOW_HOME
 export FLOW_DIR
 export THREADS
 
-.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report rc-calibration reroute-check signoff signoff-1.0 signoff-1.1 ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route gds eco-gds handoff eco-handoff routed-image clock-report cell-report final-clock-report rc-calibration reroute-check cell-report-selftest signoff signoff-1.0 signoff-1.1 ci-flow check-floorplan early image model model-check bench ci clean-flow FORCE
 all: place
 
 # stage keys
@@ -582,6 +582,13 @@ signoff: perlite4-sources
 
 cell-report:
 	openroad -no_init -threads $(REPORT_THREADS) -exit scripts/cell_report.tcl 2>&1 | tee $(LOGS)/cell_report.log
+
+# the cell report on a copy of the final database with one delay cell of an unknown master,
+# where it must fail on its kinds, and on the database itself, where it must pass
+cell-report-selftest:
+	@mkdir -p $(LOGS)
+	REPORT_THREADS=$(REPORT_THREADS) openroad -no_init -threads 1 -exit scripts/cell_report_selftest.tcl 2>&1 \
+	  | tee $(LOGS)/cell_report_selftest.log
 
 final-clock-report:
 	CLOCK_DB=6_final openroad -no_init -threads $(REPORT_THREADS) -exit scripts/clock_report.tcl 2>&1 \

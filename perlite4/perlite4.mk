@@ -105,6 +105,7 @@ perlite4-own-checks: perlite4-sources
 	  || failed="$$failed dft-selftest"; \
 	$(P4_MAKE) slvt SLVT_DB=$(P4_FLOW)/6_final.odb || failed="$$failed slvt"; \
 	$(P4_MAKE) cell-report || failed="$$failed cell-report"; \
+	$(P4_MAKE) cell-report-selftest || failed="$$failed cell-report-selftest"; \
 	$(P4_MAKE) final-clock-report || failed="$$failed final-clock-report"; \
 	cd $(P4_TREE) && PLACED_DB=$(P4_FLOW)/6_final.odb FLOW_DIR=$(P4_FLOW) openroad -no_init -threads $(REPORT_THREADS) \
 	  -exit scripts/check_floorplan.tcl 2>&1 | tee $(P4_LOGS)/check_floorplan_final.log || failed="$$failed check-floorplan"; \

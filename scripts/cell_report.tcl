@@ -239,10 +239,83 @@ foreach clock [all_clocks] {
 }
 
 # kinds
-# hold buffers are told apart by name. repair_timing -hold names its buffers hold<n>, and the
-# flow lets it use RVT cells only, so a cell of that name must be an RVT buffer. Every other
-# buffer outside the clock trees was put in by design or timing repair, port buffers included.
+# A kind comes from what a cell does, not from its name. The clock trace gives the clock cells.
+# Elsewhere the Liberty view decides: a clock-to-output arc makes a flop, a tie cell drives a
+# constant, a buffer (the HB delay cells among them) passes its input on, and any other function
+# is logic. A buffer that a timing tool put in (source TIMING, which the netlist's cells and those
+# of the flow's own scripts lack) is a hold buffer when its master is one that the flow's hold
+# repairs take, an HB delay cell or BUFx2 at RVT, unless it is a port's own buffer. A repair
+# buffer of that size that a hold repair slowed to RVT is therefore counted with them. Every other
+# buffer serves drive and is a repair buffer.
+set hold_masters {HB*xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+proc hold_master {master} {
+  foreach pattern $::hold_masters {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc signal_net {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# port buffers
+# An output pin's driver is the port's own buffer. At an input pin, hold repair puts its delays
+# between the pin and the port's own buffer, and at times after it, so the port's buffer is taken
+# as the last buffer in series from the pin that is not a delay cell.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [buffer [[[$driver getInst] getMaster] getName]]} {
+      dict set port_buffers [[$driver getInst] getName] 1
+    }
+    continue
+  }
+  set last ""
+  for {set step 0} {$step < 1000 && $net ne "NULL"} {incr step} {
+    set loads [input_loads $net]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[dict exists $clock_cells [$inst getName]] || [[$inst getMaster] isBlock] ||
+        ![buffer [[$inst getMaster] getName]]} {
+      break
+    }
+    if {![string match HB* [[$inst getMaster] getName]]} {
+      set last [$inst getName]
+    }
+    set net [signal_net $inst 1]
+  }
+  if {$last ne ""} {
+    dict set port_buffers $last 1
+  }
+}
+
 set cell_kind {}
+set inserted 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -251,24 +324,58 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set master_name [$master getName]
+  if {[$inst getSourceType] eq "TIMING"} {
+    incr inserted
+  }
   if {[dict exists $clock_cells $name]} {
     set kind [dict get $clock_cells $name]
-  } elseif {[regexp {^hold\d+$} $name]} {
-    if {![buffer $master_name] || ![string match *_R $master_name]} {
-      fail "$name is named as a hold buffer but is a $master_name"
-      continue
-    }
-    set kind "hold buffer"
+  } elseif {$type ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    fail "$name is a $master_name of class $type, which the report cannot place"
+    continue
+  } elseif {[sta::find_liberty_cell $master_name] eq "NULL"} {
+    fail "$name is a $master_name, which has no Liberty view, so its kind is unknown"
+    continue
+  } elseif {$type in {CORE_TIEHIGH CORE_TIELOW}} {
+    set kind tie
   } elseif {[sequential $master_name]} {
     set kind flop
   } elseif {[buffer $master_name]} {
     set kind "repair buffer"
+    if {[$inst getSourceType] eq "TIMING" && ![dict exists $port_buffers $name] && [hold_master $master_name]} {
+      set kind "hold buffer"
+    }
   } else {
     set kind logic
   }
   dict set cell_kind $name $kind
   set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
   dict set instance_area $name $area
+}
+if {$inserted == 0} {
+  fail "no cell has source TIMING, so the buffers that the timing tools put in cannot be told"
+}
+
+# resized delay cells
+# A setup repair can size up a delay cell in a chain of them (hold18878 at rst_n in route_4a), so
+# a buffer driven by a hold buffer whose one load is a hold buffer is taken as part of the chain.
+foreach name [dict keys $cell_kind] {
+  set inst [$block findInst $name]
+  if {[dict get $cell_kind $name] ne "repair buffer" || [$inst getSourceType] ne "TIMING" ||
+      [dict exists $port_buffers $name]} {
+    continue
+  }
+  set input [signal_net $inst 0]
+  set output [signal_net $inst 1]
+  if {$input eq "NULL" || [$input getFirstOutput] eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] ||
+      [llength [input_loads $output]] != 1} {
+    continue
+  }
+  set driver [[[$input getFirstOutput] getInst] getName]
+  set load [[[lindex [input_loads $output] 0] getInst] getName]
+  if {[dict exists $cell_kind $driver] && [dict get $cell_kind $driver] eq "hold buffer" &&
+      [dict exists $cell_kind $load] && [dict get $cell_kind $load] eq "hold buffer"} {
+    dict set cell_kind $name "hold buffer"
+  }
 }
 
 # hold buffer classes
@@ -493,7 +600,7 @@ proc add {table key column area} {
   set old [expr {[dict exists $rows($key) area] ? [dict get $rows($key) area] : 0.0}]
   dict set rows($key) area [expr {$old + $area}]
 }
-set kind_order {flop logic "repair buffer" "hold buffer" "clock root chain" "clock buffer" "clock gate" "clock dummy load"}
+set kind_order {flop logic tie "repair buffer" "hold buffer" "clock root chain" "clock buffer" "clock gate" "clock dummy load"}
 dict for {name kind} $cell_kind {
   if {$kind ni $kind_order} {
     fail "$name is of kind $kind, which the report does not list"
@@ -525,7 +632,7 @@ dict for {name kind} $cell_kind {
     incr other_rvt
   }
 }
-puts "RVT buffers outside the clock trees and not named as hold buffers: $other_rvt"
+puts "RVT buffers outside the clock trees that are not hold buffers: $other_rvt"
 if {$total_cells != $logic} {
   fail "kinds hold $total_cells cells, the threshold count $logic"
 }
