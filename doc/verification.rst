@@ -230,14 +230,15 @@ Four-lane part
 
 The four-lane part runs revision 1.1's bench and model at four lanes. ``make perlite4-sources`` writes the bench to
 ``build/perlite4/tb/`` with ``eco/rev1_1_bench.patch`` and then ``perlite4/bench.patch``, which sets the bench's lane count to
-four, instantiates ``perlite4`` and reads ``tests/cases/perlite4/``. ``python3 model/gen_cases.py --revision 1.1 --lanes 4``
+four, instantiates ``perlite4``, reads ``tests/cases/perlite4/`` and adds the operation that times a stream of keys
+(below). ``python3 model/gen_cases.py --revision 1.1 --lanes 4``
 writes those cases through the model at four lanes, and ``make model-check`` compares them with the committed ones. The runs
 are revision 1.1's eleven, in which ``ID`` reads ``0x5041_0204``.
 
 Every run builds its tables for the lane count it is given. At four lanes the ``basic`` run keeps its lane without
 subtables. The ``axi`` run, which addresses a lane that the three-lane part lacks, reads lane 3's counters and those past the
 last lane (DECERR), writes rules into every other lane at the way and bucket of a live entry, and lists a descriptor in lane 3
-alone for 40 keys. Four runs end with parts that only the four-lane cases hold, so that the three-lane cases stay as released.
+alone for 40 keys. Five runs end with parts that only the four-lane cases hold, so that the three-lane cases stay as released.
 Where a part compares two results, each pair of rules differs in one bit of ``{prio, rule ID}`` or wins at one bit and loses
 at the next lower one, for every bit, and each side holds the better rule in turn.
 
@@ -264,39 +265,79 @@ at the next lower one, for every bit, and each side holds the better rule in tur
      - 2,048 keys that miss after one probe per listed subtable, bringing ``PROBES0`` to 65,535 and ``PROBES1`` to 65,536,
        then a clear with lane 0 at 65,535
      - ``PROBESn`` exactly, before and after the clear
+   * - ``skew``
+     - four timed streams of 300 to 400 keys offered back to back from an idle block, with lists of 5, 1, 15 and 3,
+       of 5, 2, 3 and 1, of 7, 2, 13 and 1, and of 6, 1, 11 and 2 subtables in lanes 0 to 3. A key misses or matches
+       in up to three subtables, so that its probe counts differ between lanes, the lanes contend and contexts retire
+       with probes in flight
+     - the edge of every acceptance and of every result, counted from the acceptance of the stream's first key
 
-The figures below are from ``signoff run signoff/perlite4.toml`` with ``--only design,bench,coverage,mutants``, ``--only
-mutants`` with ``--seed 2`` and ``--seed 3``, and ``--only gatesim``, on the sources that ``make perlite4-sources`` writes and
-the netlist that ``make perlite4-synth`` writes to ``build/flow4/1_synth.v``, and the final netlist's row from the whole
-sign-off run of run route_4a:
+The expected cycles of a timed stream come from ``stream_timing`` in ``model/gen_cases.py``, a cycle model of the
+scheduling rules in spec.rst. It takes the contexts, the two-entry ingress buffer of interface.rst, eligibility, issue and
+retirement oldest first, and the pipeline stages, in which a probe issued in cycle ``t`` is merged at the end of cycle
+``t + 6`` and makes its stop decision at the end of cycle ``t + 7``. The flags registered in a cycle take the completed
+counts and best match that the cycle starts with and the probes still in flight after its stop decisions, and the wants
+flag counts the cycle's grant. A key waiting in the buffer is allocated in the cycle after it is accepted, a retired
+context is free from the cycle after the stop decision of its last probe, and ``key_ready`` is low in a cycle that starts
+with both buffer entries in use. These timings follow from the latency table of spec.rst, which the model reproduces for
+zero to four probes. The probe results of each key come from the reference model's tables.
+
+Two points are left open by the specification, and the model takes both readings of each. One is whether the settle
+flag registered in a cycle counts a probe issued in that same cycle, which matters when the probe was issued on a wants
+flag that a result merged in the cycle before has just cleared. The other is how many waiting keys are allocated in one
+cycle. A stream whose cycles differ between the readings is drawn again. The RTL takes the reading in which such a
+probe is left out of the settle flag. On a trial stream that was not kept, the model's other reading put one result a
+cycle later than the RTL, and with that reading the RTL gave the model's cycles on all 3,600 keys of the trial.
+
+The bench's operation ``18`` records a key's expected acceptance and result edges, and its first flag marks the
+stream's first key, which must meet an idle block with the result port always ready. The bench checks each edge as it
+comes, and fails at the end of the run if any timed acceptance or result was not seen.
+
+The figures below are from ``signoff run signoff/perlite4.toml`` with ``--only design,bench,coverage,mutants``, and with
+``--only mutants`` and ``--seed 2`` and ``--seed 3``, each with its own ``--out``, on the sources that ``make
+perlite4-sources`` writes with the timed streams in place. The gate-level rows are from ``--only gatesim`` on the netlist
+that ``make perlite4-synth`` writes to ``build/flow4/1_synth.v`` and from the whole sign-off run of run route_4a, both on
+the cases before the timed streams, and were not repeated:
 
 ============================= ==========================================
 Item                          Result
 ============================= ==========================================
-bench                         all eleven runs pass, 13 to 15 s of simulation together
+bench                         all eleven runs pass, 14.2 s of simulation together
+timed streams                 1,500 keys, 3,000 acceptances and results on their edges
 ``cycles_per_key``            2.000 (goal 2.0)
 coverage                      100% of lines (436) and branches (149)
 mutants, default draw         28 of 30 and 18 of 20 caught
-mutants, ``--seed 2``         27 of 30 and 20 of 20 caught
-mutants, ``--seed 3``         28 of 30 and 19 of 20 caught
+mutants, ``--seed 2``         28 of 30 and 20 of 20 caught
+mutants, ``--seed 3``         29 of 30 and 19 of 20 caught
 gate level, synthesized       every run passes from three random starts and from all ones
 gate level, final netlist     every run passes (run route_4a, in the whole sign-off run)
 ============================= ==========================================
 
+The runs took 3 min 19 s (design, bench, coverage and mutants), 3 min 0 s (``--seed 2``) and 4 min 1 s (``--seed 3``).
 The default draw's survivors are of the kinds listed for release 1.0 above: lane 0's way 0 SRAM enable stuck at 1, at the
 macro pin and on its wire (which one run set aside and another counted a survivor), bit 4 of the subtable written into slot
 25 of lane 2's list, and the bucket of a rule write reloaded every cycle.
 
-On the cases before these parts, the second and third draws left five survivors each among all modules. Five of them
-were comparator faults: lane 3's way comparator, a
-node of lane 3's list comparator, two nodes of the comparator between lane results, and a node of the comparator between a
-returning result and a context's best match. The parts of the ``basic``, ``backpressure`` and ``ranking`` runs above were
-written for them, and each of the five now fails its run. The others are a descriptor SRAM enable stuck at 1 (reads that no
-probe uses), the AXI side's copy of the core reset hold flag stuck at 1 (above), and two faults that only shift a probe or
-the freeing of a context by one cycle. One makes lane 0 of context 7 count a probe in flight for a cycle after its stop
-decision. The other makes lane 2 of context 4 take an odd list length as one shorter when it sets the want flag after a
-grant. The bench times only keys that need the same number of probes in every lane, and it does not check the cycle at which
-``key_ready`` rises after a context is freed, so neither is seen.
+On the cases before the comparator parts, the second and third draws left five survivors each among all modules. Five of
+them were comparator faults: lane 3's way comparator, a node of lane 3's list comparator, two nodes of the comparator
+between lane results, and a node of the comparator between a returning result and a context's best match. The parts of
+the ``basic``, ``backpressure`` and ``ranking`` runs above were written for them, and each of the five now fails its run.
+
+Two further survivors of those draws only shifted a probe or the freeing of a context by one cycle, and the timed streams
+of the ``skew`` run were written for them. Mutant 0 of the second draw holds bit 0 of lane 0's in-flight count in
+context 7 at 0 where the count is compared with 1, so that a probe counts as in flight for a cycle after its stop
+decision. It frees context 7 a cycle late after a retirement with a lane 0 probe still in flight, and the next key is
+then accepted a cycle late (``key_ready`` rises late). Mutant 0 of the third draw holds bit 0 of lane 2's list length at
+0 in the test that sets context 4's wants flag after a grant, so that an odd length is taken as one shorter. When the
+second to last probe of the list is granted with no other probe of the context in flight in that lane, the last probe
+is then issued a cycle late. Both now fail the ``skew`` run on acceptance and result edges, and both draws report them
+caught. Before the streams, the second draw caught 27 of 30 and 20 of 20 and the third 28 of 30 and 18 of 20 (``--only
+mutants`` with each seed on the same sources).
+
+The second draw's survivors are now a descriptor SRAM enable stuck at 1 (reads that no probe uses) and the AXI side's copy
+of the core reset hold flag stuck at 1 (above). The third draw's are the same kinds, in lane 3's descriptor SRAM and in
+control logic. Its lane 2 way 1 SRAM enable stuck at 1 was counted a survivor in the run before the streams and set aside
+by rule in the run after them, so its control figure rises by that mutant and not by the streams.
 
 The four-lane RTL steps each counter in two 16-bit halves. Three faults made by hand in a copy of its ``csr.v`` fail the
 ``clear`` run: a high half that never steps, one that steps an event early, and a clear that leaves the carry flag set. Only

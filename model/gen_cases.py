@@ -15,9 +15,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from perlite_model import (  # noqa: E402
     ADDRESS_COMMAND, ADDRESS_ID, ADDRESS_KEYS, ADDRESS_LIST_COUNT, ADDRESS_PROBES, ADDRESS_STATUS, ADDRESS_WASTED,
-    BUCKETS, DECERR, KEY_MASK, MISS, OKAY, OPCODE_CLEAR, OPCODE_COMMIT, OPCODE_DESCRIPTOR, OPCODE_RULE,
-    REVISIONS, SLVERR, STAGING_ADDRESSES, SUBTABLES, WAYS, Descriptor, Perlite, Rule, bucket_index, command_word,
-    descriptor_staging, lookup, rule_staging, sort_list)
+    BUCKETS, CONTEXTS, DECERR, KEY_MASK, MISS, OKAY, OPCODE_CLEAR, OPCODE_COMMIT, OPCODE_DESCRIPTOR, OPCODE_RULE,
+    REVISIONS, SLVERR, STAGING_ADDRESSES, SUBTABLES, WAYS, Descriptor, Perlite, Result, Rule, bucket_index,
+    command_word, descriptor_staging, lookup, rule_staging, sort_list)
 
 # program operations
 OP_END = 0x00
@@ -44,6 +44,7 @@ OP_WAIT_STATUS_IDLE = 0x14
 OP_WATCHDOG = 0x15
 OP_LONE_KEY = 0x16
 OP_PROBES_DONE = 0x17
+OP_TIMED = 0x18
 OP_HEADER = 0xA5
 
 MAGIC = 0x5045_524C
@@ -84,6 +85,11 @@ FIELDS = [(0, 32), (32, 32), (64, 16), (80, 16), (96, 8), (104, 16), (120, 40)]
 
 # lanes of the part under test, set by --lanes
 LANES = 3
+
+# pipeline stages after a probe's issue (I0) at which its result is merged (U6) and its stop decision made (S7)
+MERGE_STAGE = 6
+STOP_STAGE = 7
+INGRESS_ENTRIES = 2
 
 
 class Definition:
@@ -644,6 +650,134 @@ def random_tables(s, lane_plan):
 
 def seed_key(s, seeds):
     return lambda: s.rng.choice(seeds) if s.rng.random() < 0.3 else s.mixed_key()
+
+
+# cycle timing of a key stream
+
+def probe_results(model, key):
+    """Best way match of a key in every listed subtable of the active copies, by lane and list position."""
+    results = []
+    for lane in range(LANES):
+        row = []
+        for _, descriptor in model.lists[lane]:
+            bucket = bucket_index(key, descriptor)
+            best = MISS
+            for way in range(WAYS):
+                entry = model.entries[lane][way][bucket]
+                if entry is not None and entry.valid and entry.key == key & descriptor.mask:
+                    match = Result(True, entry.rule, entry.prio)
+                    if match.outranks(best):
+                        best = match
+            row.append(best)
+        results.append(row)
+    return results
+
+
+class TimedContext:
+    def __init__(self):
+        self.busy = False
+        self.live = False
+        self.age = 0
+        self.key = 0
+        self.issued = [0] * LANES
+        self.completed = [0] * LANES
+        self.wanted = [False] * LANES
+        self.flight = [[] for _ in range(LANES)]
+        self.best = MISS
+        self.ready = False
+        self.settled = False
+
+    def allocate(self, key, age, lengths):
+        self.busy = True
+        self.live = True
+        self.age = age
+        self.key = key
+        self.issued = [0] * LANES
+        self.completed = [0] * LANES
+        self.wanted = [length > 0 for length in lengths]
+        self.flight = [[] for _ in range(LANES)]
+        self.best = MISS
+        self.ready = False
+        self.settled = False
+
+
+def stream_timing(limits, probes, settle_sees_issue=True, allocations=1):
+    """Acceptance and result cycles of keys offered back to back to an idle block whose result port is always ready.
+
+    limits holds each lane's max_prio by list position and probes each key's results from probe_results. Both
+    cycles are counted in clk edges from the edge that accepts the first key, and a result's is the edge at which
+    it is delivered, one after res_valid rises. The rules are the specification's contexts, eligibility, issue,
+    retirement and pipeline stages. The flags registered in a cycle take the completed counts and best match that
+    the cycle starts with and the probes still in flight after its stop decisions. The wants flag counts the
+    cycle's grant. Whether the settled flag counts a probe issued in the same cycle (settle_sees_issue), and how
+    many waiting keys are allocated in one cycle, the specification leaves open.
+    """
+    contexts = [TimedContext() for _ in range(CONTEXTS)]
+    lengths = [len(values) for values in limits]
+    buffer = []
+    accepted = []
+    delivered = [None] * len(probes)
+    ages = itertools.count(1)
+    cycle = 0
+    while None in delivered:
+        if cycle > 100 * len(probes) + 1000:
+            raise ValueError("a timed stream does not finish")
+
+        # decisions of the cycle, from the state that it starts with
+        take = len(accepted) < len(probes) and len(buffer) < INGRESS_ENTRIES
+        free = [c for c in contexts if not c.busy][:min(allocations, len(buffer))]
+        live = sorted((c for c in contexts if c.live), key=lambda c: c.age)
+        granted = {}
+        for lane in range(LANES):
+            for c in live:
+                if c.wanted[lane] and len(c.flight[lane]) < 2 and (c.issued[lane] < 2 or c.settled):
+                    granted[lane] = c
+                    break
+        retiring = next((c for c in live if c.ready), None)
+
+        # state at the end of the cycle
+        for c in contexts:
+            if not c.busy:
+                continue
+            grants = [granted.get(lane) is c for lane in range(LANES)]
+            issued = [c.issued[lane] + int(grants[lane]) for lane in range(LANES)]
+            returning = [cycle - MERGE_STAGE in c.flight[lane] for lane in range(LANES)]
+            staying = [[issue for issue in c.flight[lane] if issue > cycle - STOP_STAGE] for lane in range(LANES)]
+            flight = [staying[lane] + [cycle] * grants[lane] for lane in range(LANES)]
+
+            def wants(lane, count):
+                return count < lengths[lane] and (not c.best.hit or c.best.prio <= limits[lane][count])
+
+            c.wanted = [wants(lane, issued[lane]) for lane in range(LANES)]
+            if settle_sees_issue:
+                c.settled = all(c.completed[lane] >= 2 or (not flight[lane] and not c.wanted[lane])
+                                for lane in range(LANES))
+            else:
+                c.settled = all(c.completed[lane] >= 2 or (not staying[lane] and not wants(lane, c.issued[lane]))
+                                for lane in range(LANES))
+            finished = all(c.completed[lane] == lengths[lane] or
+                           (c.best.hit and c.best.prio > limits[lane][c.completed[lane]]) for lane in range(LANES))
+            if c.live:
+                for lane in range(LANES):
+                    if returning[lane] and probes[c.key][lane][c.completed[lane]].outranks(c.best):
+                        c.best = probes[c.key][lane][c.completed[lane]]
+            c.ready = c.live and finished
+            if c is retiring:
+                delivered[c.key] = cycle + 1
+                c.live = False
+            if not c.live and not any(flight):
+                c.busy = False
+            c.issued = issued
+            c.completed = [c.completed[lane] + int(returning[lane]) for lane in range(LANES)]
+            c.flight = flight
+        for c in free:
+            c.allocate(buffer.pop(0), next(ages), lengths)
+        if take:
+            buffer.append(len(accepted))
+            accepted.append(cycle)
+        cycle += 1
+    start = accepted[0]
+    return [cycle - start for cycle in accepted], [cycle - start for cycle in delivered]
 
 
 # runs
@@ -1758,7 +1892,60 @@ def scenario_skew():
             for top, rule in timed:
                 s.key_behind(waiting, needed, lambda: s.key_for(*s.rng.choice(timed)), lambda: s.key_for(top, rule))
         s.check_counters()
+
+    # streams of keys whose probe counts differ between lanes, offered back to back, with every acceptance and
+    # result timed. Only the four-lane cases hold this, so that the three-lane ones stay as released.
+    if LANES == 4:
+        for lengths, misses, count in (((5, 1, 15, 3), 0.5, 400), ((5, 2, 3, 1), 0.2, 400), ((7, 2, 13, 1), 0.5, 400),
+                                       ((6, 1, 11, 2), 0.5, 300)):
+            timed_stream(s, lengths, misses, count)
     return s
+
+
+def timed_stream(s, lengths, misses, count):
+    """Lists of the given lengths with distinct max_prio values, keys that match in up to three subtables or
+    miss, and the cycle of every acceptance and result from stream_timing."""
+    layout = []
+    for lane, length in enumerate(lengths):
+        definitions = []
+        for value in sorted(s.rng.sample(range(0x0100, 0xFF00), length), reverse=True):
+            definition = s.definition(lane, 2)
+            definition.descriptor.max_prio = value
+            definitions.append(definition)
+        layout.append(definitions)
+    flat = [d for definitions in layout for d in definitions]
+    families = []
+    for _ in range(48):
+        key = s.bits(160)
+        for definition in s.rng.sample(flat, s.rng.randint(1, 3)):
+            s.place(definition, key, s.rng.randint(1, definition.descriptor.max_prio), s.bits(15))
+        families.append(key)
+    for lane in range(LANES):
+        for definition in layout[lane]:
+            s.load_rules(definition)
+        s.load_copy(lane, s.spread(layout[lane]))
+    s.commit_all()
+    s.wait_cycles(20)
+
+    # a stream whose cycles depend on a point that the specification leaves open is drawn again
+    limits = [[d.max_prio for _, d in s.model.lists[lane]] for lane in range(LANES)]
+    while True:
+        keys = [s.bits(160) if s.rng.random() < misses else s.rng.choice(families) for _ in range(count)]
+        probes = [probe_results(s.model, key) for key in keys]
+        timings = [stream_timing(limits, probes, settle_sees_issue, allocations)
+                   for settle_sees_issue in (True, False) for allocations in (1, 2)]
+        if all(timing == timings[0] for timing in timings):
+            break
+    accepted, delivered = timings[0]
+    first = len(s.keys)
+    for index, key in enumerate(keys):
+        s.emit(OP_TIMED, flags=int(index == 0), a=first + index, b=accepted[index], c=delivered[index])
+    source = iter(keys)
+    s.keys_now(count, lambda: next(source))
+    assert [record[1] for record in s.keys[first:]] == keys
+    s.check_counters()
+    for definition in flat:
+        s.release(definition)
 
 
 def scenario_clear():
