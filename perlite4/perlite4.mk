@@ -124,5 +124,28 @@ perlite4-eco-own-checks: perlite4-sources
 	if [ -n "$$failed" ]; then echo "perlite4-eco-own-checks: failed:$$failed"; exit 1; fi; \
 	echo "perlite4-eco-own-checks: every check passed"
 
+# the routed base timed with the ECO's constraints at 1,000 ps, in both modes, and every class of
+# path that misses listed with its worst slack and failing endpoints
+REACH_DIR ?= $(P4_FLOW)
+REACH_DB ?= 6_final
+.PHONY: perlite4-eco-reach perlite4-eco-reach-selftest
+perlite4-eco-reach: perlite4-sources
+	@mkdir -p $(REACH_DIR)/logs
+	for mode in func shift; do \
+	  (cd $(P4_TREE) && FLOW_DIR=$(REACH_DIR) REACH_DB=$(REACH_DB) REACH_MODE=$$mode \
+	    openroad -no_init -threads $(REPORT_THREADS) -exit perlite4/eco_reach.tcl) 2>&1 | tee $(REACH_DIR)/logs/eco_reach_$$mode.log; \
+	done
+
+# the same run on a database without its parasitics, where it must fail
+REACH_SELFTEST := $(ROOT)/build/eco_reach_selftest
+perlite4-eco-reach-selftest: perlite4-sources
+	rm -rf $(REACH_SELFTEST)
+	mkdir -p $(REACH_SELFTEST)
+	ln -s $(P4_FLOW)/6_final.odb $(REACH_SELFTEST)/6_final.odb
+	if $(MAKE) --no-print-directory perlite4-eco-reach REACH_DIR=$(REACH_SELFTEST) > $(REACH_SELFTEST)/run.log 2>&1; then \
+	  echo "perlite4-eco-reach-selftest: the run passed without parasitics"; exit 1; fi
+	grep -q "eco_reach: no parasitics at" $(REACH_SELFTEST)/run.log
+	@echo "perlite4-eco-reach-selftest: the run failed without parasitics, as it must"
+
 # hand-off views of both revisions and their checks
 -include perlite4/handoff.mk

@@ -1,0 +1,49 @@
+include = ["signoff/perlite4.limits.toml", "signoff/perlite.common.toml"]
+design = "perlite4/design.json"
+
+[files]
+synth = "build/flow4/1_synth.v"
+odb = "build/flow4/7_eco.odb"
+gds = "build/flow4/7_eco.gds"
+
+# modes
+# only the functional clocks move to 1,000 ps; shift runs at the tester's rate as before
+[[mode]]
+name = "func"
+sdc = ["eco/perlite_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/perlite_shift.sdc"]
+
+# the sustained workload at the ECO's clock
+[power]
+workload = "test=workload +period_ns=1.0"
+
+# the routed four-lane base
+[frozen]
+start = "build/flow4/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "The round swaps thresholds in place on the routed base, so the outline, the pins and their order, the macros and every other cell keep their places, the clock tree keeps its cells and sinks, and every wire, via and strap of the grid stands."
+
+# the ECO's own targets
+[[goal]]
+figure = "period_clk_ns"
+max = 1.0
+
+# The base's counts below are those of run route_4a, the four-lane part's first full pass
+# (placed_cells 78,182 and cell_area_um2 10,717.4664 from its sign-off run's placement check).
+# They stand in until the closed base is signed off, whose own two figures then replace them.
+
+# at most 5% of the base's 78,182 placed cells changed
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 3909
+
+# at most 1% of the base's 10,717.4664 um2 of cell area added
+[[goal]]
+figure = "eco_added_area_um2"
+value = "cell_area_um2 - 10717.4664"
+max = 107.17
