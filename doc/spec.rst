@@ -547,7 +547,7 @@ Source
 The part is built from revision 1.1's sources with the patches in ``perlite4/``: ``rtl.patch`` renames the top and sets
 four lanes, and changes two units where the larger block would not meet its placement budget (below); ``bench.patch`` runs
 the 1.1 bench at four lanes on the cases in ``tests/cases/perlite4/``; ``flow.patch`` names the top in the flow;
-``settings.tcl`` holds the outline and the repair margin, and the flow patch sets the repair after routing to no margin. ``make perlite4-sources`` writes the patched tree to
+``settings.tcl`` holds the outline and the repair margins, and the flow patch carries the part's closure (below); ``handoff.patch`` names every hand-off view ``perlite4`` and ``eco.patch`` holds the clock tree in the timing ECO. ``make perlite4-sources`` writes the patched tree to
 ``build/perlite4/``, where the released Makefile and flow run it into ``build/flow4/``. Releases 1.0 and 1.1 are built from
 their own files, which the part does not change, and ``make release-keys`` in CI compares every stage key of both releases
 with ``runs/release_keys.txt``.
@@ -591,7 +591,8 @@ The floorplan is the three-lane part's at four lanes, as the macro script places
 arm holds lanes 0 and 1 in six columns, flush with the west and north core edges. The east arm holds lanes 2 and 3 in six
 columns, flush with the south and east edges, and the result egress stands at the east edge below the notch. The
 descriptor macros of lanes 0 and 1 face each other below the north arm, and those of lanes 2 and 3 stand against the east
-arm, facing the hub. Channels between facing pin edges are 16.2 um wide. Halos, pin-access blockages, the grid pattern
+arm, facing the hub, one above the other and 0.288 um (six M4 tracks) apart as the stacked rest macros are, because the
+upper macro's lowest pin lies 0.048 um above its edge. Channels between facing pin edges are 16.2 um wide. Halos, pin-access blockages, the grid pattern
 with supply pins on M9 and the eight scan chains (seven of about 1,500 ``clk`` flops and one of the ``aclk`` flops) carry
 over. Pins keep their edges, layers and order, spread over their spans: 179 on the west edge in 119.1 um, 50 on the east
 edge in 35.7 um and 140 on the south edge in 139.9 um.
@@ -600,12 +601,35 @@ Clock plan and budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The clock tree follows the three-lane part's plan with eight SRAM groups, the ways of each lane and each lane's
-descriptor, each with its own trunk from the clock port and the same offset ahead of the registers (70 to 90 ps at the fast
-corner), so that no SRAM input takes a hold buffer. Every register on a port path must stay within 50 ps of the registers'
-mean arrival.
+descriptor, each with its own trunk from the clock port and the same offset ahead of the registers, so that no SRAM input
+takes a hold buffer. Every SRAM must sit 70 to 90 ps ahead of the registers' mean early arrival at the fast corner on the
+final wires. The tree stage sets each group's offset on its estimate, and the clock trim after routing brings each SRAM into
+the window by threshold swaps of its own leaf buffer and then of the buffers above it.
+
+The ECO cannot move a clock arrival, and its port-skew bar is 50 ps, so every register on a port path must already sit
+within 45 ps of the registers' mean arrival at the slow and at the fast corner in the base. The tree builder balances the
+clock gates' branches only coarsely, so the tree stage gives a gate whose registers sit more than 20 ps ahead of the mean at
+the slow corner, or 12 ps at the fast corner, a delay buffer in front of its clock pin, one a round, until none is early.
+The clock trim after routing then swaps the threshold of the leaf buffer of any register still over 45 ps, and the flow
+stops when one is left over it.
 
 Timing budgets are the three-lane part's (above). Because the three-lane base lost 81 ps between detailed placement and
 sign-off, placed timing at the slow corner, with scan flops, clock gates, derates and uncertainty in and ideal clocks, must
 show at least +80 ps at 1,040 ps before the first detailed route. Every repair before routing keeps 80 ps of setup
 margin for the estimates' error. The repair on the extracted wires keeps none, as in the three-lane part, because a repair
 there that goes beyond threshold swaps costs a second route of the whole block.
+
+The base keeps two margins for the ECO, whose round swaps thresholds only:
+
+============================================== ============ ==================================================
+Margin in the base at 1,040 ps                 Value        Reason
+============================================== ============ ==================================================
+hold, both modes, fast corner                  +3 ps        a swap moves hold, and the round has no hold repair
+setup of every ``rst_n`` path, slow corner     +38 ps       the 30% input delay takes 28 ps at 1,000 ps, and
+                                                            the round adds 10 ps of margin
+============================================== ============ ==================================================
+
+Hold repair before routing keeps 18 ps of margin, because hold fell by 12 ps from the global route's estimate to the
+extracted wires in the first pass, and the repair after routing keeps 4 ps, slower thresholds first. Hold repair leaves the
+``rst_n`` buffer tree alone and mends reset hold at the registers, since a delay on the tree falls on all 10,000 reset
+paths. The flow stops after the clock trim when either margin is not met.
