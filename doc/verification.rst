@@ -114,7 +114,7 @@ Icarus Verilog runs of the kit's cell models, with 10 ps on each register output
   fails there on a simulated mismatch. The copies break chain 0 (its second flop reads the chain's input, so the first
   drops out) and unreset the ``s_axi_bvalid`` register (it loads its own output).
 
-``make signoff`` runs all three on the final database. In run route_4 (``runs/route_4.rst``) the scan shift and reset
+``make signoff-1.0`` runs all three on release 1.0's final database. In run route_4 (``runs/route_4.rst``) the scan shift and reset
 simulations passed on the final netlist, and the self-test saw chain 0's ``scan_out`` wrong from the 1,229th shift on and
 ``s_axi_bvalid`` unknown after both resets, so it passed.
 

@@ -97,7 +97,7 @@ runs again on the 1.1 base. The records are [runs/clear_1.rst](runs/clear_1.rst)
 Release 1.1 is commit 59bcb5f. Since commit b12e8ba the commits change only hand-off checks, `signoff/pending` and
 records, and no input of any stage's key. Release 1.1 is signed off in full since commit e654b3b: the LEF comparison now
 holds the frozen parts of the abstract and reports the implant layers, and on run release_1_1's hand-off folders it passes
-for both revisions, so `signoff/pending` is empty and removed. It was built from an empty folder in one `make signoff THREADS=8` of a clean clone of commit b12e8ba (run
+for both revisions, so `signoff/pending` is empty and removed. It was built from an empty folder in one `make signoff THREADS=8` (now `make signoff-1.1`) of a clean clone of commit b12e8ba (run
 release_1_1, 3 h 32 min), which builds release 1.0's base from synthesis as the ECO's start and then both 1.1 revisions.
 Release 1.0's final DEF files came out equal to route_9's and eco_5's (`make check-release-1.0`), and the 1.1 final DEF
 files equal run clear_1's, so clear_1's figures stand for this build. At commit 59904bd on the same build (no stage's key
@@ -105,7 +105,7 @@ changed), `signoff run --release` passed for both 1.1 configurations and the fou
 
 | Target | Limit | 1.1 base (1,040 ps) | 1.1 ECO (1,000 ps) |
 |---|---|---|---|
-| Sign-off, `make signoff` | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed |
+| Sign-off, `make signoff` (now `make signoff-1.1`) | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed |
 | `signoff run --release` | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed |
 | Setup, both modes, every corner | slack at least 0 | +5.9 ps | +10.3 ps |
 | Hold | slack at least 0 | +0.6 ps (+0.57) | +0.6 ps (+0.57) |
@@ -144,7 +144,7 @@ Open in revision 1.1:
 - In the 1.1 ECO's Liberty view the top's hold check on `rst_n` is 15.1 ps tighter than with release 1.0's ECO view.
 
 To rebuild release 1.1 and its views from a checkout: link `build` to an empty folder outside the checkout, then run
-`make signoff THREADS=8` (release 1.0's base, both 1.1 revisions, both sign-off runs and the own checks; 3 h 32 min in run
+`make signoff-1.1 THREADS=8` (release 1.0's base, both 1.1 revisions, both sign-off runs and the own checks; 3 h 32 min in run
 release_1_1, 29 GB of memory at the detailed routes), `make eco-gds check-release-1.0 THREADS=8` (release 1.0's ECO and
 the DEF comparison), `make handoff eco-handoff handoff-1.1 eco-handoff-1.1 THREADS=4`, then `make handoff-ports-1.1` and
 `make check-lef-1.1`, and `signoff run signoff/perlite11.toml --release` and `signoff run signoff/perlite11_eco.toml
@@ -153,7 +153,7 @@ the DEF comparison), `make handoff eco-handoff handoff-1.1 eco-handoff-1.1 THREA
 ## Release 1.0
 
 Release 1.0 is commit 5610eac (tagged `v1.0` where the tag travelled): the base signed off at 1,040 ps and its timing ECO at 1,000 ps, with their hand-off folders. Both revisions were built from a clean clone of commit bfe620f, with `build` linked to an empty folder, in
-one `make signoff THREADS=8 SIGNOFF_ARGS=--record` ([runs/route_9.rst](runs/route_9.rst)): SIGNOFF PASS for the base at
+one `make signoff THREADS=8 SIGNOFF_ARGS=--record` (now `make signoff-1.0`; [runs/route_9.rst](runs/route_9.rst)): SIGNOFF PASS for the base at
 1,040 ps (run route_9, 27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) and for the ECO at 1,000 ps (run eco_5, 28 passed, the frozen check against the base
 among them), both modes at the slow, typical and fast corners, and the project's own checks passed on both final
 databases. `runs/signoff.csv` holds the run's figures. `signoff run --release` on the same build passed for both:
@@ -256,14 +256,15 @@ creates a plain folder when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: generated cases up to date, the LEF comparison's self-test, the released stage keys against `runs/release_keys.txt` and that comparison's self-test, signoff `--only lock,design,bench,coverage,mutants` on release 1.0 and `--only design,bench,coverage,mutants` on revision 1.1 and on the four-lane part, and the flow through placement with its checks and `signoff run --early`, for release 1.0 and for the four-lane part |
+| `make ci` | the test command: generated cases up to date, the LEF comparison's self-test, the released stage keys against `runs/release_keys.txt` and that comparison's self-test, the hand-off name check's self-test, signoff `--only lock,design,bench,coverage,mutants` on release 1.0 and `--only design,bench,coverage,mutants` on revision 1.1 and on the four-lane part, and the flow with its checks and `signoff run --early`, through placement for release 1.0 and to the scan stitch after global placement for the four-lane part |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
 | `make route`, `make gds`, `make handoff` | clock tree, routing, the repair after it (with a second full route when it needs more than threshold swaps) and the clock trim; fill and GDS; the hand-off folder with every view and the LEF check |
 | `make eco`, `make eco-gds`, `make eco-handoff` | the timing ECO to 1,000 ps on the routed database, its GDS, and its hand-off folder |
 | `make handoff-ports`, `make eco-handoff-ports` | port timing of the Liberty views against the netlist and SPEF at both corners, and the written SDC read back |
-| `make signoff` | release 1.1: release 1.0's base as the start, both 1.1 revisions, both sign-off runs of 1.1 and the project's own checks on both 1.1 final databases |
+| `make signoff` | release 2.0, the four-lane part, from an empty build folder: the base to `6_final.gds` in `build/flow4/`, its timing ECO (`7_eco`) and GDS, the hand-off folders of both revisions with their name, LEF and port checks, then the command's whole run on `perlite4` and after it on `perlite4_eco`, never side by side, and the project's own checks on both final databases; every check runs even when an earlier one fails, and the target names those that failed |
+| `make signoff-1.1` | release 1.1: release 1.0's base as the start, both 1.1 revisions, both sign-off runs of 1.1 and the project's own checks on both 1.1 final databases |
 | `make signoff-1.0` | release 1.0: the whole sign-off run of its base and of its ECO, and the project's own checks on both final databases |
 | `make check-release-1.0` | release 1.0's final DEF files against run route_9's (`runs/release_1_0.sha256`) |
 | `make rev1_1-sources`, `make bench-1.1`, `make synth-1.1` | the 1.1 RTL and bench as patched copies in `build/rev1_1/`, the 1.1 bench through signoff, the synthesis of the 1.1 RTL that `equiv` compares with |
@@ -274,7 +275,11 @@ creates a plain folder when it is missing.
 | `make perlite4-sources` | the four-lane part's tree in `build/perlite4/`: revision 1.1's sources with the patches and settings of `perlite4/` |
 | `make perlite4-place`, `make perlite4-gds`, `make perlite4-do-STAGE` | the four-lane flow in `build/flow4/` through detailed placement, to GDS, or to any stage of the tree's Makefile |
 | `make perlite4-signoff`, `make perlite4-own-checks` | the four-lane base's whole sign-off run, then the project's own checks on its final database; the own checks alone |
-| `make perlite4-ci-flow`, `make perlite4-early`, `make bench-4` | the four-lane flow through placement with the flow, floorplan and chain checks and `signoff run --early`; the early run alone; the four-lane bench through signoff |
+| `make perlite4-eco-gds`, `make perlite4-eco-own-checks` | the four-lane timing ECO to 1,000 ps on the routed base and its GDS; the project's own checks on its final database (scan shift, reset simulation, SLVT share, floorplan and chains) |
+| `make perlite4-eco-reach`, `make perlite4-eco-reach-selftest` | the routed base timed with the ECO's constraints at 1,000 ps in both modes, every class of path (register, reset, key, result, AXI, crossings, scan) listed with its worst slack and failing endpoints; the same run without parasitics, where it must fail |
+| `make perlite4-handoff`, `make perlite4-eco-handoff`, `make perlite4-check-names`, `make perlite4-check-lef`, `make perlite4-handoff-ports`, `make perlite4-eco-handoff-ports` | the four-lane hand-off folders (`build/flow4/handoff/`, `handoff_eco/`) with every view named `perlite4`; the name check on both folders; the ECO's LEF against the base's with `scripts/lef_compare.py`; port timing of the Liberty views and the written SDC read back |
+| `make perlite4-check-names-selftest`, `make cell-report-selftest` | the name check on a good set and on 16 cases that each break one view (in CI); the cell report on a copy of the final database with a delay cell of an unknown master, where it must fail |
+| `make perlite4-ci-flow`, `make perlite4-early`, `make bench-4` | the four-lane flow to the scan stitch after global placement (`3_1b_scan_stitch.odb`) with the flow, floorplan and chain checks and `signoff run --early` there; the early run alone (`P4_EARLY_DB` names another database); the four-lane bench through signoff |
 | `make release-keys`, `make release-keys-selftest` | every stage key of releases 1.0 and 1.1 computed without running a stage and compared with `runs/release_keys.txt`; the comparison on a copy with a new SDC in `constraints/`, where it must fail |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
 | `make dft-selftest` | both simulations on damaged copies of the netlist, where each must fail |
