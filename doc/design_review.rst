@@ -218,3 +218,47 @@ check or run that covers it.
      - The part's files are in ``perlite4/`` and its build in a tree of its own, and CI compares every stage key of both
        releases with committed values.
      - ``make release-keys`` and ``make release-keys-selftest`` in CI
+
+Four-lane closure and release
+-----------------------------
+
+The plan for the part's closure, timing ECO, hand-off and release was reviewed against the requirements, the locked limits
+and run route_4a. Each row names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D6
+     - A port register between 50 and 52 ps from the mean passes the base and fails the ECO, which cannot move a clock
+       arrival. Run route_4a's trim left 71 port registers over 45 ps, and the part's flow patch turned the trim's stop
+       into a message.
+     - high
+     - The tree stage gives early clock gates delay buffers in front of their clock pins, the trim's stop at 45 ps is
+       back, and the trim climbs the tree to the nearest buffer with a threshold left.
+     - the clock trim's stop and run route_4b's clock report (route_4b: every port register within 38.4 ps at sign-off, clk skew 74.4 ps against 95.7 ps); the ECO's sign-off port-skew check (run
+       eco_4b)
+   * - D7
+     - The reset loses 28 ps at 1,000 ps. Route_4a's worst path, +25.6 ps at 1,040 ps on ``rst_n``, would be -2.4 ps in
+       the ECO, where only a swap on a shared reset buffer could mend it.
+     - high
+     - Hold repair leaves the ``rst_n`` tree alone, so no delay cell sits at the port, and the trim stops when an
+       ``rst_n`` path is under +38 ps at 1,040 ps. The routed base is timed with the ECO's constraints before sign-off.
+     - the clock trim's stop and ``make perlite4-eco-reach`` on run route_4b (route_4b: rst_n +83.4 ps at 1,040 ps, reset class +51.0 ps at 1,000 ps, no ECO swap on a reset tree in eco_4b)
+   * - D8
+     - Hold of a few ps cannot come from a repair after routing at no margin, and one ECO swap moves a path by more.
+     - medium
+     - Hold repair keeps 18 ps before routing and 4 ps after it, by slower thresholds first, with the second whole route
+       in the flow when buffers are needed. The trim stops under +3 ps.
+     - sign-off of runs route_4b and eco_4b (route_4b: +4.9 ps at sign-off; eco_4b: +4.9 ps on the flow's extraction, its sign-off not yet recorded)
+   * - D9
+     - CI ran 20 min 50 s, over its 20-minute aim.
+     - low
+     - CI takes the part's flow to the scan stitch after global placement and runs the early sign-off and the floorplan
+       check there.
+     - the CI run's time in the README (20 min 17 s at 8 threads beside a detailed route; not measured on an idle machine)

@@ -337,3 +337,92 @@ setup); ``res_tag[7]``, routed anew like every net in the whole block's route of
 1.1 ECO the hold check of ``rst_n`` at the top is 15.1 ps tighter than with release 1.0's ECO view (-379.5 against -364.4 ps at the slow corner) and its setup 17.5 ps looser, since the 1.1 round
 swapped other cells on the reset's paths. A top closed on release 1.0's views should time again with the 1.1 views rather than
 take these margins for granted.
+
+Four-lane part
+--------------
+
+``perlite4`` is a second part with revision 1.1's function, ports, clocks, modes and port budgets at four lanes. It holds
+2,048 rules in 20 SRAMs, and its ``ID`` register reads ``0x5041_0204``: revision 2 in bits 15:8 and four lanes in bits
+7:0. It is a new block and not a drop-in for release 1.x. Its outline, its pin positions, its cell name and its SRAM count
+differ, so a top that holds both parts places, connects and times each on its own. Software uses the same register map,
+in which lane 3's counters and descriptors answer at the addresses that the three-lane part answers with DECERR. Every
+view carries the one name ``perlite4``: the netlist's top module, the DEF and SPEF design, the GDS top cell, the LEF macro
+and the Liberty cell, and ``perlite4/check_names.py`` fails on a view that names another top.
+
+Figures in this section come from run route_4b (the base, ``build/flow4/6_final.odb``), run eco_4b (the ECO,
+``7_eco.odb``) and run handoff_4b (both hand-off folders), built from commit b0c7ae5. The ECO's sign-off is not yet judged, so its figures below are the flow's. Figures that involve the SRAMs
+rest on their typical-only views and are estimates.
+
+================================ ====================================== ======================================
+Item                             Three-lane part (release 1.x)          Four-lane part
+================================ ====================================== ======================================
+cell name                        ``perlite``                            ``perlite4``
+lanes, rules                     3, 1,536                               4, 2,048
+SRAMs                            15 (6 x 256x128, 6 x 256x64,           20 (8 x 256x128, 8 x 256x64,
+                                 3 x 64x256)                            4 x 64x256)
+``ID``                           ``0x5041_0103``, ``0x5041_0203``       ``0x5041_0204``
+die bounding box                 292.356 x 225.180 um                   333.288 x 256.500 um
+notch                            (147.258, 113.400) to                  (167.724, 129.060) to
+                                 (292.356, 225.180)                     (333.288, 256.500)
+``key_*``, ``rst_n`` (west, M4)  179 pins, y = 5.292 to 108.108 um      179 pins, y = 5.340 to 123.708 um
+``res_*`` (east, M4)             50 pins, y = 88.524 to 108.204 um      50 pins, y = 88.716 to 123.708 um
+south edge (M5)                  140 pins, x = 5.484 to 141.756 um      140 pins, x = 5.484 to 144.396 um
+power, sustained workload        90.9 mW (1.1 base)                     119.8 mW (base)
+static IR drop, VDD and VSS      1.58% (release 1.0 base)               1.21% and 1.15% (base)
+================================ ====================================== ======================================
+
+Pins keep their edges, layers and order and are spread evenly over their spans, so every pin moves against the
+three-lane part's. The grid follows the same pattern (straps on M5 to M9, supply pins on M9 at a 21.6 um pitch) over the
+larger L, and the static IR-drop limit of 3% per rail remains the block's share. The LEF obstructs M1 to M7 over the whole
+L and leaves the notch free on every layer, which ``scripts/check_lef.tcl`` checks as for the three-lane part.
+
+Both revisions are made as the three-lane part's are. The base closes at 1,040 ps, and the timing ECO at 1,000 ps swaps
+thresholds in place and leaves the outline, pins, macros, grid, clock tree and every wire as they are. The ECO's LEF equals
+the base's in every part that ``scripts/lef_compare.py`` compares (``make perlite4-check-lef``). The Liberty libraries are
+``perlite4_base_slow``, ``perlite4_base_fast``, ``perlite4_eco_slow`` and ``perlite4_eco_fast``, and the hand-off folders
+are ``handoff/`` and ``handoff_eco/`` of ``build/flow4/`` (``make perlite4-handoff``, ``make perlite4-eco-handoff``).
+
+The block's own trees add the latencies below from each clock pin to the register clock pins (``make
+perlite4-own-checks``, run route_4b). The ECO leaves the tree as it is. Registers on port paths are within 38.4 ps of the
+``clk`` registers' mean at every corner, and the SRAM clock pins are 69.4 to 89.6 ps ahead of the registers' mean early
+arrival at the fast corner.
+
+====== ======== ====== ========= ======== ======== =========
+Clock  Corner   Sinks  Mean (ps) Min (ps) Max (ps) Skew (ps)
+====== ======== ====== ========= ======== ======== =========
+clk    slow     10,517 485.7                       74.4
+aclk   slow     130    485.9
+====== ======== ====== ========= ======== ======== =========
+
+The ``clk`` figures are sign-off's (mean arrival and skew at the slow corner); the own clock report gives them by corner
+and by unit in run route_4b's record.
+
+The clock tree paths of the Liberty views, which a top's tree must allow for, are (rising edge, without derates):
+
+============== ======== ========= =========
+Pin            Corner   Min (ps)  Max (ps)
+============== ======== ========= =========
+``clk``        slow     203.9     486.7
+``clk``        fast     147.2     319.2
+``s_axi_aclk`` slow     426.1     458.8
+``s_axi_aclk`` fast     247.1     270.8
+============== ======== ========= =========
+
+The block has full scan with eight chains of ``SDFHx1`` flops, shifted as in the three-lane part. A full load takes
+1,503 shift cycles.
+
+====== ====== ====== ==========================
+Chain  Clock  Flops  Data at ``scan_out``
+====== ====== ====== ==========================
+0 to 2 clk    1,503  inverted
+3 to 6 clk    1,502  as shifted in
+7      aclk   130    as shifted in
+====== ====== ====== ==========================
+
+Port timing of the Liberty views against the netlist and SPEF (run handoff_4b) follows the three-lane part's pattern: with
+the top's 5% derate on the view, the view is optimistic by at most 43.0 ps in input setup, 46.5 ps in input hold, 5.1 ps in
+late and 45.6 ps in early output arrival at the slow corner, in both revisions. The functional SDC read back on the netlist
+and SPEF gives the base +19.2 ps of setup and +4.9 ps of hold, and the ECO +14.2 ps and +4.9 ps.
+
+What is not modelled is the three-lane part's list above. The four-lane part's power and IR drop rest on 20 SRAMs'
+typical views, and the SRAMs draw most of the power, so both figures are estimates as a whole.

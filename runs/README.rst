@@ -433,6 +433,25 @@ typical-only views and are estimates.
      - 0
      - 1
      - 78,182 cells, 10,717.4 um2
+   * - `route_4b <route_4b.rst>`_
+     - four-lane part, closure at 1,040 ps: early clock gates buffered, descriptor macros apart, reset tree left to its
+       registers, hold margins, second whole route, clock trim, GDS and sign-off (SIGNOFF PASS)
+     - +19.2 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - 80,313 cells, 10,946.1 um2
+   * - `eco_4b <eco_4b.rst>`_
+     - four-lane timing ECO at 1,000 ps: 5 threshold swaps on route_4b's routed database
+     - +14.2 (flow)
+     - 0
+     - +4.9 (flow)
+     - 0
+     - 0
+     - 80,313 cells
+
+The four-lane part's hand-off folders are recorded in `handoff_4b <handoff_4b.rst>`_.
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

@@ -32,18 +32,17 @@ reason = "The round swaps thresholds in place on the routed base, so the outline
 figure = "period_clk_ns"
 max = 1.0
 
-# The base's counts below are those of run route_4a, the four-lane part's first full pass
-# (placed_cells 78,182 and cell_area_um2 10,717.4664 from its sign-off run's placement check).
-# They stand in until the closed base is signed off, whose own two figures then replace them.
+# The base's counts are those of run route_4b, the closed base: placed_cells 80,313 and cell_area_um2
+# 10,946.1391 from its placement check (signoff run signoff/perlite4.toml --only placement).
 
-# at most 5% of the base's 78,182 placed cells changed
+# at most 5% of the base's 80,313 placed cells changed
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 3909
+max = 4015
 
-# at most 1% of the base's 10,717.4664 um2 of cell area added
+# at most 1% of the base's 10,946.1391 um2 of cell area added
 [[goal]]
 figure = "eco_added_area_um2"
-value = "cell_area_um2 - 10717.4664"
-max = 107.17
+value = "cell_area_um2 - 10946.1391"
+max = 109.46

@@ -5,8 +5,8 @@ packet parser, searches up to 32 wildcard subtables in each of three probe lanes
 best matching rule (hit, 15-bit rule ID, 16-bit priority) with the key's tag to the action stage. Tables are loaded and counters
 read over a 32-bit AXI4-Lite port. The block is one flat level in ASAP7 with an L-shaped outline and 15 SRAM macros, to be
 signed off at a 1,040 ps clock and then brought to 1,000 ps by a timing ECO on the routed database. Revision 1.1 adds a clear
-of the statistics counters, made as a functional ECO on release 1.0's routed database. A four-lane part with 20 SRAMs is in
-its first full pass.
+of the statistics counters, made as a functional ECO on release 1.0's routed database. A four-lane part with 20 SRAMs has
+its base closed and signed off and its timing ECO made; its release, 2.0, is not made yet.
 
 ![routed layout of run route_9](runs/routed.png)
 
@@ -21,68 +21,88 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 |---|---|---|---|
 | 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
 | 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; signed off in full at commit e654b3b, once the LEF comparison held the frozen parts of the abstract (run release_1_1's hand-off folders) |
+| 2.0 | not made yet | four-lane part `perlite4`: base at 1,040 ps, timing ECO at 1,000 ps | base SIGNOFF PASS from the build of commit b0c7ae5 (run route_4b); ECO made (run eco_4b); clean build and release runs open |
 
 A release is named by its commit, since a tag may not travel with the repository.
 
 ## Four-lane part
 
 `perlite4` is a second part for pipelines with larger rule sets: revision 1.1's function, ports, clocks, modes and targets at
-four lanes, 2,048 rules in 20 SRAMs, on an outline of its own (331.1 x 254.3 um core box, notch 165.6 x 127.4 um), with
-`ID` reading `0x5041_0204`. Its RTL, bench, flow and outline are patches and settings in `perlite4/`, built in a tree of
-their own (`make perlite4-sources`, `build/perlite4/`, databases in `build/flow4/`); [doc/spec.rst](doc/spec.rst) gives its
-size, outline, floorplan, clock plan and budgets. Releases 1.0 and 1.1 are unchanged: `make release-keys` in CI shows every
-stage key of both equal to the committed values.
+four lanes, 2,048 rules in 20 SRAMs, on an outline of its own (333.288 x 256.500 um die box, notch 165.564 x 127.440 um of
+the core), with `ID` reading `0x5041_0204`. It is a new part, not a drop-in for release 1.x. Its RTL, bench, flow, hand-off
+and ECO changes are patches and settings in `perlite4/`, built in a tree of their own (`make perlite4-sources`,
+`build/perlite4/`, databases in `build/flow4/`). [doc/spec.rst](doc/spec.rst) gives its size, outline, floorplan, clock
+plan and margins, and [doc/integration.rst](doc/integration.rst) what a top must know of it. Releases 1.0 and 1.1 are
+unchanged: `make release-keys` in CI shows every stage key of both equal to the committed values.
 
-State as built from commit 485489f (runs placed_4c and route_4a): a first full pass, not signed off. From RTL through placement the part meets its plan; the first
-route reached GDS and a sign-off run (26 checks passed; port skew and one routing marker failed), whose figures are
-recorded in `runs/signoff.csv`; those misses and one of the project's own checks stand in `signoff/pending`. Closure, the timing ECO to
-1,000 ps, the hand-off and the release follow.
+State as built from commit b0c7ae5 (the part's flow files; later commits change records, the ECO's goals and documents): the base is closed at 1,040 ps and signed off (run route_4b, SIGNOFF PASS, 28 checks passed),
+and the timing ECO to 1,000 ps is made by 5 threshold swaps (run eco_4b), whose sign-off is not yet judged at this commit; the flow's own extraction gives it +14.2 ps of setup and +4.9 ps of hold at 1,000 ps. The hand-off folders of both
+revisions are written and pass their checks (run handoff_4b). These runs were made stage by stage in one build folder
+while the flow was changed, and are not the release build.
 
-| Target | Limit | First pass (1,040 ps) | Source |
-|---|---|---|---|
-| Bench at four lanes, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 11 runs pass; 100% lines and branches; 28 of 30, 18 of 20 | sign-off, route_4a |
-| Sustained rate | at most 2.0 cycles per key | 2.0 | sign-off, route_4a |
-| Placed slack, ideal clocks | at least +80 ps | +90.0 ps | placed_4c |
-| Starting utilization | 52% within one point | 52.3% | placed_4c |
-| Setup, both modes, every corner | slack at least 0 | +25.6 ps | sign-off, route_4a |
-| Hold | slack at least 0 | +0.5 ps | sign-off, route_4a |
-| Port-register skew | at most 52 ps | 60.0 ps at the slow corner (1 of 1,656 registers) | sign-off, route_4a (open) |
-| Routing rules | none broken | 1 M4 spacing marker | sign-off, route_4a (open) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, routing and clocks failed | sign-off, route_4a |
-| DRC, LVS, equivalence, gate level | pass | pass | sign-off, route_4a |
-| Static IR drop | at most 3% per rail | 1.21% VDD, 1.22% VSS (estimates) | sign-off, route_4a |
-| SLVT share | at most 35% | 0.1% | sign-off, route_4a |
-| Cells | at most 96,000 | 78,182 placed (73,737 synthesized) | sign-off, route_4a |
-| Power | reported | 119.7 mW on the workload (estimate) | sign-off, route_4a |
+Release 2.0 is not made yet. It is one clean `make signoff THREADS=8` from a clean clone with `build` linked to an empty
+folder (about 3 h 45 min, since the repair after routing needs the second whole route), then `signoff run
+signoff/perlite4.toml --release` and `signoff run signoff/perlite4_eco.toml --release`, each with its own `--out`. The
+README will then name it by its commit.
 
-Closed for the part: the four-lane RTL (two changes at the cause of short placed paths, run placed_4a, which keep every port
-cycle for cycle), bench, model and cases, with coverage and mutants in CI; the outline from the first synthesis; the
-floorplan and chain check, the flow through placement and `signoff run --early` in CI; placed slack of +90.0 ps; a first
-full pass to GDS and sign-off, with its record, in [runs/route_4a.rst](runs/route_4a.rst).
+| Target | Limit | Base (1,040 ps) | ECO (1,000 ps) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 28 passed | not yet run to a verdict | sign-off, route_4b, eco_4b |
+| Bench at four lanes, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 11 runs pass; 100% lines and branches; 28 of 30, 18 of 20 | the same RTL | sign-off, route_4b |
+| Sustained rate | at most 2.0 cycles per key | 2.0 | not yet judged | sign-off |
+| Setup, both modes, every corner | slack at least 0 | +19.2 ps | +14.2 ps (the flow's extraction) | sign-off |
+| Hold, both modes | at least +3 ps for the ECO | +4.9 ps (slow corner), +6.1 ps (fast) | +4.9 ps (the flow's extraction) | sign-off |
+| `rst_n` paths at 1,040 ps, slow corner | at least +38 ps | +83.4 ps | | clock trim, route_4b |
+| Port-register skew | 45 ps in the base, 50 ps in the ECO | 38.4 ps | tree unchanged, not yet judged | sign-off |
+| SRAM clock offset, fast corner | 70 to 90 ps | 69.4 to 89.6 ps (open) | unchanged | clock trim, route_4b |
+| SRAM inputs with a hold buffer | none | none | none | `make perlite4-own-checks` |
+| Routing, DRC, LVS, equivalence, gate level | pass | pass, 0 router markers | not yet judged | sign-off |
+| Die area (goal) | 85,488 to 85,489 um2 | 85,488.4 um2 | the same | sign-off goals |
+| Cells changed, area added by the ECO | 5% of 80,313 (4,015); 1% of 10,946.1 um2 (109.46) | | 5 swaps, no cell added or moved (the stage's own count) | sign-off goals |
+| SLVT share | at most 35% | 0.2% (126 cells) | 0.2% (131 cells) | `make slvt` |
+| Static IR drop | at most 3% per rail | 1.21% VDD, 1.15% VSS (estimates) | not yet judged | sign-off |
+| Power, sustained workload | reported | 119.8 mW (estimate) | not yet judged | sign-off |
+| Cells | at most 96,000 | 80,313 placed, 10,946.1 um2 (73,737 synthesized) | the same count | sign-off |
+| Clock `clk`, slow corner | reported | insertion 485.7 ps, skew 74.4 ps | unchanged | sign-off |
+| Hand-off views named `perlite4`, LEF of the ECO equal to the base's | pass | pass | pass | handoff_4b |
+
+Closed for the part, with records in [runs/route_4b.rst](runs/route_4b.rst), [runs/eco_4b.rst](runs/eco_4b.rst) and
+[runs/handoff_4b.rst](runs/handoff_4b.rst): the sorted lists' early clock gates (the tree stage now gives early gates delay
+buffers, and `clk` skew fell from 95.7 to 74.4 ps), the port-register skew with the trim's stop at 45 ps back, the M4
+marker (the stacked descriptor macros keep the rest macros' gap), the reset (hold repair leaves the `rst_n` tree alone, and
+the reset paths keep +83.4 ps), hold of at least +3 ps, the cell report, which now counts kinds from what cells do, the ECO
+reach timed before sign-off, the timing ECO to 1,000 ps, the hand-off folders of both revisions with the name check, the
+settings' comments, the two one-cycle faults of the extra mutant draws (now caught by timed streams), and CI at the scan
+stitch.
 
 Open for the part:
 
-- Port-register skew at the slow corner is 60.0 ps against 52 ps: the sorted lists' gated-clock leaves run 60 ps ahead
-  of the registers' mean, and the clock trim has no slower threshold left on them (`signoff/pending`).
-- One M4 spacing marker stays after the detailed route, between a lane 2 descriptor net and lane 3's descriptor macro,
-  where the two descriptor macros stand side by side (`signoff/pending`).
-- The cell report fails its own consistency check on one delay cell at the `rst_n` port that the setup repair resized
-  (`signoff/pending`).
-- Setup is led by the reset's paths (+25.6 ps at the slow corner): every reset register counts as a port register, and the
-  `rst_n` tree carries a delay cell from hold repair at its port.
-- Hold is +0.5 ps at the fast corner, with no margin.
-- The settings file's comment on the repair margin names run placed_4a where placed_4b is meant, and says that the margin
-  holds from placement on, while the repair after routing keeps none; the file enters every stage key of the part, so the
-  comments are left until its next rebuild.
-- Mutant survivors of the default draw (28 of 30 and 18 of 20 caught) are reasoned equivalent, not proved; two further
-  draws leave two faults that only shift timing by a cycle, which the bench cannot see ([doc/verification.rst](doc/verification.rst)).
-- CI with the part's bench and flow takes about 21 minutes, just over its 20-minute aim: 20 min 50 s at 8 threads on an
-  idle machine (a clean clone of commit 6afea62, empty HOME), 20 min 13 s at 4 threads beside a sign-off run (5f5e074).
-- The hand-off views, the timing ECO at 1,000 ps and the release are not made yet.
+- Release 2.0 itself: the clean build and the release runs above.
+- The SRAM clock offset on the final wires is 69.4 to 89.6 ps at the fast corner, 0.6 ps under the plan's 70 ps for one
+  SRAM of lane 3's way group (`signoff/pending`). The group's SRAMs spread over more than the 20 ps window once its leaves
+  reach the ends of their thresholds, and its trunk does not turn back; the SRAM input hold check of the own clock report
+  passes (no SRAM input needs a buffer).
+- The clock trim's climb swapped buffers high in the register tree, up to its root, to bring lane 0's back end in; a swap
+  there moves every register alike and brought a key ingress register 16 ps earlier, which the trim's own hold swaps then
+  mended. Why lane 0's back end comes 52 ps late on the routed wires was not traced, as in the three-lane part.
+- The repair after routing needs the second whole route (71 minutes, 34 GB) for one scan link's hold and one reset net's
+  slew; the hold repair before routing kept 18 ps, and the extraction still read 19.6 ps less on that link.
+- The databases of `cts_repair`, `global_route` and `detail_route` in this build were kept when `flow/repair_hold.tcl`
+  changed, by rewriting their keys by hand, because the change touched only a procedure that those stages do not call. The
+  release build runs every stage from an empty folder.
+- CI took 20 min 17 s at 8 threads (a clean clone of commit 54c0312, empty HOME) beside a detailed route at 8 threads on
+  the same 15 cores, so its time on an idle machine, which the 20-minute aim is about, was not measured.
+- The cell report's hold-buffer rule counts 7 more on release 1.0's final database than the name rule did (1,022 against
+  1,015): buffers that the repair after the tree slowed to RVT.
+- In the bench's timing model two points that the specification leaves open are taken both ways, and a stream whose
+  cycles differ between the readings is drawn again, so those cases are not tested ([doc/verification.rst](doc/verification.rst)).
+- Mutant survivors are reasoned equivalent, not proved.
 
-To build it: `make perlite4-place THREADS=8` (about 10 minutes), `make perlite4-gds THREADS=8` (clock tree to GDS, about 75
-minutes, 33 GB at the detailed route), then `make perlite4-signoff` (the command's run, about 30 minutes, then the own
-checks).
+To build it: `make signoff THREADS=8` builds both revisions, their hand-off folders and checks, and signs both off, one
+sign-off run after the other. By stages: `make perlite4-place THREADS=8` (about 4 minutes after synthesis), `make
+perlite4-gds THREADS=8` (clock tree to GDS, about 2 h 30 min with the second route, 34 GB at each detailed route), `make
+perlite4-eco-reach`, `make perlite4-eco-gds THREADS=8`, `make perlite4-handoff perlite4-eco-handoff`, then `make
+perlite4-signoff` and `signoff run signoff/perlite4_eco.toml`.
 
 ## Revision 1.1
 
