@@ -547,7 +547,9 @@ Source
 The part is built from revision 1.1's sources with the patches in ``perlite4/``: ``rtl.patch`` renames the top and sets
 four lanes, and changes two units where the larger block would not meet its placement budget (below); ``bench.patch`` runs
 the 1.1 bench at four lanes on the cases in ``tests/cases/perlite4/``; ``flow.patch`` names the top in the flow;
-``settings.tcl`` holds the outline and the repair margins, and the flow patch carries the part's closure (below); ``handoff.patch`` names every hand-off view ``perlite4`` and ``eco.patch`` holds the clock tree in the timing ECO. ``make perlite4-sources`` writes the patched tree to
+``settings.tcl`` holds the outline and the repair margins, and the flow patch carries the part's closure (below);
+``handoff.patch`` names every hand-off view ``perlite4`` and ``eco.patch`` holds the clock tree in the timing ECO.
+``make perlite4-sources`` writes the patched tree to
 ``build/perlite4/``, where the released Makefile and flow run it into ``build/flow4/``. Releases 1.0 and 1.1 are built from
 their own files, which the part does not change, and ``make release-keys`` in CI compares every stage key of both releases
 with ``runs/release_keys.txt``.
