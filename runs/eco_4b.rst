@@ -48,6 +48,10 @@ The swapped cells are ``_077111_`` (``OR5x1``), ``place16444`` (``BUFx5``), ``_1
 Sign-off
 --------
 
-``signoff run signoff/perlite4_eco.toml --record`` on ``7_eco.odb`` was started after the base's sign-off run, with the
-goals computed from the base's own counts (80,313 placed cells and 10,946.1391 um2 from its placement check) and the
-frozen table held against route_4b's final database. Its verdict is not in this record yet.
+``signoff run signoff/perlite4_eco.toml --record`` on ``7_eco.odb`` ran after the base's sign-off run, with the goals
+computed from the base's own counts (80,313 placed cells and 10,946.1391 um2 from its placement check) and the frozen table
+held against route_4b's final database. Its verdict is not in this record: when this commit was made the run had passed
+design, bench, coverage, crossings, equiv, placement, frozen (25 of 25 items), grid, lvs, gatesim, rtl, electrical,
+parasitics, slack (36 of 36 items, both modes at every corner at 1,000 ps), corners, macros, power, exceptions,
+constrained, clocks (port skew with the tree frozen) and sdc, and drc, ir, mutants, routing, goals and record had not
+finished. The project's own checks on ``7_eco.odb`` (``make perlite4-eco-own-checks``) were not run.

@@ -36,7 +36,7 @@ plan and margins, and [doc/integration.rst](doc/integration.rst) what a top must
 unchanged: `make release-keys` in CI shows every stage key of both equal to the committed values.
 
 State as built from commit b0c7ae5 (the part's flow files; later commits change records, the ECO's goals and documents): the base is closed at 1,040 ps and signed off (run route_4b, SIGNOFF PASS, 28 checks passed),
-and the timing ECO to 1,000 ps is made by 5 threshold swaps (run eco_4b), whose sign-off is not yet judged at this commit; the flow's own extraction gives it +14.2 ps of setup and +4.9 ps of hold at 1,000 ps. The hand-off folders of both
+and the timing ECO to 1,000 ps is made by 5 threshold swaps (run eco_4b), whose sign-off run had passed 21 checks, frozen, slack at 1,000 ps and clocks among them, with drc, ir, mutants, routing, goals and record not finished when this commit was made (no verdict yet); the flow's own extraction gives it +14.2 ps of setup and +4.9 ps of hold. The hand-off folders of both
 revisions are written and pass their checks (run handoff_4b). These runs were made stage by stage in one build folder
 while the flow was changed, and are not the release build.
 
@@ -47,21 +47,22 @@ README will then name it by its commit.
 
 | Target | Limit | Base (1,040 ps) | ECO (1,000 ps) | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 passed | not yet run to a verdict | sign-off, route_4b, eco_4b |
+| Sign-off | SIGNOFF PASS | PASS, 28 passed | no verdict yet: 21 checks passed, 6 not finished | sign-off, route_4b, eco_4b |
 | Bench at four lanes, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 11 runs pass; 100% lines and branches; 28 of 30, 18 of 20 | the same RTL | sign-off, route_4b |
-| Sustained rate | at most 2.0 cycles per key | 2.0 | not yet judged | sign-off |
-| Setup, both modes, every corner | slack at least 0 | +19.2 ps | +14.2 ps (the flow's extraction) | sign-off |
+| Sustained rate | at most 2.0 cycles per key | 2.0 | bench passed at 1,000 ps | sign-off |
+| Setup, both modes, every corner | slack at least 0 | +19.2 ps | sign-off slack check passed; +14.2 ps on the flow's extraction | sign-off |
 | Hold, both modes | at least +3 ps for the ECO | +4.9 ps (slow corner), +6.1 ps (fast) | +4.9 ps (the flow's extraction) | sign-off |
 | `rst_n` paths at 1,040 ps, slow corner | at least +38 ps | +83.4 ps | | clock trim, route_4b |
-| Port-register skew | 45 ps in the base, 50 ps in the ECO | 38.4 ps | tree unchanged, not yet judged | sign-off |
+| Port-register skew | 45 ps in the base, 50 ps in the ECO | 38.4 ps | sign-off clocks check passed (tree frozen) | sign-off |
 | SRAM clock offset, fast corner | 70 to 90 ps | 69.4 to 89.6 ps (open) | unchanged | clock trim, route_4b |
 | SRAM inputs with a hold buffer | none | none | none | `make perlite4-own-checks` |
-| Routing, DRC, LVS, equivalence, gate level | pass | pass, 0 router markers | not yet judged | sign-off |
+| Routing, DRC, LVS, equivalence, gate level | pass | pass, 0 router markers | LVS, equivalence, gate level passed; routing and DRC not finished | sign-off |
 | Die area (goal) | 85,488 to 85,489 um2 | 85,488.4 um2 | the same | sign-off goals |
 | Cells changed, area added by the ECO | 5% of 80,313 (4,015); 1% of 10,946.1 um2 (109.46) | | 5 swaps, no cell added or moved (the stage's own count) | sign-off goals |
 | SLVT share | at most 35% | 0.2% (126 cells) | 0.2% (131 cells) | `make slvt` |
 | Static IR drop | at most 3% per rail | 1.21% VDD, 1.15% VSS (estimates) | not yet judged | sign-off |
-| Power, sustained workload | reported | 119.8 mW (estimate) | not yet judged | sign-off |
+| Power, sustained workload | reported | 119.8 mW (estimate) | power check passed, figure not yet read | sign-off |
+| Own checks: scan shift, reset simulation and their self-test, SLVT share, cell report and its self-test, clock report, floorplan and chains | pass | pass | not run | `make perlite4-own-checks`, route_4b |
 | Cells | at most 96,000 | 80,313 placed, 10,946.1 um2 (73,737 synthesized) | the same count | sign-off |
 | Clock `clk`, slow corner | reported | insertion 485.7 ps, skew 74.4 ps | unchanged | sign-off |
 | Hand-off views named `perlite4`, LEF of the ECO equal to the base's | pass | pass | pass | handoff_4b |
