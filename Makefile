@@ -289,6 +289,10 @@ check-release-1.0:
 REV11_DIR := build/rev1_1
 REV11_PATCHES := eco/rev1_1_rtl.patch $(wildcard eco/rev1_1_bench.patch)
 
+# revision 1.2 mends the AXI readies at a core reset on top of revision 1.1; the four-lane part
+# carries the same mend
+REV12_PATCHES := $(REV11_PATCHES) eco/rev1_2_rtl.patch $(wildcard eco/rev1_2_bench.patch)
+
 .PHONY: rev1_1-sources
 rev1_1-sources:
 	rm -rf $(REV11_DIR)/rtl $(REV11_DIR)/tb

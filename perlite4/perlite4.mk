@@ -1,5 +1,5 @@
 # four-lane part
-# Its sources, settings and flow are copies of revision 1.1's with the patches of perlite4/
+# Its sources, settings and flow are copies of revision 1.2's with the patches of perlite4/
 # applied, in a tree of their own (build/perlite4), so that no input of a released stage
 # changes. The tree holds the Makefile and the flow as released, and runs them on its own
 # design file, settings and netlist in build/flow4.
@@ -21,7 +21,7 @@ perlite4-sources:
 	rm -rf $(P4_TREE).new
 	mkdir -p $(P4_TREE).new
 	cp -r $(P4_PARTS) $(P4_TREE).new/
-	for patch in $(REV11_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(P4_TREE).new < $$patch; done
+	for patch in $(REV12_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(P4_TREE).new < $$patch; done
 	for patch in $(P4_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(P4_TREE).new < $$patch; done
 	mv $(P4_TREE).new/rtl/perlite.v $(P4_TREE).new/rtl/perlite4.v
 	cat perlite4/settings.tcl >> $(P4_TREE).new/flow/settings.tcl
