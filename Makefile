@@ -300,6 +300,16 @@ rev1_1-sources:
 	cp -r rtl tb $(REV11_DIR)/
 	for patch in $(REV11_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(REV11_DIR) < $$patch; done
 
+# revision 1.2 sources, revision 1.1's with the AXI ready mend
+REV12_DIR := build/rev1_2
+
+.PHONY: rev1_2-sources
+rev1_2-sources:
+	rm -rf $(REV12_DIR)/rtl $(REV12_DIR)/tb
+	mkdir -p $(REV12_DIR)
+	cp -r rtl tb $(REV12_DIR)/
+	for patch in $(REV12_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(REV12_DIR) < $$patch; done
+
 # synthesis of the revision 1.1 RTL, the reference of the equivalence check
 # The layout of revision 1.1 is not synthesized from it: its gates come from point edits on
 # release 1.0's database (flow/clear_edit.tcl).
@@ -475,11 +485,48 @@ bench:
 bench-1.1: rev1_1-sources
 	signoff run signoff/perlite11.toml --only design,bench --out build/signoff-bench11
 
+bench-1.2: rev1_2-sources
+	signoff run signoff/perlite12.toml --only design,bench --out build/signoff-bench12
+
+# the reset_ready run of revision 1.2's bench on revision 1.1's RTL, where it must fail on the readies
+# at the second aclk edge of a core reset, and on revision 1.2's, where it must pass
+# Each run has a design file and configuration of its own under RESET_READY_DIR, with reset_ready as the
+# only run.
+RESET_READY_DIR := build/rev1_2_unmended
+RESET_READY_MESSAGE := ERROR cycle [0-9]*: awready 1, wready 1, arready 1 at aclk edge 2 of a core reset
+RESET_READY_FILTER := (.files, .bench.files) |= map(sub("^build/rev1_2/"; $$source + "/")) | .bench.plusargs = ["+test=reset_ready"]
+
+.PHONY: reset-ready-selftest
+reset-ready-selftest: rev1_2-sources
+	rm -rf $(RESET_READY_DIR) build/signoff-ready
+	mkdir -p $(RESET_READY_DIR)
+	cp -r rtl tb $(RESET_READY_DIR)/
+	for patch in $(REV11_PATCHES) eco/rev1_2_bench.patch; do patch -p1 --quiet --no-backup-if-mismatch -d $(RESET_READY_DIR) < $$patch; done
+	for tree in unmended mended; do \
+	  source=$$([ $$tree = unmended ] && echo $(RESET_READY_DIR) || echo $(REV12_DIR)); \
+	  jq --arg source $$source '$(RESET_READY_FILTER)' eco/design_1_2.json > $(RESET_READY_DIR)/design_$$tree.json; \
+	  sed 's|^design = .*|design = "$(RESET_READY_DIR)/design_'$$tree'.json"|' signoff/perlite12.toml > $(RESET_READY_DIR)/ready_$$tree.toml; \
+	done
+	signoff run $(RESET_READY_DIR)/ready_unmended.toml --only bench --out build/signoff-ready/unmended > $(RESET_READY_DIR)/unmended.log 2>&1 || true
+	@tail -n 3 $(RESET_READY_DIR)/unmended.log
+	@log=build/signoff-ready/unmended/bench/run.test=reset_ready.log; \
+	if ! grep -q '^BENCH FAIL' $$log; then echo "reset-ready-selftest: reset_ready did not fail on revision 1.1's RTL"; exit 1; fi; \
+	grep -m 1 "$(RESET_READY_MESSAGE)" $$log || { echo "reset-ready-selftest: reset_ready failed without its readies message"; exit 1; }; \
+	grep -m 1 '^BENCH FAIL' $$log
+	signoff run $(RESET_READY_DIR)/ready_mended.toml --only bench --out build/signoff-ready/mended > $(RESET_READY_DIR)/mended.log 2>&1 \
+	  || { tail -n 5 $(RESET_READY_DIR)/mended.log; echo "reset-ready-selftest: reset_ready failed on revision 1.2's RTL"; exit 1; }
+	@tail -n 3 $(RESET_READY_DIR)/mended.log
+	@grep '^BENCH PASS' build/signoff-ready/mended/bench/run.test=reset_ready.log \
+	  || { echo "reset-ready-selftest: reset_ready did not pass on revision 1.2's RTL"; exit 1; }
+	@echo "reset-ready-selftest: reset_ready fails without the ready mend and passes with it"
+
 # continuous integration
-ci: model-check lef-compare-selftest release-keys release-keys-selftest perlite4-check-names-selftest
+ci: model-check lef-compare-selftest release-keys release-keys-selftest perlite4-check-names-selftest reset-ready-selftest
 	signoff run signoff/perlite.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) rev1_1-sources
 	signoff run signoff/perlite11.toml --only design,bench,coverage,mutants --out build/signoff-ci11
+	$(MAKE) rev1_2-sources
+	signoff run signoff/perlite12.toml --only design,bench,coverage,mutants --out build/signoff-ci12
 	$(MAKE) perlite4-sources
 	signoff run signoff/perlite4.toml --only design,bench,coverage,mutants --out build/signoff-ci4
 	$(MAKE) ci-flow
@@ -663,6 +710,7 @@ slvt:
 	SLVT_MAX=$(SLVT_MAX) openroad -no_init -threads 4 -db $(SLVT_DB) -exit scripts/slvt_share.tcl
 
 # four-lane part
+include eco/rev1_2.mk
 include perlite4/perlite4.mk
 
 # stage keys of the released revisions

@@ -225,15 +225,35 @@ flight, not exactly. The figures above are from the bench runs on the patched RT
 final netlists (``gatesim``, 22 of 22 items in each configuration) and the coverage and mutant checks again, all passing,
 in runs clear_1 and release_1_1.
 
+Revision 1.2
+------------
+
+The 1.2 bench is the 1.1 bench with ``eco/rev1_2_bench.patch``, which ``make rev1_2-sources`` applies after the 1.1
+patches in ``build/rev1_2/tb/``. It reads ``tests/cases/rev1_1/``, with one more run, ``reset_ready``, whose cases the
+generator writes for revision 1.1's model. In every run the bench now checks that the three AXI readies are low at each
+``aclk`` edge at which ``rst_n`` was also low at the ``aclk`` edge before, and it accepts a handshake during a core reset
+only up to the first ``aclk`` edge at or after the reset's first ``clk`` edge.
+
+The ``reset_ready`` run holds five core resets with a write and a read offered from the reset's first ``aclk`` edge on: three
+``clk`` cycles from an ``aclk`` edge (the readies low at the second ``aclk`` edge of the reset, both transfers taken after it,
+the write answered OKAY and seen by a later read, the read answered OKAY with the value that the reset left), four and six
+cycles from an ``aclk`` edge, four cycles from a ``clk`` edge between two ``aclk`` edges, and three cycles from an ``aclk``
+edge again. Transfers still waiting when a reset ends must be taken within eight ``clk`` cycles.
+
+``make reset-ready-selftest``, part of CI, runs ``reset_ready`` on revision 1.1's RTL with the 1.2 bench, where it must fail
+on the readies at the reset's second ``aclk`` edge, and on revision 1.2's RTL, where it must pass. On revision 1.1's RTL the
+run also takes both transfers in the reset, answers them SLVERR and then reads the staged value that the cut write left
+unchanged. ``make bench-1.2`` passes all twelve runs, and so does ``make bench-4`` at four lanes.
+
 Four-lane part
 --------------
 
-The four-lane part runs revision 1.1's bench and model at four lanes. ``make perlite4-sources`` writes the bench to
-``build/perlite4/tb/`` with ``eco/rev1_1_bench.patch`` and then ``perlite4/bench.patch``, which sets the bench's lane count to
+The four-lane part runs revision 1.2's bench and model at four lanes. ``make perlite4-sources`` writes the bench to
+``build/perlite4/tb/`` with ``eco/rev1_1_bench.patch``, ``eco/rev1_2_bench.patch`` and then ``perlite4/bench.patch``, which sets the bench's lane count to
 four, instantiates ``perlite4``, reads ``tests/cases/perlite4/`` and adds the operation that times a stream of keys
 (below). ``python3 model/gen_cases.py --revision 1.1 --lanes 4``
 writes those cases through the model at four lanes, and ``make model-check`` compares them with the committed ones. The runs
-are revision 1.1's eleven, in which ``ID`` reads ``0x5041_0204``.
+are revision 1.2's twelve, in which ``ID`` reads ``0x5041_0204``.
 
 Every run builds its tables for the lane count it is given. At four lanes the ``basic`` run keeps its lane without
 subtables. The ``axi`` run, which addresses a lane that the three-lane part lacks, reads lane 3's counters and those past the
@@ -282,12 +302,13 @@ context is free from the cycle after the stop decision of its last probe, and ``
 with both buffer entries in use. These timings follow from the latency table of spec.rst, which the model reproduces for
 zero to four probes. The probe results of each key come from the reference model's tables.
 
-Two points are left open by the specification, and the model takes both readings of each. One is whether the settle
-flag registered in a cycle counts a probe issued in that same cycle, which matters when the probe was issued on a wants
-flag that a result merged in the cycle before has just cleared. The other is how many waiting keys are allocated in one
-cycle. A stream whose cycles differ between the readings is drawn again. The RTL takes the reading in which such a
-probe is left out of the settle flag. On a trial stream that was not kept, the model's other reading put one result a
-cycle later than the RTL, and with that reading the RTL gave the model's cycles on all 3,600 keys of the trial.
+The specification states two rules that a timed stream can depend on. The settle flag registered in a cycle leaves out a
+probe issued in that same cycle, which matters when the probe was issued on a wants flag that a result merged in the cycle
+before has just cleared. One waiting key is allocated per cycle. The generator still computes every stream under both
+readings of each rule (such a probe counted or left out, one or two allocations per cycle) and draws a stream again when
+their cycles differ, so the timed streams do not check either rule. On a trial stream that was not kept, the reading in which the settle flag counts such a
+probe put one result a cycle later than the RTL, and with the stated rule the RTL gave the model's cycles on all 3,600 keys
+of the trial.
 
 The bench's operation ``18`` records a key's expected acceptance and result edges, and its first flag marks the
 stream's first key, which must meet an idle block with the result port always ready. The bench checks each edge as it

@@ -253,10 +253,11 @@ class Scenario:
         for lane in range(LANES):
             self.commit(lane)
 
-    def core_reset(self, cycles=3, align=ALIGN_ANY):
+    def core_reset(self, cycles=3, align=ALIGN_ANY, overlap=False):
+        """Core reset; with overlap the program goes on during it, so the transfers after it are offered inside."""
         ident = self.next_command
         self.next_command += 1
-        self.emit(OP_CORE_RESET, ident=ident, a=cycles, b=align)
+        self.emit(OP_CORE_RESET, flags=int(overlap), ident=ident, a=cycles, b=align)
         was_listed = any(self.model.lists)
         self.model.core_reset()
         self.staging_known = [not self.flooding] * len(STAGING_ADDRESSES)
@@ -709,8 +710,8 @@ def stream_timing(limits, probes, settle_sees_issue=True, allocations=1):
     it is delivered, one after res_valid rises. The rules are the specification's contexts, eligibility, issue,
     retirement and pipeline stages. The flags registered in a cycle take the completed counts and best match that
     the cycle starts with and the probes still in flight after its stop decisions. The wants flag counts the
-    cycle's grant. Whether the settled flag counts a probe issued in the same cycle (settle_sees_issue), and how
-    many waiting keys are allocated in one cycle, the specification leaves open.
+    cycle's grant. The settled flag leaves out a probe issued in the same cycle and one waiting key is allocated a
+    context per cycle; settle_sees_issue and allocations give the other readings of those two rules.
     """
     contexts = [TimedContext() for _ in range(CONTEXTS)]
     lengths = [len(values) for values in limits]
@@ -1301,6 +1302,27 @@ def scenario_axi_reset():
     s.flood_stop()
     s.close_batch(300, source)
     s.check_counters()
+    s.registers()
+    return s
+
+
+def scenario_reset_ready():
+    s = Scenario("reset_ready", seed=89)
+    s.registers()
+
+    # a write and a read offered from the first aclk edge of a core reset wait for its end and are executed
+    for cycles, align in ((3, ALIGN_ACLK), (4, ALIGN_ACLK), (6, ALIGN_ACLK), (4, ALIGN_BETWEEN), (3, ALIGN_ACLK)):
+        written, read = s.rng.sample(STAGING_ADDRESSES, 2)
+        s.write(written, s.bits(32) | 1)
+        s.write(read, s.bits(32) | 1)
+        s.read(read)
+        s.core_reset(cycles, align=align, overlap=True)
+        s.write(written, s.bits(32), nonblocking=True)
+        s.read(read, nonblocking=True)
+        s.emit(OP_WAIT_WRITE, a=5000)
+        s.emit(OP_WAIT_READ, a=5000)
+        s.read(written)
+        s.read(read)
     s.registers()
     return s
 
@@ -1927,7 +1949,7 @@ def timed_stream(s, lengths, misses, count):
     s.commit_all()
     s.wait_cycles(20)
 
-    # a stream whose cycles depend on a point that the specification leaves open is drawn again
+    # a stream whose cycles depend on the settle or allocation rule is drawn again, so neither is checked here
     limits = [[d.max_prio for _, d in s.model.lists[lane]] for lane in range(LANES)]
     while True:
         keys = [s.bits(160) if s.rng.random() < misses else s.rng.choice(families) for _ in range(count)]
@@ -2175,7 +2197,7 @@ def main():
     scenarios = SCENARIOS
     out = arguments.out or cases
     if arguments.revision != "1.0":
-        scenarios = SCENARIOS + [scenario_clear]
+        scenarios = SCENARIOS + [scenario_clear, scenario_reset_ready]
         out = arguments.out or os.path.join(cases, "rev" + arguments.revision.replace(".", "_"))
     if LANES != 3:
         out = arguments.out or os.path.join(cases, "perlite4")

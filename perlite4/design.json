@@ -62,7 +62,8 @@
       "+test=axi",
       "+test=skew",
       "+test=ranking",
-      "+test=clear"
+      "+test=clear",
+      "+test=reset_ready"
     ]
   },
   "spec": "doc/spec.rst",
