@@ -297,7 +297,7 @@ chip gives the block, as the views' functional SDC does. The views tell them apa
 ``perlite_base_*`` and ``perlite_eco_*`` for release 1.0, ``perlite_rev11_base_*`` and ``perlite_rev11_eco_*`` for 1.1.
 For software, the only change is that opcode 3 clears the counters and is answered OKAY, where 1.0 answers it SLVERR with
 no effect. After a clear, keys and probes that were in flight are counted when they finish, so ``HITS`` plus ``MISSES`` can
-exceed ``KEYS`` and ``WASTEDn`` can exceed ``PROBESn`` until the pipeline has drained.
+exceed ``KEYS`` and ``WASTEDn`` can exceed ``PROBESn``.
 
 Views of revision 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -338,10 +338,32 @@ setup); ``res_tag[7]``, routed anew like every net in the whole block's route of
 swapped other cells on the reset's paths. A top closed on release 1.0's views should time again with the 1.1 views rather than
 take these margins for granted.
 
+Revision 1.2
+------------
+
+Revision 1.2 is revision 1.1 with one change in the AXI front end (``eco/rev1_2_rtl.patch``, which
+``make rev1_2-sources`` applies to copies in ``build/rev1_2/``). The four-lane part is built from revision 1.2's sources.
+The change concerns the ready outputs ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` in a core reset:
+
+==================================== ===========================================================================
+Revisions                            The ready outputs in a core reset
+==================================== ===========================================================================
+release 1.0, revision 1.1            drop at the first ``aclk`` edge at which the hold flag is set. A reset that
+                                     starts on an ``aclk`` edge sets the flag at that edge, so the readies stay
+                                     high one ``aclk`` cycle into the reset.
+revision 1.2, four-lane part         drop at the first ``aclk`` edge at which ``rst_n`` is low or the hold flag
+                                     is set
+==================================== ===========================================================================
+
+In every revision a transfer can be taken at the first ``aclk`` edge at or after the reset's first ``clk`` edge. In release
+1.0 and revision 1.1, when the reset starts on an ``aclk`` edge, a transfer can also be taken at the following ``aclk`` edge.
+Each transfer has the outcome given in spec.rst (Core reset). The ``ID`` register reads the same in revisions 1.1 and 1.2, so
+software cannot tell them apart by it.
+
 Four-lane part
 --------------
 
-``perlite4`` is a second part with revision 1.1's function, ports, clocks, modes and port budgets at four lanes. It holds
+``perlite4`` is a second part with revision 1.2's function, ports, clocks, modes and port budgets at four lanes. It holds
 2,048 rules in 20 SRAMs, and its ``ID`` register reads ``0x5041_0204``: revision 2 in bits 15:8 and four lanes in bits
 7:0. It is a new block and not a drop-in for release 1.x. Its outline, its pin positions, its cell name and its SRAM count
 differ, so a top that holds both parts places, connects and times each on its own. Software uses the same register map,
@@ -350,8 +372,10 @@ view carries the one name ``perlite4``: the netlist's top module, the DEF and SP
 and the Liberty cell, and ``perlite4/check_names.py`` fails on a view that names another top.
 
 Figures in this section come from run route_4b (the base, ``build/flow4/6_final.odb``), run eco_4b (the ECO,
-``7_eco.odb``) and run handoff_4b (both hand-off folders), built from commit b0c7ae5. The ECO's sign-off is not yet judged, so its figures below are the flow's. Figures that involve the SRAMs
-rest on their typical-only views and are estimates.
+``7_eco.odb``) and run handoff_4b (both hand-off folders), built from commit b0c7ae5. That commit built the part from
+revision 1.1's sources, so these databases still have revision 1.1's AXI ready outputs in a core reset. The ECO's sign-off
+is not yet judged, so its figures below are the flow's. Figures that involve the SRAMs rest on their typical-only views and
+are estimates.
 
 ================================ ====================================== ======================================
 Item                             Three-lane part (release 1.x)          Four-lane part

@@ -2,9 +2,11 @@ Perlite-ACL interface
 =====================
 
 This document states what is seen at the ports and registers of ``perlite``. The lookup function, the scheduling rules and the
-reset behaviour are defined in spec.rst. It serves release 1.0 and revision 1.1, which adds a command that clears the counters.
-Behaviour that only one of them has is marked with its revision. The four-lane part ``perlite4`` has revision 1.1's ports,
-registers and behaviour at ``LANES`` = 4, so its registers of lane 3 answer as those of the other lanes.
+reset behaviour are defined in spec.rst. It serves release 1.0 and revisions 1.1 and 1.2. Revision 1.1 adds a command that
+clears the counters, and revision 1.2 keeps it and drops the AXI ready outputs earlier in a core reset. Behaviour that not
+every revision has is marked with the revision that brings it in, and holds for the later revisions as well. The four-lane part
+``perlite4`` has revision 1.2's ports, registers and behaviour at ``LANES`` = 4, so its registers of lane 3 answer as those of
+the other lanes.
 
 Ports
 -----
@@ -47,10 +49,11 @@ AXI4-Lite port
 ~~~~~~~~~~~~~~
 
 The port is an AXI4-Lite slave on ``s_axi_aclk`` with 16 address bits and 32 data bits. ``s_axi_awprot``, ``s_axi_arprot`` and
-the two low address bits are ignored. It holds one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are high while no write address or
-write data is held, and ``s_axi_arready`` while no read is held. A write is executed once both its address and data have been
-accepted, in either order. When a complete write and a read are both waiting for the core, the write is sent first. A read that
-is sent after a write therefore returns the value that the write left.
+the two low address bits are ignored. It holds one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are
+high while no write address or write data is held, and ``s_axi_arready`` while no read is held. A write address and write data
+are held until the write's response handshake, and a read until its response handshake. A write is executed once both its
+address and data have been accepted, in either order. When a complete write and a read are both waiting for the core, the write
+is sent first. A read that is sent after a write therefore returns the value that the write left.
 
 ============ ========= =========================================================================
 Response     Code      Cause
@@ -89,14 +92,16 @@ are ignored and answered with OKAY. Reads of the command register return 0. All 
 Address      Name           Type  Contents
 ============ ============== ===== ==================================================================
 ``0x0000``   ``ID``         RO    ``0x5041`` in bits 31:16, the revision in bits 15:8 (1 in release
-                                  1.0, 2 in revision 1.1) and ``LANES`` in bits 7:0, so
+                                  1.0, 2 in revisions 1.1 and 1.2) and ``LANES`` in bits 7:0, so
                                   ``0x5041_0103`` and ``0x5041_0203`` with three lanes, and
                                   ``0x5041_0204`` in the four-lane part
-``0x0004``   ``STATUS``     RO    bits 3:0 commit busy per lane, bits 7:4 active copy per lane
+``0x0004``   ``STATUS``     RO    bits 3:0 commit busy per lane, bits 7:4 active copy per lane.
+                                  Other bits read 0, including those of missing lanes.
 ``0x0008``   ``COMMAND``    WO    starts a table command, or a counter clear in revision 1.1; fields
                                   below
 ``0x000c``   ``LIST_COUNT`` RO    valid subtables in each lane's list, 6 bits per lane at bits
-                                  ``8*lane + 5 : 8*lane``
+                                  ``8*lane + 5 : 8*lane``, not defined for a lane whose busy bit
+                                  is set. Other bits read 0, including those of missing lanes.
 ``0x0040``   ``RULE_KEY0``  RW    masked key bits 31:0 of the staged rule
 ...          ...            RW    ``RULE_KEYn`` at ``0x0040 + 4*n`` holds bits ``32*n + 31 : 32*n``
 ``0x0050``   ``RULE_KEY4``  RW    masked key bits 159:128
@@ -166,6 +171,14 @@ an AXI transfer in the first cycle after either     accepted and executed
 reset
 a core reset during an AXI command                  SLVERR unless the core acknowledged before the reset; an addressed
                                                     SRAM entry holds the old or the new word
+the AXI ready outputs in a core reset (1.2)         low from the first ``aclk`` edge at which ``rst_n`` is low or the
+                                                    hold flag is set, until they rise after the reset (spec.rst,
+                                                    Core reset)
+an AXI transfer offered at the first ``aclk`` edge  accepted, because under the 50% output budget of the AXI port the
+at or after the first ``clk`` edge of a core reset  ready for that edge is settled at the ``clk`` edge before it. It
+                                                    completes with SLVERR and has no effect, except after a reset of
+                                                    one ``clk`` cycle between two ``aclk`` edges, which has ended by
+                                                    that edge, so the transfer is executed.
 an AXI reset during an AXI command                  no response; a started table write or commit completes
 a transfer whose handshake falls on the first       dropped, no response, no effect
 ``aclk`` edge with ``s_axi_aresetn`` low

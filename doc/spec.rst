@@ -81,7 +81,8 @@ Bits         Field      Meaning
 191:160      seed       hash seed
 199:192      base       first bucket of the subtable
 203:200      size       log2 of the subtable's bucket count (0 to 8; larger values act as 8)
-219:204      max_prio   highest priority of any rule in the subtable
+219:204      max_prio   at least the priority of every valid rule in the subtable's bucket
+                        range, or such a rule may be missed
 220          valid      the subtable takes part in lookups after a commit
 255:221      reserved   stored, not used
 ============ ========== =====================================================================
@@ -134,7 +135,8 @@ Contexts
 A key is held in one of eight contexts from the cycle it is allocated until all of its probes have returned. A context is free,
 live, or retired. A live context issues probes and collects results. A retired context has sent its result and only waits for
 probes still in flight. A context becomes free again once every probe it issued has returned, so a late result never reaches a
-later key. Contexts are allocated oldest key first, and their age order is the order of allocation.
+later key. Contexts are allocated oldest key first, and their age order is the order of allocation. One waiting key is
+allocated a context per cycle.
 
 Each lane keeps a sorted list of the valid subtables of its active copy, in descending order of ``max_prio``, with equal
 ``max_prio`` in ascending subtable number. The list is rebuilt by a commit and emptied by a core reset. For each context and
@@ -157,7 +159,8 @@ A probe of context ``c`` in lane ``l`` is eligible when all of these hold:
 - lane ``l`` wants a probe for ``c``;
 - ``c`` has fewer than two probes in flight in lane ``l``;
 - for the third and later probes of ``c`` in lane ``l``, every lane is settled for ``c``. A lane is settled when ``c`` has
-  completed at least two probes there, or has no probe in flight there and the lane does not want a probe.
+  completed at least two probes there, or has no probe in flight there and the lane does not want a probe, as registered at
+  S7 from the probes in flight after that cycle's stop decisions and before that cycle's issue.
 
 A probe is in flight from its issue until its own stop decision (stages I0 to S7 below). The window of two lets every lane issue
 a key's first two probes back to back, before any result is known. The settle rule keeps a lane that is one or more cycles ahead
@@ -176,8 +179,11 @@ Retirement
 A live context may retire when every lane is finished for it. The condition is evaluated for every live context in every cycle,
 so a key with nothing to probe (empty lists after a reset, or a copy with no valid descriptor) retires as a miss without any
 probe. At most one context retires per cycle, the oldest first, and only while the result queue has room. Its result enters
-the result queue, and results leave the result port in retirement order. A result whose context has retired when it reaches the
-merge stage is a wasted probe and is counted.
+the result queue, and results leave the result port in retirement order. The result queue holds four results behind the one
+offered at the port, and a result taken at an edge makes room for a retirement from the next cycle.
+
+A result whose context has retired when it reaches the merge stage is a wasted probe and is counted. A context has retired
+from the edge that ends its retirement cycle, so a result that merges in that cycle is not wasted.
 
 Pipeline
 ~~~~~~~~
@@ -216,14 +222,14 @@ The latency of a key is counted in ``clk`` edges from the edge that accepts it t
 result. For a key whose probes meet no other probe, whose result finds the result queue empty and the result port ready, the
 latency depends only on the largest number of probes that any lane needs for it:
 
-=================================== === === === === ===
-Probes in the busiest lane           0   1   2   3   4
-=================================== === === === === ===
-Latency (``clk`` edges)              3  10  11  19  20
-=================================== === === === === ===
+=================================== === === === === === === ===
+Probes in the busiest lane           0   1   2   3   4   5   6
+=================================== === === === === === === ===
+Latency (``clk`` edges)              3  10  11  19  20  27  28
+=================================== === === === === === === ===
 
-A third probe issues eight cycles after the second, because it waits for the stop decision of the first two, and so does every
-second probe after it.
+A third probe issues eight cycles after the second, because it waits for the stop decision of the first two, and the fifth and
+every later probe issues eight cycles after the probe two places before it.
 
 Table updates
 -------------
@@ -232,13 +238,16 @@ Software assembles a rule or a descriptor in staging registers and then writes t
 command is executed at a time.
 
 A rule write or a descriptor write takes the lane's next issue slot ahead of any probe, so it waits at most one cycle and costs
-the lane one probe slot. It travels down the lane's probe pipeline with the staging data, so no second wide bus crosses to the
-arms. A descriptor write stores the descriptor at the D1 stage into the lane's inactive copy. A rule write stores both memories
-of the chosen way at the B3 stage. The command's write response is sent after the memory write, so a key accepted after the
-response sees the new rule. A probe issued before the write's slot sees the old rule, and one issued after it sees the new one.
+the lane one probe slot. The slot falls between the command's last AXI handshake and its response. The write travels down the
+lane's probe pipeline with the staging data, so no second wide bus crosses to the arms. A descriptor write stores the
+descriptor at the D1 stage into the lane's inactive copy. A rule write stores both memories of the chosen way at the B3 stage.
+The command's write response is sent after the memory write, so a key accepted after the response sees the new rule. A probe
+issued before the write's slot sees the old rule, and one issued after it sees the new one.
 
 A commit for a lane stops key allocation, waits until every context is free, makes the lane's inactive copy active, rebuilds the
-lane's sorted list from the 32 descriptors of the new copy in 32 cycles plus a few of pipeline, and then lets allocation go on.
+lane's sorted list from the 32 descriptors of the new copy, and then lets allocation go on. The rebuild reads one descriptor per
+cycle and takes 36 cycles from the ``clk`` edge at which the new copy becomes active. The lane's busy bit clears at the end of
+the 36th cycle, and a waiting key can be allocated from the 37th cycle, unless the commit of another lane is still in progress.
 The commit's write response is sent as soon as the commit has started, so that a lane that waits for back-pressured results does
 not hold the AXI bus. Until the commit has finished, every further table command for that lane (rule write, descriptor write or
 commit) completes with SLVERR and has no effect, and the lane's busy bit in the status register is set. Commands for other lanes
@@ -282,12 +291,21 @@ AXI front end has shown, on an ``aclk`` edge, that it has seen the flag. While t
 toggle clear, and while the AXI front end sees it, the front end holds its request toggle clear. A reset of a single ``clk``
 cycle that falls between two ``aclk`` edges is therefore still seen by the AXI side, and no command is executed twice.
 
-The AXI front end drops its ready outputs at its first ``aclk`` edge after the hold flag is set, and raises them again within
-eight ``clk`` cycles after the reset ends. A transfer accepted at ``aclk`` edge ``a`` completes with SLVERR when ``rst_n`` is low at
-the ``clk`` edge ``a`` or at the ``clk`` edge after it, or when a core reset comes before the core has answered it. Otherwise it is
-executed. The hold flag clears only after ``rst_n`` has been high for two ``clk`` edges, so that a transfer accepted in the middle of
-a reset of one cycle is not executed. Such an SLVERR means that the command may or may not have taken effect. A register write is undone by the reset in any case. An SRAM entry addressed by a
-rule or descriptor write holds the old or the new word, and software must write it again.
+The AXI front end drops its ready outputs at the first ``aclk`` edge at which ``rst_n`` is low or the hold flag is set, and
+raises them again within eight ``clk`` cycles after the reset ends. A transfer can still be taken at the first ``aclk`` edge at or
+after the reset's first ``clk`` edge, because under the 50% output budget of the AXI port the ready for that edge is settled at
+the ``clk`` edge before it. Such a transfer completes with SLVERR and has no effect. The exception is a reset of one ``clk``
+cycle between two ``aclk`` edges, which has ended by that edge, so the transfer is taken in the first cycle after the reset and
+is executed. The ready outputs drop as stated here in revision 1.2 and the four-lane part, and the integration notes
+(integration.rst, Revision 1.2) give the edge at which they drop in release 1.0 and revision 1.1.
+
+A transfer accepted at ``aclk`` edge ``a`` completes with SLVERR when ``rst_n`` is low at the ``clk`` edge ``a`` or at the
+``clk`` edge after it, or when a core reset comes before the core has answered it. Otherwise it is executed. For a write,
+``a`` is the earlier of its address and data handshakes. The hold flag clears only after ``rst_n`` has been high for two
+``clk`` edges, so that a transfer accepted in the middle of a reset of one cycle is not executed. A transfer cut because
+``rst_n`` is low at ``a`` or at the edge after it is never sent to the core and has no effect. Any other SLVERR caused by a
+core reset means that the command may or may not have taken effect. A register write is undone by the reset in any case. An
+SRAM entry addressed by a rule or descriptor write holds the old or the new word, and software must write it again.
 
 AXI reset
 ~~~~~~~~~
@@ -536,7 +554,7 @@ Four-lane part
 --------------
 
 The four-lane part ``perlite4`` holds 2,048 rules in 20 SRAMs, the memory plan of the requirements, for pipelines with
-larger rule sets. It has revision 1.1's function, ports, clocks, modes and targets at ``LANES`` = 4, so ``ID`` reads
+larger rule sets. It has revision 1.2's function, ports, clocks, modes and targets at ``LANES`` = 4, so ``ID`` reads
 ``0x5041_0204``, and it ships as the three-lane part does: a base at 1,040 ps and a timing ECO at 1,000 ps within the ECO
 limits. Its top module is ``perlite4``, so that the netlist, DEF, SPEF, GDS top cell, LEF macro and Liberty cell carry one
 name and a top can hold both parts.
@@ -544,7 +562,7 @@ name and a top can hold both parts.
 Source
 ~~~~~~
 
-The part is built from revision 1.1's sources with the patches in ``perlite4/``: ``rtl.patch`` renames the top and sets
+The part is built from revision 1.2's sources with the patches in ``perlite4/``: ``rtl.patch`` renames the top and sets
 four lanes, and changes two units where the larger block would not meet its placement budget (below); ``bench.patch`` runs
 the 1.1 bench at four lanes on the cases in ``tests/cases/perlite4/``; ``flow.patch`` names the top in the flow;
 ``settings.tcl`` holds the outline and the repair margins, and the flow patch carries the part's closure (below);
