@@ -398,6 +398,28 @@ $(HANDOFF11_VIEWS) &: $(STAMPS11)/handoff.key $(FLOW11)/6_final.gds
 $(ECO_HANDOFF11_VIEWS) &: $(STAMPS11)/eco_handoff.key $(FLOW11)/7_eco.gds
 	$(call write_handoff,7_eco,eco/perlite_func.sdc,constraints/perlite_shift.sdc,$(ECO_HANDOFF11),rev11_eco,$(FLOW11))
 
+# worst slack between clk and s_axi_aclk on a hand-off folder's netlist, SPEF and functional SDC,
+# one corner a session, and the pin skew between the two clocks that it allows
+CROSSING_DIR ?= $(HANDOFF)
+CROSSING_TOP ?= perlite
+CROSSING_SPEF_DIR ?= $(CROSSING_DIR)
+CROSSING_SPEF_NAME ?= $(CROSSING_TOP)_CORNER.spef
+CROSSING_LOGS ?= build/crossing/$(notdir $(CROSSING_DIR))
+
+.PHONY: crossing-slack
+crossing-slack:
+	@mkdir -p $(CROSSING_LOGS)
+	@for corner in slow fast; do \
+	  CROSSING_CORNER=$$corner CROSSING_TOP=$(CROSSING_TOP) CROSSING_NETLIST=$(CROSSING_DIR)/$(CROSSING_TOP).v \
+	    CROSSING_SPEF=$(CROSSING_SPEF_DIR)/$(subst CORNER,$$corner,$(CROSSING_SPEF_NAME)) \
+	    CROSSING_SDC=$(CROSSING_DIR)/$(CROSSING_TOP)_func.sdc \
+	    sta -no_init -threads $(REPORT_THREADS) -exit scripts/crossing_slack.tcl > $(CROSSING_LOGS)/$$corner.log 2>&1 \
+	    || { tail -n 5 $(CROSSING_LOGS)/$$corner.log; echo "crossing-slack: $$corner failed"; exit 1; }; \
+	  grep '^crossing_slack:' $(CROSSING_LOGS)/$$corner.log | grep -q 'may arrive' \
+	    || { echo "crossing-slack: no result at $$corner"; exit 1; }; \
+	  grep '^crossing_slack:' $(CROSSING_LOGS)/$$corner.log; \
+	done
+
 # the 1.1 LEF against release 1.0's of the same revision, in what a top reads and what is frozen
 # scripts/lef_compare.py fails on any difference in the header, the pins, the pin order and the
 # obstructions on every layer but the threshold implants, which follow the cells below them and

@@ -451,7 +451,8 @@ typical-only views and are estimates.
      - 0
      - 80,313 cells
 
-The four-lane part's hand-off folders are recorded in `handoff_4b <handoff_4b.rst>`_.
+The four-lane part's hand-off folders are recorded in `handoff_4b <handoff_4b.rst>`_. A trial of revision 1.2's point
+edits on release 1.0's global-route database is recorded in `ready_0 <ready_0.rst>`_.
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

@@ -21,6 +21,7 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 |---|---|---|---|
 | 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
 | 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; signed off in full at commit e654b3b, once the LEF comparison held the frozen parts of the abstract (run release_1_1's hand-off folders) |
+| 1.2 | not made yet | the AXI ready mend on the 1.1 base and its timing ECO | RTL and bench made; layout not made |
 | 2.0 | not made yet | four-lane part `perlite4`: base at 1,040 ps, timing ECO at 1,000 ps | base SIGNOFF PASS from the build of commit b0c7ae5 (run route_4b); ECO made (run eco_4b); clean build and release runs open |
 
 A release is named by its commit, since a tag may not travel with the repository.
@@ -104,6 +105,28 @@ sign-off run after the other. By stages: `make perlite4-place THREADS=8` (about 
 perlite4-gds THREADS=8` (clock tree to GDS, about 2 h 30 min with the second route, 34 GB at each detailed route), `make
 perlite4-eco-reach`, `make perlite4-eco-gds THREADS=8`, `make perlite4-handoff perlite4-eco-handoff`, then `make
 perlite4-signoff` and `signoff run signoff/perlite4_eco.toml`.
+
+## Revision 1.2
+
+Revision 1.2 is revision 1.1 with the AXI readies mended at a core reset: `s_axi_awready`, `s_axi_wready` and
+`s_axi_arready` drop at the first `aclk` edge at which `rst_n` is low or the core reset's hold flag is set, where revision
+1.1 waited for the flag alone and so stayed high one `aclk` cycle into a reset that starts on an `aclk` edge
+([doc/spec.rst](doc/spec.rst), Core reset; [doc/integration.rst](doc/integration.rst), Revision 1.2). The RTL change is
+`eco/rev1_2_rtl.patch` and the bench's is `eco/rev1_2_bench.patch`, applied after revision 1.1's patches to copies in
+`build/rev1_2/` (`make rev1_2-sources`). The four-lane part carries the same mend.
+
+The bench's new run `reset_ready` and its readies check in every run fail on revision 1.1's RTL and pass on 1.2's (`make
+reset-ready-selftest`, in CI), and `make bench-1.2` passes all twelve runs.
+
+The layout of revision 1.2 is not made yet. It is planned as the mend's three AND gates, each fed by the nearest buffered
+`rst_n`, at the ready flops' D pins on revision 1.1's routed base (`flow/ready_edit.tcl`), then the held route, threshold
+repair and finish that revision 1.1's clear used, the timing ECO to 1,000 ps again, and both sign-off runs with the own checks
+(`eco/rev1_2.mk`, `make signoff-1.2`; configurations `signoff/perlite12.toml` and `signoff/perlite12_eco.toml`, frozen
+against the 1.1 base and the 1.2 base). Only the point edits have been run, as a trial on release 1.0's global-route
+database (run ready_0): 3 gates, 7 nets opened, no start cell moved, and `equiv` proved the edited netlist equal to the
+synthesis of release 1.0's RTL with the mend (6 of 6) and failed on the unedited one. The route, repair, ECO, sign-off and
+hand-off of revision 1.2 wait for a build of revision 1.1's databases (about 3 h 15 min from an empty folder) and are
+open.
 
 ## Revision 1.1
 
