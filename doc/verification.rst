@@ -245,6 +245,14 @@ on the readies at the reset's second ``aclk`` edge, and on revision 1.2's RTL, w
 run also takes both transfers in the reset, answers them SLVERR and then reads the staged value that the cut write left
 unchanged. ``make bench-1.2`` passes all twelve runs, and so does ``make bench-4`` at four lanes.
 
+In the CI run of commit 0b72877 (``make ci``), ``signoff run signoff/perlite12.toml --only design,bench,coverage,mutants``
+passed all twelve runs with 100% of lines (447) and branches (156), and caught 27 of 30 and 18 of 20 mutants. The survivors
+are of the kinds listed for release 1.0 above: lane 0's way 0 SRAM enable stuck at 1 (at the macro pin and on its wire), bit 4
+of the subtable written into slot 25 of lane 2's list, the command address reloaded at every ``aclk`` edge, and the bucket of a
+rule write reloaded every cycle. No mutant fell in the ready mend's own logic. In the same run the four-lane part, now with
+the mend and ``reset_ready``, passed all twelve runs with 100% of lines (436) and branches (149), and caught 28 of 30 and 18
+of 20 mutants, with survivors of the same kinds.
+
 Four-lane part
 --------------
 
