@@ -27,8 +27,11 @@ proc crossing {from to delay} {
   if {[llength $paths] == 0} {
     error "crossing_slack: no $delay path from $from to $to"
   }
+
+  # the slack is read before the report, which frees the paths found
+  set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
   report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -format full_clock_expanded -digits 1
-  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+  return $slack
 }
 set clk_setup [crossing clk aclk max]
 set clk_hold [crossing clk aclk min]

@@ -128,6 +128,13 @@ synthesis of release 1.0's RTL with the mend (6 of 6) and failed on the unedited
 hand-off of revision 1.2 wait for a build of revision 1.1's databases (about 3 h 15 min from an empty folder) and are
 open.
 
+Open in revision 1.2 and the four-lane part:
+
+- The AXI port still takes a transfer offered at the first `aclk` edge at or after a core reset's first `clk` edge (it
+  ends in SLVERR with no effect), one edge short of the requirement that no port accepts a transfer in reset, because under
+  the 50% output budget the ready for that edge is settled at the `clk` edge before it.
+- The layout of revision 1.2, above.
+
 ## Revision 1.1
 
 Opcode 3 of `COMMAND` clears every statistics counter while the block classifies traffic, and the `ID` register's revision
@@ -300,7 +307,7 @@ creates a plain folder when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: generated cases up to date, the LEF comparison's self-test, the released stage keys against `runs/release_keys.txt` and that comparison's self-test, the hand-off name check's self-test, signoff `--only lock,design,bench,coverage,mutants` on release 1.0 and `--only design,bench,coverage,mutants` on revision 1.1 and on the four-lane part, and the flow with its checks and `signoff run --early`, through placement for release 1.0 and to the scan stitch after global placement for the four-lane part |
+| `make ci` | the test command: generated cases up to date, the LEF comparison's self-test, the released stage keys against `runs/release_keys.txt` and that comparison's self-test, the hand-off name check's self-test, the `reset_ready` self-test, signoff `--only lock,design,bench,coverage,mutants` on release 1.0 and `--only design,bench,coverage,mutants` on revisions 1.1 and 1.2 and on the four-lane part, and the flow with its checks and `signoff run --early`, through placement for release 1.0 and to the scan stitch after global placement for the four-lane part |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
@@ -312,11 +319,14 @@ creates a plain folder when it is missing.
 | `make signoff-1.0` | release 1.0: the whole sign-off run of its base and of its ECO, and the project's own checks on both final databases |
 | `make check-release-1.0` | release 1.0's final DEF files against run route_9's (`runs/release_1_0.sha256`) |
 | `make rev1_1-sources`, `make bench-1.1`, `make synth-1.1` | the 1.1 RTL and bench as patched copies in `build/rev1_1/`, the 1.1 bench through signoff, the synthesis of the 1.1 RTL that `equiv` compares with |
+| `make rev1_2-sources`, `make bench-1.2`, `make synth-1.2`, `make reset-ready-selftest` | the 1.2 RTL and bench as patched copies in `build/rev1_2/`, the 1.2 bench through signoff, the synthesis of the 1.2 RTL; `reset_ready` on revision 1.1's RTL, where it must fail on the readies, and on 1.2's, where it must pass (in CI) |
+| `make base-1.2`, `make eco-1.2`, `make signoff-1.2` | revision 1.2's layout (stages `ready_edit`, `ready_route`, `ready_repair`, `ready_finish` in `build/flow12/` on the 1.1 base, then the timing ECO) and both sign-off runs with the own checks; not yet run past `ready_edit` (run ready_0) |
+| `make crossing-slack` | the worst setup and hold slack between `clk` and `s_axi_aclk` on a hand-off folder's netlist, SPEF and functional SDC at each corner in a session of its own, and the pin skew it allows (`CROSSING_DIR`, `CROSSING_TOP`) |
 | `make base-1.1`, `make eco-1.1` | the 1.1 base (stages `clear_edit`, `clear_route`, `clear_repair`, `clear_finish` in `build/flow11/`) and its GDS; the timing ECO of the 1.1 base and its GDS |
 | `make handoff-1.1`, `make eco-handoff-1.1` | the hand-off folders of the 1.1 base and ECO in `build/flow11/`, with every view and the LEF check |
 | `make handoff-ports-1.1` | port timing of each 1.1 Liberty view against its netlist and SPEF, the written SDC read back, and each view against release 1.0's port by port |
 | `make check-lef-1.1`, `make lef-compare-selftest` | each 1.1 LEF against release 1.0's, part by part (fails on any difference in header, pins, pin order or obstructions on a layer other than the implants, which it reports); the comparison on hand-made cases in `tests/cases/lef/`, where each frozen change must fail and an implant change alone must pass |
-| `make perlite4-sources` | the four-lane part's tree in `build/perlite4/`: revision 1.1's sources with the patches and settings of `perlite4/` |
+| `make perlite4-sources` | the four-lane part's tree in `build/perlite4/`: revision 1.2's sources with the patches and settings of `perlite4/` |
 | `make perlite4-place`, `make perlite4-gds`, `make perlite4-do-STAGE` | the four-lane flow in `build/flow4/` through detailed placement, to GDS, or to any stage of the tree's Makefile |
 | `make perlite4-signoff`, `make perlite4-own-checks` | the four-lane base's whole sign-off run, then the project's own checks on its final database; the own checks alone |
 | `make perlite4-eco-gds`, `make perlite4-eco-own-checks` | the four-lane timing ECO to 1,000 ps on the routed base and its GDS; the project's own checks on its final database (scan shift, reset simulation, SLVT share, floorplan and chains) |
