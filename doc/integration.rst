@@ -61,6 +61,28 @@ both edges at time zero at its pins, so any skew between ``clk`` and ``s_axi_acl
 crossing paths. The AXI4-Lite port is captured and launched by ``aclk`` registers only, so the top must time it on
 ``s_axi_aclk``, not on ``clk``. In scan shift both clocks run at 10 ns.
 
+The Liberty views hold port arcs only, so a top timed with them does not see the crossings. The skew that a part allows at
+its pins is the worst slack of the paths between the two clocks (from registers and from ports), read on its hand-off
+netlist and functional SDC with the sign-off run's extraction, one corner a session (``make crossing-slack``). An
+``s_axi_aclk`` edge that arrives later than the ``clk`` edge takes from the hold of paths from ``clk`` to ``aclk`` and from
+the setup of paths from ``aclk`` to ``clk``, and an earlier one from the other two.
+
+======================== ======== ===================== ======================
+Part and revision        Corner   ``aclk`` later by at  ``aclk`` earlier by at
+                                  most (ps)             most (ps)
+======================== ======== ===================== ======================
+four-lane base           slow     37.6                  57.3
+four-lane base           fast     32.4                  9.0
+four-lane ECO            slow     23.1                  57.3
+four-lane ECO            fast     32.4                  9.0
+release 1.1 base and ECO          not computed          not computed
+======================== ======== ===================== ======================
+
+The four-lane figures are from run release_2_0, the base timed at 1,040 ps and the ECO at 1,000 ps. The base's are the
+same on the hand-off SPEF. No figure was computed for release 1.1, because its databases were not built again once the script existed, so a top that holds the
+1.1 views must time these crossings on their netlist, SPEF and written SDC (``make crossing-slack`` on a hand-off folder gives
+the figures).
+
 The block's own trees add the latencies below from each clock pin to the register clock pins (``make final-clock-report`` on
 route_8). The ECO leaves the clock tree as it is, which its sign-off's frozen check confirmed, so they hold for eco_4 too.
 

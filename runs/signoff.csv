@@ -43,18 +43,33 @@ perlite11_eco,synth_cells,56913
 perlite11_eco,timed_endpoints,39474
 perlite11_eco,wire_length_um,604996
 perlite4,bench_cycles_per_key,2
-perlite4,cell_area_um2,10946.1
+perlite4,cell_area_um2,11088.6
 perlite4,core_area_um2,84219.1
 perlite4,die_area_um2,85488.4
 perlite4,excepted_endpoints,0
 perlite4,exceptions,2
-perlite4,hold_slack_ns,0.004939
+perlite4,hold_slack_ns,0.006843
 perlite4,period_ns,1.04
-perlite4,power_mw,119.842
-perlite4,setup_slack_ns,0.019227
-perlite4,synth_cells,73737
+perlite4,power_mw,119.894
+perlite4,setup_slack_ns,0.041295
+perlite4,synth_cells,75083
 perlite4,timed_endpoints,48590
-perlite4,wire_length_um,831318
+perlite4,wire_length_um,850190
+perlite4_eco,bench_cycles_per_key,2
+perlite4_eco,cell_area_um2,11088.6
+perlite4_eco,core_area_um2,84219.1
+perlite4_eco,die_area_um2,85488.4
+perlite4_eco,eco_added_area_um2,0
+perlite4_eco,eco_changed_cells,4
+perlite4_eco,excepted_endpoints,0
+perlite4_eco,exceptions,2
+perlite4_eco,hold_slack_ns,0.006843
+perlite4_eco,period_ns,1
+perlite4_eco,power_mw,122.727
+perlite4_eco,setup_slack_ns,0.012081
+perlite4_eco,synth_cells,75083
+perlite4_eco,timed_endpoints,48590
+perlite4_eco,wire_length_um,850190
 perlite_eco,bench_cycles_per_key,2
 perlite_eco,cell_area_um2,8461.95
 perlite_eco,core_area_um2,64719.5

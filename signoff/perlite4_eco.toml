@@ -32,17 +32,17 @@ reason = "The round swaps thresholds in place on the routed base, so the outline
 figure = "period_clk_ns"
 max = 1.0
 
-# The base's counts are those of run route_4b, the closed base: placed_cells 80,313 and cell_area_um2
-# 10,946.1391 from its placement check (signoff run signoff/perlite4.toml --only placement).
+# The base's counts are those of run release_2_0: placed_cells 81,451 and cell_area_um2 11,088.6003
+# from the placement check of its sign-off run.
 
-# at most 5% of the base's 80,313 placed cells changed
+# at most 5% of the base's 81,451 placed cells changed
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 4015
+max = 4072
 
-# at most 1% of the base's 10,946.1391 um2 of cell area added
+# at most 1% of the base's 11,088.6003 um2 of cell area added
 [[goal]]
 figure = "eco_added_area_um2"
-value = "cell_area_um2 - 10946.1391"
-max = 109.46
+value = "cell_area_um2 - 11088.6003"
+max = 110.88
