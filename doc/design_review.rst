@@ -241,24 +241,26 @@ and run route_4a. Each row names the check or run that covers it.
      - high
      - The tree stage gives early clock gates delay buffers in front of their clock pins, the trim's stop at 45 ps is
        back, and the trim climbs the tree to the nearest buffer with a threshold left.
-     - the clock trim's stop and run route_4b's clock report (route_4b: every port register within 38.4 ps at sign-off, clk skew 74.4 ps against 95.7 ps); the ECO's sign-off port-skew check (run
-       eco_4b)
+     - the clock trim's stop and run route_4b's clock report (route_4b: every port register within 38.4 ps at sign-off, clk skew 74.4 ps against 95.7 ps; release_2_0: within 37.2 ps,
+       no trim swap needed); the ECO's sign-off port-skew check (run release_2_0: 37.2 ps)
    * - D7
      - The reset loses 28 ps at 1,000 ps. Route_4a's worst path, +25.6 ps at 1,040 ps on ``rst_n``, would be -2.4 ps in
        the ECO, where only a swap on a shared reset buffer could mend it.
      - high
      - Hold repair leaves the ``rst_n`` tree alone, so no delay cell sits at the port, and the trim stops when an
        ``rst_n`` path is under +38 ps at 1,040 ps. The routed base is timed with the ECO's constraints before sign-off.
-     - the clock trim's stop and ``make perlite4-eco-reach`` on run route_4b (route_4b: rst_n +83.4 ps at 1,040 ps, reset class +51.0 ps at 1,000 ps, no ECO swap on a reset tree in eco_4b)
+     - the clock trim's stop and ``make perlite4-eco-reach`` on run route_4b (route_4b: rst_n +83.4 ps at 1,040 ps, reset class +51.0 ps at 1,000 ps, no ECO swap on a reset tree in eco_4b;
+       release_2_0: rst_n +139.9 ps at 1,040 ps, no ECO swap on the reset tree)
    * - D8
      - Hold of a few ps cannot come from a repair after routing at no margin, and one ECO swap moves a path by more.
      - medium
      - Hold repair keeps 18 ps before routing and 4 ps after it, by slower thresholds first, with the second whole route
        in the flow when buffers are needed. The trim stops under +3 ps.
-     - sign-off of runs route_4b and eco_4b (route_4b: +4.9 ps at sign-off; eco_4b: +4.9 ps on the flow's extraction, its sign-off not yet recorded)
+     - sign-off of runs route_4b and eco_4b (route_4b: +4.9 ps at sign-off; release_2_0: +6.8 ps at sign-off in the base and in the ECO)
    * - D9
      - CI ran 20 min 50 s, over its 20-minute aim.
      - low
      - CI takes the part's flow to the scan stitch after global placement and runs the early sign-off and the floorplan
        check there.
-     - the CI run's time in the README (20 min 17 s at 8 threads beside a detailed route; not measured on an idle machine)
+     - the CI run's time in the README (20 min 17 s at 8 threads beside a detailed route; 32 min 53 s at 6 threads beside run release_2_0 once revision 1.2's
+       bench, coverage and mutants joined it; not measured on an idle machine)

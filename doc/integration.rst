@@ -393,11 +393,9 @@ in which lane 3's counters and descriptors answer at the addresses that the thre
 view carries the one name ``perlite4``: the netlist's top module, the DEF and SPEF design, the GDS top cell, the LEF macro
 and the Liberty cell, and ``perlite4/check_names.py`` fails on a view that names another top.
 
-Figures in this section come from run route_4b (the base, ``build/flow4/6_final.odb``), run eco_4b (the ECO,
-``7_eco.odb``) and run handoff_4b (both hand-off folders), built from commit b0c7ae5. That commit built the part from
-revision 1.1's sources, so these databases still have revision 1.1's AXI ready outputs in a core reset. The ECO's sign-off
-is not yet judged, so its figures below are the flow's. Figures that involve the SRAMs rest on their typical-only views and
-are estimates.
+Figures in this section come from run release_2_0, the build of commit 530ea41 from an empty folder (the base
+``build/flow4/6_final.odb``, the ECO ``7_eco.odb`` and both hand-off folders). Figures that involve the SRAMs rest on their
+typical-only views and are estimates.
 
 ================================ ====================================== ======================================
 Item                             Three-lane part (release 1.x)          Four-lane part
@@ -413,8 +411,8 @@ notch                            (147.258, 113.400) to                  (167.724
 ``key_*``, ``rst_n`` (west, M4)  179 pins, y = 5.292 to 108.108 um      179 pins, y = 5.340 to 123.708 um
 ``res_*`` (east, M4)             50 pins, y = 88.524 to 108.204 um      50 pins, y = 88.716 to 123.708 um
 south edge (M5)                  140 pins, x = 5.484 to 141.756 um      140 pins, x = 5.484 to 144.396 um
-power, sustained workload        90.9 mW (1.1 base)                     119.8 mW (base)
-static IR drop, VDD and VSS      1.58% (release 1.0 base)               1.21% and 1.15% (base)
+power, sustained workload        90.9 mW (1.1 base)                     119.9 mW (base)
+static IR drop, VDD and VSS      1.58% (release 1.0 base)               1.21% and 1.21% (base)
 ================================ ====================================== ======================================
 
 Pins keep their edges, layers and order and are spread evenly over their spans, so every pin moves against the
@@ -429,29 +427,29 @@ the base's in every part that ``scripts/lef_compare.py`` compares (``make perlit
 are ``handoff/`` and ``handoff_eco/`` of ``build/flow4/`` (``make perlite4-handoff``, ``make perlite4-eco-handoff``).
 
 The block's own trees add the latencies below from each clock pin to the register clock pins (``make
-perlite4-own-checks``, run route_4b). The ECO leaves the tree as it is. Registers on port paths are within 38.4 ps of the
-``clk`` registers' mean at every corner, and the SRAM clock pins are 69.4 to 89.6 ps ahead of the registers' mean early
-arrival at the fast corner.
+perlite4-own-checks`` and sign-off, run release_2_0). The ECO leaves the tree as it is. Registers on port paths are within
+37.2 ps of the ``clk`` registers' mean at every corner, and the SRAM clock pins are 71.7 to 89.6 ps ahead of the registers'
+mean early arrival at the fast corner.
 
 ====== ======== ====== ========= ======== ======== =========
 Clock  Corner   Sinks  Mean (ps) Min (ps) Max (ps) Skew (ps)
 ====== ======== ====== ========= ======== ======== =========
-clk    slow     10,517 485.7                       74.4
-aclk   slow     130    485.9
+clk    slow     10,517 494.8                       69.3
+aclk   slow     130    487.6
 ====== ======== ====== ========= ======== ======== =========
 
 The ``clk`` figures are sign-off's (mean arrival and skew at the slow corner); the own clock report gives them by corner
-and by unit in run route_4b's record.
+and by unit.
 
 The clock tree paths of the Liberty views, which a top's tree must allow for, are (rising edge, without derates):
 
 ============== ======== ========= =========
 Pin            Corner   Min (ps)  Max (ps)
 ============== ======== ========= =========
-``clk``        slow     203.9     486.7
-``clk``        fast     147.2     319.2
-``s_axi_aclk`` slow     426.1     458.8
-``s_axi_aclk`` fast     247.1     270.8
+``clk``        slow     216.9     490.4
+``clk``        fast     146.2     314.6
+``s_axi_aclk`` slow     438.6     463.2
+``s_axi_aclk`` fast     251.9     267.3
 ============== ======== ========= =========
 
 The block has full scan with eight chains of ``SDFHx1`` flops, shifted as in the three-lane part. A full load takes
@@ -465,10 +463,10 @@ Chain  Clock  Flops  Data at ``scan_out``
 7      aclk   130    as shifted in
 ====== ====== ====== ==========================
 
-Port timing of the Liberty views against the netlist and SPEF (run handoff_4b) follows the three-lane part's pattern: with
-the top's 5% derate on the view, the view is optimistic by at most 43.0 ps in input setup, 46.5 ps in input hold, 5.1 ps in
-late and 45.6 ps in early output arrival at the slow corner, in both revisions. The functional SDC read back on the netlist
-and SPEF gives the base +19.2 ps of setup and +4.9 ps of hold, and the ECO +14.2 ps and +4.9 ps.
+Port timing of the Liberty views against the netlist and SPEF follows the three-lane part's pattern: with the top's 5%
+derate on the view, the view is optimistic by at most 44.4 ps in input setup, 47.4 ps in input hold, 5.1 ps in late and
+56.2 ps in early output arrival (``s_axi_wready``) at the slow corner, in both revisions. The functional SDC read back on the
+netlist and SPEF gives the base +41.3 ps of setup and +6.8 ps of hold, and the ECO +12.1 ps and +6.8 ps.
 
 What is not modelled is the three-lane part's list above. The four-lane part's power and IR drop rest on 20 SRAMs'
 typical views, and the SRAMs draw most of the power, so both figures are estimates as a whole.

@@ -5,8 +5,8 @@ packet parser, searches up to 32 wildcard subtables in each of three probe lanes
 best matching rule (hit, 15-bit rule ID, 16-bit priority) with the key's tag to the action stage. Tables are loaded and counters
 read over a 32-bit AXI4-Lite port. The block is one flat level in ASAP7 with an L-shaped outline and 15 SRAM macros, to be
 signed off at a 1,040 ps clock and then brought to 1,000 ps by a timing ECO on the routed database. Revision 1.1 adds a clear
-of the statistics counters, made as a functional ECO on release 1.0's routed database. A four-lane part with 20 SRAMs has
-its base closed and signed off and its timing ECO made; its release, 2.0, is not made yet.
+of the statistics counters, made as a functional ECO on release 1.0's routed database. Revision 1.2 mends the AXI readies at a core
+reset in RTL and bench, and its layout is not made yet. A four-lane part with 20 SRAMs and the mend is built and signed off from an empty folder (release 2.0 below).
 
 ![routed layout of run route_9](runs/routed.png)
 
@@ -22,13 +22,13 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 | 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
 | 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; signed off in full at commit e654b3b, once the LEF comparison held the frozen parts of the abstract (run release_1_1's hand-off folders) |
 | 1.2 | not made yet | the AXI ready mend on the 1.1 base and its timing ECO | RTL and bench made; layout not made |
-| 2.0 | not made yet | four-lane part `perlite4`: base at 1,040 ps, timing ECO at 1,000 ps | base SIGNOFF PASS from the build of commit b0c7ae5 (run route_4b); ECO made (run eco_4b); clean build and release runs open |
+| 2.0 | not named yet (built from 530ea41, run release_2_0) | four-lane part `perlite4` with the ready mend: base at 1,040 ps, timing ECO at 1,000 ps | base SIGNOFF PASS from the clean build; the ECO's run failed only its stale area goal, since renewed; release runs at 1b96d01 not finished |
 
 A release is named by its commit, since a tag may not travel with the repository.
 
 ## Four-lane part
 
-`perlite4` is a second part for pipelines with larger rule sets: revision 1.1's function, ports, clocks, modes and targets at
+`perlite4` is a second part for pipelines with larger rule sets: revision 1.2's function, ports, clocks, modes and targets at
 four lanes, 2,048 rules in 20 SRAMs, on an outline of its own (333.288 x 256.500 um die box, notch 165.564 x 127.440 um of
 the core), with `ID` reading `0x5041_0204`. It is a new part, not a drop-in for release 1.x. Its RTL, bench, flow, hand-off
 and ECO changes are patches and settings in `perlite4/`, built in a tree of their own (`make perlite4-sources`,
@@ -36,73 +36,59 @@ and ECO changes are patches and settings in `perlite4/`, built in a tree of thei
 plan and margins, and [doc/integration.rst](doc/integration.rst) what a top must know of it. Releases 1.0 and 1.1 are
 unchanged: `make release-keys` in CI shows every stage key of both equal to the committed values.
 
-State as built from commit b0c7ae5 (the part's flow files; later commits change records, the ECO's goals and documents): the base is closed at 1,040 ps and signed off (run route_4b, SIGNOFF PASS, 28 checks passed),
-and the timing ECO to 1,000 ps is made by 5 threshold swaps (run eco_4b), whose sign-off run had passed 21 checks, frozen, slack at 1,000 ps and clocks among them, with drc, ir, mutants, routing, goals and record not finished when this commit was made (no verdict yet); the flow's own extraction gives it +14.2 ps of setup and +4.9 ps of hold. The hand-off folders of both
-revisions are written and pass their checks (run handoff_4b). These runs were made stage by stage in one build folder
-while the flow was changed, and are not the release build.
-
-Release 2.0 is not made yet. It is one clean `make signoff THREADS=8` from a clean clone with `build` linked to an empty
-folder (about 3 h 45 min, since the repair after routing needs the second whole route), then `signoff run
-signoff/perlite4.toml --release` and `signoff run signoff/perlite4_eco.toml --release`, each with its own `--out`. The
-README will then name it by its commit.
+Both revisions were built from an empty folder in a clean clone of commit 530ea41 (run release_2_0,
+[runs/release_2_0.rst](runs/release_2_0.rst)), the first four-lane layout with the AXI ready mend. `make signoff THREADS=8
+SIGNOFF_ARGS=--record` built the base and the ECO to GDS and wrote the base's hand-off folder. A watcher meant to stop it at
+its own sign-off runs matched its recipe early and stopped it after the ECO's GDS, so the remaining hand-off checks, the
+sign-off runs with `--record` (side by side, each with its own `--out`) and the own checks were run by hand on the same
+build with the same commands. The ECO's first run failed only its area goal, which still counted from run route_4b's base,
+so the goals now count from this base and their figures were renewed by `signoff run signoff/perlite4_eco.toml --only
+frozen,placement,goals --record`. `signoff run --release` then ran for both at commit 1b96d01, which changes no stage's
+input; they had not finished when this commit was made, so release 2.0 is not named yet.
 
 | Target | Limit | Base (1,040 ps) | ECO (1,000 ps) | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 passed | no verdict yet: 21 checks passed, 6 not finished | sign-off, route_4b, eco_4b |
-| Bench at four lanes, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 11 runs pass; 100% lines and branches; 28 of 30, 18 of 20 | the same RTL | sign-off, route_4b |
-| Sustained rate | at most 2.0 cycles per key | 2.0 | bench passed at 1,000 ps | sign-off |
-| Setup, both modes, every corner | slack at least 0 | +19.2 ps | sign-off slack check passed; +14.2 ps on the flow's extraction | sign-off |
-| Hold, both modes | at least +3 ps for the ECO | +4.9 ps (slow corner), +6.1 ps (fast) | +4.9 ps (the flow's extraction) | sign-off |
-| `rst_n` paths at 1,040 ps, slow corner | at least +38 ps | +83.4 ps | | clock trim, route_4b |
-| Port-register skew | 45 ps in the base, 50 ps in the ECO | 38.4 ps | sign-off clocks check passed (tree frozen) | sign-off |
-| SRAM clock offset, fast corner | 70 to 90 ps | 69.4 to 89.6 ps (open) | unchanged | clock trim, route_4b |
-| SRAM inputs with a hold buffer | none | none | none | `make perlite4-own-checks` |
-| Routing, DRC, LVS, equivalence, gate level | pass | pass, 0 router markers | LVS, equivalence, gate level passed; routing and DRC not finished | sign-off |
+| Sign-off | SIGNOFF PASS | PASS, 27 passed (lock not applicable in the clone) | 27 passed, goals failed on route_4b's area constant (figures renewed since) | release_2_0 |
+| `signoff run --release` at 1b96d01 | SIGNOFF PASS | not finished | not finished | release_2_0 |
+| Bench at four lanes, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 runs pass; 100% lines and branches; 28 of 30, 18 of 20 | the same RTL | sign-off |
+| Sustained rate | at most 2.0 cycles per key | 2.0 | 2.0 at 1,000 ps | sign-off |
+| Setup, both modes, every corner | slack at least 0 | +41.3 ps | +12.1 ps | sign-off |
+| Hold, both modes | at least 0 (the flow stops under +3 ps) | +6.8 ps (fast corner), +15.2 ps (slow) | +6.8 ps, +15.2 ps | sign-off |
+| `rst_n` paths at 1,040 ps, slow corner | at least +38 ps | +139.9 ps | | clock trim |
+| Port-register skew | 45 ps in the base, 50 ps in the ECO | 37.2 ps | 37.2 ps (tree frozen) | sign-off |
+| SRAM clock offset, fast corner | 70 to 90 ps | 71.7 to 89.6 ps | unchanged | clock trim |
+| Routing, DRC, LVS, equivalence, gate level | pass | pass, no router marker | pass | sign-off |
+| Frozen against the base | ports, logic, clock tree, placement, pins, pin order, outline, every layer | | 25 of 25 | sign-off |
 | Die area (goal) | 85,488 to 85,489 um2 | 85,488.4 um2 | the same | sign-off goals |
-| Cells changed, area added by the ECO | 5% of 80,313 (4,015); 1% of 10,946.1 um2 (109.46) | | 5 swaps, no cell added or moved (the stage's own count) | sign-off goals |
-| SLVT share | at most 35% | 0.2% (126 cells) | 0.2% (131 cells) | `make slvt` |
-| Static IR drop | at most 3% per rail | 1.21% VDD, 1.15% VSS (estimates) | not yet judged | sign-off |
-| Power, sustained workload | reported | 119.8 mW (estimate) | power check passed, figure not yet read | sign-off |
-| Own checks: scan shift, reset simulation and their self-test, SLVT share, cell report and its self-test, clock report, floorplan and chains | pass | pass | not run | `make perlite4-own-checks`, route_4b |
-| Cells | at most 96,000 | 80,313 placed, 10,946.1 um2 (73,737 synthesized) | the same count | sign-off |
-| Clock `clk`, slow corner | reported | insertion 485.7 ps, skew 74.4 ps | unchanged | sign-off |
-| Hand-off views named `perlite4`, LEF of the ECO equal to the base's | pass | pass | pass | handoff_4b |
+| Cells changed, area added by the ECO | 5% of 81,451 (4,072); 1% of 11,088.6 um2 (110.88) | | 4 swaps; 0 um2 | sign-off goals |
+| Static IR drop | at most 3% per rail | 1.21% VDD, 1.21% VSS (estimates) | 1.23%, 1.25% (estimates) | sign-off |
+| Power, sustained workload | reported | 119.9 mW (estimate) | 122.7 mW (estimate) | sign-off |
+| Cells | at most 96,000 | 81,451 placed, 11,088.6 um2 (75,083 synthesized) | the same count | sign-off |
+| Allowed `s_axi_aclk` skew against `clk` at the pins | reported | 37.6 ps late, 9.0 ps early (fast corner binds the early side) | 23.1 ps late, 9.0 ps early | `make crossing-slack` |
+| Hand-off views named `perlite4`, LEF of the ECO equal to the base's | pass | pass | pass | release_2_0 |
+| Own checks | pass | scan shift and reset simulation pass; the rest not finished | not finished | release_2_0 |
 
-Closed for the part, with records in [runs/route_4b.rst](runs/route_4b.rst), [runs/eco_4b.rst](runs/eco_4b.rst) and
-[runs/handoff_4b.rst](runs/handoff_4b.rst): the sorted lists' early clock gates (the tree stage now gives early gates delay
-buffers, and `clk` skew fell from 95.7 to 74.4 ps), the port-register skew with the trim's stop at 45 ps back, the M4
-marker (the stacked descriptor macros keep the rest macros' gap), the reset (hold repair leaves the `rst_n` tree alone, and
-the reset paths keep +83.4 ps), hold of at least +3 ps, the cell report, which now counts kinds from what cells do, the ECO
-reach timed before sign-off, the timing ECO to 1,000 ps, the hand-off folders of both revisions with the name check, the
-settings' comments, the two one-cycle faults of the extra mutant draws (now caught by timed streams), and CI at the scan
-stitch.
+Closed for the part in this build: the clock tree's early gates settle in four rounds (the stage now buffers gates within
+3 ps of the bar in a round), no port register needed a trim swap (worst -37.7 ps), the SRAM clock offset lies in its
+window, so `signoff/pending` is removed, and the ECO's goals count from the released base.
 
 Open for the part:
 
-- Release 2.0 itself: the clean build and the release runs above.
-- The SRAM clock offset on the final wires is 69.4 to 89.6 ps at the fast corner, 0.6 ps under the plan's 70 ps for one
-  SRAM of lane 3's way group (`signoff/pending`). The group's SRAMs spread over more than the 20 ps window once its leaves
-  reach the ends of their thresholds, and its trunk does not turn back; the SRAM input hold check of the own clock report
-  passes (no SRAM input needs a buffer).
-- The clock trim's climb swapped buffers high in the register tree, up to its root, to bring lane 0's back end in; a swap
-  there moves every register alike and brought a key ingress register 16 ps earlier, which the trim's own hold swaps then
-  mended. Why lane 0's back end comes 52 ps late on the routed wires was not traced, as in the three-lane part.
-- The repair after routing needs the second whole route (71 minutes, 34 GB) for one scan link's hold and one reset net's
-  slew; the hold repair before routing kept 18 ps, and the extraction still read 19.6 ps less on that link.
-- The databases of `cts_repair`, `global_route` and `detail_route` in this build were kept when `flow/repair_hold.tcl`
-  changed, by rewriting their keys by hand, because the change touched only a procedure that those stages do not call. The
-  release build runs every stage from an empty folder.
-- CI took 20 min 17 s at 8 threads (a clean clone of commit 54c0312, empty HOME) beside a detailed route at 8 threads on
-  the same 15 cores, so its time on an idle machine, which the 20-minute aim is about, was not measured.
+- Lane 0's back end came 52 ps late in run route_4b, and its cause was not traced; on release_2_0's first routed database it is 10.1 ps late
+  on average at the slow corner (28.5 ps at its latest register), and route_4b's database is gone.
+- The repair after routing needed the second whole route again (51 hold buffers and two nets split for slew), and the two
+  detailed routes took 89 and 78 minutes at about 34 GB, beside other runs.
+- CI passed at commit 0b72877 in 32 min 53 s at 6 threads beside this build at 8 threads; its time on an idle machine,
+  which the 20-minute aim is about, was not measured, and CI now also runs revision 1.2's bench, coverage and mutants.
 - The cell report's hold-buffer rule counts 7 more on release 1.0's final database than the name rule did (1,022 against
   1,015): buffers that the repair after the tree slowed to RVT.
-- In the bench's timing model two points that the specification leaves open are taken both ways, and a stream whose
-  cycles differ between the readings is drawn again, so those cases are not tested ([doc/verification.rst](doc/verification.rst)).
+- The timed streams draw again where the settle and allocation rules of the specification give other cycles than their
+  other readings, so those two rules are not checked by the bench ([doc/verification.rst](doc/verification.rst)).
 - Mutant survivors are reasoned equivalent, not proved.
 
 To build it: `make signoff THREADS=8` builds both revisions, their hand-off folders and checks, and signs both off, one
-sign-off run after the other. By stages: `make perlite4-place THREADS=8` (about 4 minutes after synthesis), `make
-perlite4-gds THREADS=8` (clock tree to GDS, about 2 h 30 min with the second route, 34 GB at each detailed route), `make
+sign-off run after the other; it took 3 h 50 min to the ECO's GDS in run release_2_0, with the second route. By stages: `make
+perlite4-place THREADS=8`, `make perlite4-gds THREADS=8` (clock tree to GDS, 34 GB at each detailed route), `make
 perlite4-eco-reach`, `make perlite4-eco-gds THREADS=8`, `make perlite4-handoff perlite4-eco-handoff`, then `make
 perlite4-signoff` and `signoff run signoff/perlite4_eco.toml`.
 
