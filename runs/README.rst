@@ -450,8 +450,18 @@ typical-only views and are estimates.
      - 0
      - 0
      - 80,313 cells
+   * - `release_2_0 <release_2_0.rst>`_
+     - four-lane part with the ready mend from an empty folder: base at 1,040 ps (SIGNOFF PASS) and timing ECO at
+       1,000 ps (4 threshold swaps), hand-off folders
+     - +41.3 (sign-off), +12.1 (ECO)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 81,451 cells, 11,088.6 um2
 
-The four-lane part's hand-off folders are recorded in `handoff_4b <handoff_4b.rst>`_. A trial of revision 1.2's point
+The four-lane part's hand-off folders are recorded in `handoff_4b <handoff_4b.rst>`_ and `release_2_0
+<release_2_0.rst>`_. A trial of revision 1.2's point
 edits on release 1.0's global-route database is recorded in `ready_0 <ready_0.rst>`_.
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
