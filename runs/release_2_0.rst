@@ -102,3 +102,13 @@ frozen against the base                          25 of 25
 
 Against run route_4b the base has 1,138 more placed cells (among them 150 clock gate delay buffers where route_4b had
 65), 142.5 um2 more cell area and 22.1 ps more setup slack.
+
+Own checks
+----------
+
+``make perlite4-own-checks`` and ``make perlite4-eco-own-checks`` (4 threads) passed: scan shift through all eight chains
+(1,503, 1,503, 1,503, 1,502, 1,502, 1,502, 1,502 and 130 flops) and the four-state reset simulation on both final
+databases, both simulations failing on the damaged copies, the cell report failing on its damaged copy, SLVT 0.2% (159
+cells in the base, 163 in the ECO), 81,451 cells, and the clock report: SRAMs 71.7 to 89.6 ps ahead of the registers' mean
+early arrival at the fast corner (104.5 to 168.4 ps at the slow one), SRAM inputs' hold at least +59.4 ps with no hold
+buffer on any of their 2,752 inputs.

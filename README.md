@@ -66,7 +66,7 @@ input; they had not finished when this commit was made, so release 2.0 is not na
 | Cells | at most 96,000 | 81,451 placed, 11,088.6 um2 (75,083 synthesized) | the same count | sign-off |
 | Allowed `s_axi_aclk` skew against `clk` at the pins | reported | 37.6 ps late, 9.0 ps early (fast corner binds the early side) | 23.1 ps late, 9.0 ps early | `make crossing-slack` |
 | Hand-off views named `perlite4`, LEF of the ECO equal to the base's | pass | pass | pass | release_2_0 |
-| Own checks | pass | scan shift and reset simulation pass; the rest not finished | not finished | release_2_0 |
+| Own checks: scan shift, reset simulation and their self-test, SLVT share, cell report and its self-test, clock report, floorplan and chains | pass | pass; SLVT 0.2% (159 cells); no SRAM input with a hold buffer | pass (no self-tests, clock or cell report); SLVT 0.2% (163 cells) | release_2_0 |
 
 Closed for the part in this build: the clock tree's early gates settle in four rounds (the stage now buffers gates within
 3 ps of the bar in a round), no port register needed a trim swap (worst -37.7 ps), the SRAM clock offset lies in its
