@@ -112,3 +112,13 @@ databases, both simulations failing on the damaged copies, the cell report faili
 cells in the base, 163 in the ECO), 81,451 cells, and the clock report: SRAMs 71.7 to 89.6 ps ahead of the registers' mean
 early arrival at the fast corner (104.5 to 168.4 ps at the slow one), SRAM inputs' hold at least +59.4 ps with no hold
 buffer on any of their 2,752 inputs.
+
+Release runs
+------------
+
+``signoff run signoff/perlite4.toml --release`` and ``signoff run signoff/perlite4_eco.toml --release``, side by side at 6
+jobs each in two clones of commit 1b96d01 on the same build (that commit adds the record, the ECO's goals from this base and
+records, and changes no stage's input), each with its own ``--out``::
+
+  SIGNOFF PASS perlite4: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS perlite4_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults

@@ -6,7 +6,7 @@ best matching rule (hit, 15-bit rule ID, 16-bit priority) with the key's tag to 
 read over a 32-bit AXI4-Lite port. The block is one flat level in ASAP7 with an L-shaped outline and 15 SRAM macros, to be
 signed off at a 1,040 ps clock and then brought to 1,000 ps by a timing ECO on the routed database. Revision 1.1 adds a clear
 of the statistics counters, made as a functional ECO on release 1.0's routed database. Revision 1.2 mends the AXI readies at a core
-reset in RTL and bench, and its layout is not made yet. A four-lane part with 20 SRAMs and the mend is built and signed off from an empty folder (release 2.0 below).
+reset in RTL and bench, and its layout is not made yet. A four-lane part with 20 SRAMs and the mend is built from an empty folder and released as 2.0.
 
 ![routed layout of run route_9](runs/routed.png)
 
@@ -22,7 +22,7 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 | 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
 | 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; signed off in full at commit e654b3b, once the LEF comparison held the frozen parts of the abstract (run release_1_1's hand-off folders) |
 | 1.2 | not made yet | the AXI ready mend on the 1.1 base and its timing ECO | RTL and bench made; layout not made |
-| 2.0 | not named yet (built from 530ea41, run release_2_0) | four-lane part `perlite4` with the ready mend: base at 1,040 ps, timing ECO at 1,000 ps | base SIGNOFF PASS from the clean build; the ECO's run failed only its stale area goal, since renewed; release runs at 1b96d01 not finished |
+| 2.0 | 1b96d01 (built from 530ea41, release runs at 1b96d01, run release_2_0) | four-lane part `perlite4` with the ready mend: base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for the base (with --record) and `--release` PASS for both |
 
 A release is named by its commit, since a tag may not travel with the repository.
 
@@ -44,12 +44,16 @@ sign-off runs with `--record` (side by side, each with its own `--out`) and the 
 build with the same commands. The ECO's first run failed only its area goal, which still counted from run route_4b's base,
 so the goals now count from this base and their figures were renewed by `signoff run signoff/perlite4_eco.toml --only
 frozen,placement,goals --record`. `signoff run --release` then ran for both at commit 1b96d01, which changes no stage's
-input; they had not finished when this commit was made, so release 2.0 is not named yet.
+input. Both passed, so release 2.0 is commit 1b96d01:
+
+    SIGNOFF PASS perlite4: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS perlite4_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 
 | Target | Limit | Base (1,040 ps) | ECO (1,000 ps) | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 27 passed (lock not applicable in the clone) | 27 passed, goals failed on route_4b's area constant (figures renewed since) | release_2_0 |
-| `signoff run --release` at 1b96d01 | SIGNOFF PASS | not finished | not finished | release_2_0 |
+| Sign-off, `--record` runs | SIGNOFF PASS | PASS, 27 passed (lock not applicable in the clone) | 27 passed, goals failed on route_4b's area constant (figures renewed since) | release_2_0 |
+| `signoff run --release` at 1b96d01 | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | release_2_0 |
 | Bench at four lanes, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 runs pass; 100% lines and branches; 28 of 30, 18 of 20 | the same RTL | sign-off |
 | Sustained rate | at most 2.0 cycles per key | 2.0 | 2.0 at 1,000 ps | sign-off |
 | Setup, both modes, every corner | slack at least 0 | +41.3 ps | +12.1 ps | sign-off |
