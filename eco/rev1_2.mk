@@ -86,6 +86,14 @@ signoff-1.2: $(FINAL12).gds $(ECO_FINAL12).gds $(REV12_FLOW)/1_synth.v
 	tail -n 3 $(FLOW12)/logs/signoff.log $(FLOW12)/logs/signoff_eco.log; \
 	grep -q '^SIGNOFF PASS' $(FLOW12)/logs/signoff.log || failed="$$failed signoff-verdict"; \
 	grep -q '^SIGNOFF PASS' $(FLOW12)/logs/signoff_eco.log || failed="$$failed signoff-eco-verdict"; \
+	$(MAKE) own-checks-1.2 || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-1.2: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1.2: every check passed"
+
+# the project's own checks on both 1.2 final databases
+.PHONY: own-checks-1.2
+own-checks-1.2: $(FINAL12).odb $(ECO_FINAL12).odb
+	@failed=""; \
 	$(MAKE) scan-sim SCAN_DB=$(FINAL12).odb DFT_DIR=build/dft/rev1_2 || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL12).odb DFT_DIR=build/dft/rev1_2 || failed="$$failed reset-sim"; \
 	$(MAKE) dft-selftest SCAN_DB=$(FINAL12).odb DFT_DIR=build/dft/rev1_2 || failed="$$failed dft-selftest"; \
@@ -98,5 +106,65 @@ signoff-1.2: $(FINAL12).gds $(ECO_FINAL12).gds $(REV12_FLOW)/1_synth.v
 	$(MAKE) slvt SLVT_DB=$(ECO_FINAL12).odb || failed="$$failed eco-slvt"; \
 	PLACED_DB=$(ECO_FINAL12).odb openroad -no_init -threads $(REPORT_THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW12)/logs/check_floorplan_eco.log || failed="$$failed eco-check-floorplan"; \
-	if [ -n "$$failed" ]; then echo "signoff-1.2: failed:$$failed"; exit 1; fi; \
-	echo "signoff-1.2: every check passed"
+	if [ -n "$$failed" ]; then echo "own-checks-1.2: failed:$$failed"; exit 1; fi; \
+	echo "own-checks-1.2: every check passed"
+
+# hand-off views of the 1.2 revisions, written as release 1.0's and 1.1's are
+HANDOFF12 := $(FLOW12)/handoff
+ECO_HANDOFF12 := $(FLOW12)/handoff_eco
+HANDOFF12_VIEWS := $(addprefix $(HANDOFF12)/,$(HANDOFF_NAMES))
+ECO_HANDOFF12_VIEWS := $(addprefix $(ECO_HANDOFF12)/,$(HANDOFF_NAMES))
+
+$(STAMPS12)/handoff.key: $(STAMPS12)/ready_finish.key FORCE
+	@{ cat $(STAMPS12)/ready_finish.key $(HANDOFF_INPUTS); echo rev12_base; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: handoff"; fi
+
+$(STAMPS12)/eco_handoff.key: $(STAMPS12)/eco12.key FORCE
+	@{ cat $(STAMPS12)/eco12.key $(HANDOFF_INPUTS) $(ECO_SDC_FILES); echo rev12_eco; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: eco_handoff"; fi
+
+$(HANDOFF12_VIEWS) &: $(STAMPS12)/handoff.key $(FLOW12)/6_final.gds
+	$(call write_handoff,6_final,constraints/perlite_func.sdc,constraints/perlite_shift.sdc,$(HANDOFF12),rev12_base,$(FLOW12))
+
+$(ECO_HANDOFF12_VIEWS) &: $(STAMPS12)/eco_handoff.key $(FLOW12)/7_eco.gds
+	$(call write_handoff,7_eco,eco/perlite_func.sdc,constraints/perlite_shift.sdc,$(ECO_HANDOFF12),rev12_eco,$(FLOW12))
+
+.PHONY: handoff-1.2 eco-handoff-1.2 handoff-ports-1.2 check-lef-1.2
+handoff-1.2: $(HANDOFF12_VIEWS)
+eco-handoff-1.2: $(ECO_HANDOFF12_VIEWS)
+
+# each 1.2 LEF against revision 1.1's of the same revision, as check-lef-1.1 does against 1.0's
+check-lef-1.2:
+	@failed=""; \
+	for pair in $(HANDOFF11)/perlite.lef:$(HANDOFF12)/perlite.lef $(ECO_HANDOFF11)/perlite.lef:$(ECO_HANDOFF12)/perlite.lef; do \
+	  IFS=: read reference candidate <<< "$$pair"; \
+	  echo "$$candidate against $$reference"; \
+	  $(PYTHON_EXE) scripts/lef_compare.py $$reference $$candidate || failed="$$failed $$candidate"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-lef-1.2: differs from revision 1.1:$$failed"; exit 1; fi
+
+# port timing of the 1.2 views: each against its own netlist and wires, the written SDC read
+# back, and each view against revision 1.1's of the same revision, port by port at both corners
+define compare_rev11
+	@mkdir -p $(FLOW12)/handoff_ports/rev1_1/$(1)
+	for corner in slow fast; do \
+	  for run in liberty:0:liberty liberty:1:liberty_derated; do \
+	    IFS=: read view derate name <<< "$$run"; \
+	    PORT_VIEW=$$view PORT_DERATE=$$derate PORT_CORNER=$$corner HANDOFF_DIR=$(2) PORT_CLOCKS=$(3) \
+	      PORT_OUT=$(FLOW12)/handoff_ports/rev1_1/$(1)/$${name}_$$corner.txt \
+	      sta -no_init -threads $(REPORT_THREADS) -exit scripts/port_timing.tcl \
+	      > $(FLOW12)/logs/ports_1_1_$(1)_$${name}_$$corner.log 2>&1 \
+	      || { tail -5 $(FLOW12)/logs/ports_1_1_$(1)_$${name}_$$corner.log; exit 1; }; \
+	    echo "$(1), $$corner corner, 1.2 $$name against 1.1's"; \
+	    $(PYTHON_EXE) scripts/port_compare.py --names 1.1 1.2 \
+	      $(FLOW12)/handoff_ports/rev1_1/$(1)/$${name}_$$corner.txt $(FLOW12)/handoff_ports/$(1)/$${name}_$$corner.txt \
+	      | tee $(FLOW12)/handoff_ports/$(1)/$${name}_rev1_1_$$corner.txt; \
+	  done; \
+	done
+endef
+
+handoff-ports-1.2:
+	$(call compare_ports,base,$(HANDOFF12),constraints/clocks_func.sdc,$(FLOW12))
+	$(call compare_ports,eco,$(ECO_HANDOFF12),eco/clocks_func.sdc,$(FLOW12))
+	$(call compare_rev11,base,$(HANDOFF11),constraints/clocks_func.sdc)
+	$(call compare_rev11,eco,$(ECO_HANDOFF11),eco/clocks_func.sdc)

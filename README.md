@@ -310,7 +310,8 @@ creates a plain folder when it is missing.
 | `make check-release-1.0` | release 1.0's final DEF files against run route_9's (`runs/release_1_0.sha256`) |
 | `make rev1_1-sources`, `make bench-1.1`, `make synth-1.1` | the 1.1 RTL and bench as patched copies in `build/rev1_1/`, the 1.1 bench through signoff, the synthesis of the 1.1 RTL that `equiv` compares with |
 | `make rev1_2-sources`, `make bench-1.2`, `make synth-1.2`, `make reset-ready-selftest` | the 1.2 RTL and bench as patched copies in `build/rev1_2/`, the 1.2 bench through signoff, the synthesis of the 1.2 RTL; `reset_ready` on revision 1.1's RTL, where it must fail on the readies, and on 1.2's, where it must pass (in CI) |
-| `make base-1.2`, `make eco-1.2`, `make signoff-1.2` | revision 1.2's layout (stages `ready_edit`, `ready_route`, `ready_repair`, `ready_finish` in `build/flow12/` on the 1.1 base, then the timing ECO) and both sign-off runs with the own checks; not yet run past `ready_edit` (run ready_0) |
+| `make base-1.2`, `make eco-1.2`, `make signoff-1.2` | revision 1.2's layout (stages `ready_edit`, `ready_route`, `ready_repair`, `ready_finish` in `build/flow12/` on the 1.1 base, then the timing ECO) and its GDS files; both sign-off runs side by side, then `make own-checks-1.2`, the project's own checks on both 1.2 final databases |
+| `make handoff-1.2`, `make eco-handoff-1.2`, `make handoff-ports-1.2`, `make check-lef-1.2` | the hand-off folders of the 1.2 base and ECO in `build/flow12/` with every view and the LEF check; port timing of each 1.2 view against its netlist and SPEF, the written SDC read back, and each view against revision 1.1's port by port; each 1.2 LEF against revision 1.1's, as `check-lef-1.1` compares |
 | `make crossing-slack` | the worst setup and hold slack between `clk` and `s_axi_aclk` on a hand-off folder's netlist, SPEF and functional SDC at each corner in a session of its own, and the pin skew it allows (`CROSSING_DIR`, `CROSSING_TOP`) |
 | `make base-1.1`, `make eco-1.1` | the 1.1 base (stages `clear_edit`, `clear_route`, `clear_repair`, `clear_finish` in `build/flow11/`) and its GDS; the timing ECO of the 1.1 base and its GDS |
 | `make handoff-1.1`, `make eco-handoff-1.1` | the hand-off folders of the 1.1 base and ECO in `build/flow11/`, with every view and the LEF check |
