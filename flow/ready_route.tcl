@@ -1,25 +1,56 @@
 # route of the nets that the AXI ready mend opened
-# First with every standing net held (flow/route_held.tcl), once and within ready_route_seconds.
-# Where markers or held corners remain, the whole block is routed again from its guides, as
-# the repair after routing does.
+# First with every standing net held (flow/route_held.tcl), one route a round. A held net whose
+# corner a new wire meets closer than the corner spacing is opened too and routed again with the
+# others in the next round, for at most ready_route_rounds rounds and within ready_route_seconds.
+# Squares on the flagged corners, which the counter clear's route used, left a router marker in
+# their third round on release 1.0's base, where opening the flagged nets ended clean with 20
+# nets in five rounds (run ready_1). Where markers or flagged corners remain, the whole block is
+# routed again from its guides, as the repair after routing does.
 source flow/settings.tcl
 source flow/route_held.tcl
 set ready_route_seconds 1800
-set ready_route_rounds 2
-file mkdir $flow_dir/ready_route
+set ready_route_rounds 8
+set work_dir $flow_dir/ready_route
+file mkdir $work_dir
 
 set in [open $flow_dir/reports/ready_opened_nets.txt]
 set open_names [split [string trim [read $in]] "\n"]
 close $in
+set edit_nets [llength $open_names]
 set start [clock seconds]
-set result [route_opened_nets_held $open_names $flow_dir/6_1_ready_edit.odb $flow_dir/ready_route \
-  $flow_dir/ready_route/held.odb $ready_route_rounds]
-set elapsed [expr {[clock seconds] - $start}]
-puts "ready_route: held route of [llength $open_names] nets, [dict get $result rounds] routes,\
-  [dict get $result markers] markers, [dict get $result conflicts] held corners too close, $elapsed s"
-if {[dict get $result markers] == 0 && [dict get $result conflicts] == 0 && $elapsed <= $ready_route_seconds} {
-  file copy -force $flow_dir/ready_route/held.odb $flow_dir/6_2_ready_route.odb
-  puts "ready_route: the held route stands"
+set clean 0
+for {set round 1} {$round <= $ready_route_rounds} {incr round} {
+  set result [route_opened_nets_held $open_names $flow_dir/6_1_ready_edit.odb $work_dir $work_dir/held.odb 1]
+  set in [open $work_dir/route_held_result.txt]
+  set found [read $in]
+  close $in
+  set flagged [dict keys [dict get $found conflicts]]
+  set markers [dict get $result markers]
+  set elapsed [expr {[clock seconds] - $start}]
+  puts "ready_route: round $round, [llength $open_names] nets, $markers markers, [llength $flagged] held nets\
+    flagged, $elapsed s"
+  if {$markers != 0 || $elapsed > $ready_route_seconds} {
+    break
+  }
+  if {[llength $flagged] == 0} {
+    set clean 1
+    break
+  }
+  foreach name $flagged {
+    if {$name in $open_names} {
+      error "ready_route: $name was routed in this round and is flagged as held"
+    }
+    puts "ready_route:   opened for the next round: $name"
+    lappend open_names $name
+  }
+}
+if {$clean} {
+  file copy -force $work_dir/held.odb $flow_dir/6_2_ready_route.odb
+  set out [open $flow_dir/reports/ready_routed_nets.txt w]
+  puts $out [join $open_names "\n"]
+  close $out
+  puts "ready_route: the held route stands: $edit_nets nets of the edit and\
+    [expr {[llength $open_names] - $edit_nets}] held nets opened, no marker, no held corner too close"
   exit
 }
 
