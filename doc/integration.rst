@@ -75,13 +75,18 @@ four-lane base           slow     37.6                  57.3
 four-lane base           fast     32.4                  9.0
 four-lane ECO            slow     23.1                  57.3
 four-lane ECO            fast     32.4                  9.0
-release 1.1 base and ECO          not computed          not computed
+release 1.1 base         slow     32.8                  63.7
+release 1.1 base         fast     31.1                  0.6
+release 1.1 ECO          slow     32.8                  63.7
+release 1.1 ECO          fast     31.1                  0.6
 ======================== ======== ===================== ======================
 
 The four-lane figures are from run release_2_0, the base timed at 1,040 ps and the ECO at 1,000 ps. The base's are the
-same on the hand-off SPEF. No figure was computed for release 1.1, because its databases were not built again once the script existed, so a top that holds the
-1.1 views must time these crossings on their netlist, SPEF and written SDC (``make crossing-slack`` on a hand-off folder gives
-the figures).
+same on the hand-off SPEF. Release 1.1's are from run ready_2, on the hand-off folders of its databases built again
+there (their final DEF files equal release 1.1's) with the hand-off SPEF, which is the flow's extraction; no sign-off run
+of release 1.1 was made in that build. At the fast corner the hold of a path from ``aclk`` to ``clk`` registers leaves
+0.6 ps, so a top that holds the 1.1 views must deliver the ``s_axi_aclk`` edge at most 0.6 ps before the ``clk`` edge
+at the pins.
 
 The block's own trees add the latencies below from each clock pin to the register clock pins (``make final-clock-report`` on
 route_8). The ECO leaves the clock tree as it is, which its sign-off's frozen check confirmed, so they hold for eco_4 too.

@@ -6,7 +6,7 @@ best matching rule (hit, 15-bit rule ID, 16-bit priority) with the key's tag to 
 read over a 32-bit AXI4-Lite port. The block is one flat level in ASAP7 with an L-shaped outline and 15 SRAM macros, to be
 signed off at a 1,040 ps clock and then brought to 1,000 ps by a timing ECO on the routed database. Revision 1.1 adds a clear
 of the statistics counters, made as a functional ECO on release 1.0's routed database. Revision 1.2 mends the AXI readies at a core
-reset in RTL and bench, and its layout is not made yet. A four-lane part with 20 SRAMs and the mend is built from an empty folder and released as 2.0.
+reset in RTL and bench; its layout is being built (run ready_2) and is not signed off. A four-lane part with 20 SRAMs and the mend is built from an empty folder and released as 2.0.
 
 ![routed layout of run route_9](runs/routed.png)
 
@@ -21,7 +21,7 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 |---|---|---|---|
 | 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
 | 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; signed off in full at commit e654b3b, once the LEF comparison held the frozen parts of the abstract (run release_1_1's hand-off folders) |
-| 1.2 | not made yet | the AXI ready mend on the 1.1 base and its timing ECO | RTL and bench made; layout not made |
+| 1.2 | not made yet | the AXI ready mend on the 1.1 base and its timing ECO | RTL and bench made; layout under way in run ready_2 (whole route not finished at this commit), not signed off |
 | 2.0 | 1b96d01 (built from 530ea41, release runs at 1b96d01, run release_2_0) | four-lane part `perlite4` with the ready mend: base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for the base (with --record) and `--release` PASS for both |
 
 A release is named by its commit, since a tag may not travel with the repository.
@@ -82,7 +82,7 @@ Open for the part:
   on average at the slow corner (28.5 ps at its latest register), and route_4b's database is gone.
 - The repair after routing needed the second whole route again (51 hold buffers and two nets split for slew), and the two
   detailed routes took 89 and 78 minutes at about 34 GB, beside other runs.
-- CI passed at commit 0b72877 in 32 min 53 s at 6 threads beside this build at 8 threads; its time on an idle machine,
+- CI passed at commit 1ed360f in 36 min 49 s at 6 threads, beside a detailed route at 8 threads; its time on an idle machine,
   which the 20-minute aim is about, was not measured, and CI now also runs revision 1.2's bench, coverage and mutants.
 - The cell report's hold-buffer rule counts 7 more on release 1.0's final database than the name rule did (1,022 against
   1,015): buffers that the repair after the tree slowed to RVT.
@@ -108,22 +108,30 @@ Revision 1.2 is revision 1.1 with the AXI readies mended at a core reset: `s_axi
 The bench's new run `reset_ready` and its readies check in every run fail on revision 1.1's RTL and pass on 1.2's (`make
 reset-ready-selftest`, in CI), and `make bench-1.2` passes all twelve runs.
 
-The layout of revision 1.2 is not made yet. It is planned as the mend's three AND gates, each fed by the nearest buffered
-`rst_n`, at the ready flops' D pins on revision 1.1's routed base (`flow/ready_edit.tcl`), then the held route, threshold
-repair and finish that revision 1.1's clear used, the timing ECO to 1,000 ps again, and both sign-off runs with the own checks
-(`eco/rev1_2.mk`, `make signoff-1.2`; configurations `signoff/perlite12.toml` and `signoff/perlite12_eco.toml`, frozen
-against the 1.1 base and the 1.2 base). Only the point edits have been run, as a trial on release 1.0's global-route
-database (run ready_0): 3 gates, 7 nets opened, no start cell moved, and `equiv` proved the edited netlist equal to the
-synthesis of release 1.0's RTL with the mend (6 of 6) and failed on the unedited one. The route, repair, ECO, sign-off and
-hand-off of revision 1.2 wait for a build of revision 1.1's databases (about 3 h 15 min from an empty folder) and are
-open.
+The layout of revision 1.2 is made as the mend's three AND gates, each fed by the nearest buffered `rst_n`, at the ready
+flops' D pins on revision 1.1's routed base (`flow/ready_edit.tcl`), then a route of the opened nets with every other net
+held, in which a held net that a new wire meets at a corner closer than the corner spacing is opened and routed again in
+the next round (at most 8 rounds; the whole block is routed from its guides where that does not end clean), threshold
+repair and finish as revision 1.1's clear used, the timing ECO to 1,000 ps again, and both sign-off runs with the own
+checks (`eco/rev1_2.mk`, `make signoff-1.2`; configurations `signoff/perlite12.toml` and `signoff/perlite12_eco.toml`,
+frozen against the 1.1 base and the 1.2 base).
+
+What has run: the edit alone on release 1.0's global-route database (run ready_0: 3 gates, 7 nets opened, no start cell
+moved; `equiv` proved the edited netlist equal to the synthesis of release 1.0's RTL with the mend and failed on the
+unedited one); the edit and held route on release 1.0's routed database (run ready_1: clean with 13 held nets opened, in
+five rounds); and the build of run ready_2 ([runs/ready_2.rst](runs/ready_2.rst)), which rebuilt release 1.0's and 1.1's
+databases (their final DEF files equal the released ones) and ran the edit on the 1.1 base, where the held route did not
+settle in eight rounds (9, 6, 2, 1, 3, 7, 6 and 18 held nets flagged) and the stage went on to the whole block's route. That
+route, the repair, the ECO, both sign-off runs, the own checks and the hand-off of revision 1.2 had not ended at this commit,
+so none of their figures is known, and revision 1.2 is not released.
 
 Open in revision 1.2 and the four-lane part:
 
 - The AXI port still takes a transfer offered at the first `aclk` edge at or after a core reset's first `clk` edge (it
   ends in SLVERR with no effect), one edge short of the requirement that no port accepts a transfer in reset, because under
   the 50% output budget the ready for that edge is settled at the `clk` edge before it.
-- The layout of revision 1.2, above.
+- The layout of revision 1.2, above. On the 1.1 base the held route's rounds cost 22 minutes before the whole route, which
+  it was meant to spare; the spot near the AXI pins is too crowded for it to settle by opening flagged nets alone.
 
 ## Revision 1.1
 
