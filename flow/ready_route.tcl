@@ -6,10 +6,13 @@
 # their third round on release 1.0's base, where opening the flagged nets ended clean with 20
 # nets in five rounds (run ready_1). Where markers or flagged corners remain, the whole block is
 # routed again from its guides, as the repair after routing does.
+# On revision 1.1's base, where this stage runs, the rounds did not settle in eight (9, 6, 2, 1, 3,
+# 7, 6 and 18 held nets flagged, 22 minutes, run ready_2), so ready_route_rounds is 0 and the stage
+# routes the whole block at once; a base on which the held route settles can set it above 0.
 source flow/settings.tcl
 source flow/route_held.tcl
 set ready_route_seconds 1800
-set ready_route_rounds 8
+set ready_route_rounds 0
 set work_dir $flow_dir/ready_route
 file mkdir $work_dir
 
@@ -55,5 +58,9 @@ if {$clean} {
 }
 
 # the whole block from its guides
-puts "ready_route: the held route did not finish clean, the block is routed again"
+if {$ready_route_rounds == 0} {
+  puts "ready_route: no held round (ready_route_rounds 0), the block is routed again"
+} else {
+  puts "ready_route: the held route did not finish clean, the block is routed again"
+}
 exec openroad -no_init -threads [ord::thread_count] -exit flow/ready_route_block.tcl >@ stdout 2>@ stderr
