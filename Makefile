@@ -359,6 +359,23 @@ $(eval $(call stage11,clear_repair,$(STAMPS11)/clear_route.key,flow/clear_repair
 $(eval $(call stage11,clear_finish,$(STAMPS11)/clear_repair.key,flow/clear_finish.tcl $(REV11_TIMING),6_final,$(FLOW11)/6_3_clear_repair.odb,flow/clear_finish.tcl))
 $(eval $(call stage11,eco11,$(STAMPS11)/clear_finish.key,flow/eco.tcl flow/eco_apply.tcl flow/swap_masters.tcl $(ECO_SDC_FILES) $(REV11_TIMING),7_eco,$(FLOW11)/6_final.odb,flow/eco.tcl))
 
+# the clear's route as the whole block's route alone
+# flow/clear_route.tcl first routes the opened nets with the others held, which ends with held
+# corners too close on release 1.0's base, and then routes the whole block from 6_1_clear_edit
+# with flow/clear_route_block.tcl. This target runs that script at once into the stage's own
+# database, so the result is the same and the held route's time is saved. The stage's key is
+# written first, so make takes the database as the stage's.
+.PHONY: clear-route-whole
+clear-route-whole: $(STAMPS11)/clear_route.key | $(FLOW11)/6_1_clear_edit.odb
+	@if [ -f $(FLOW11)/6_2_clear_route.odb ] && [ $(FLOW11)/6_2_clear_route.odb -nt $(STAMPS11)/clear_route.key ]; then \
+	  echo "clear-route-whole: $(FLOW11)/6_2_clear_route.odb is up to date"; \
+	else \
+	  mkdir -p $(FLOW11)/logs && rm -f $(FLOW11)/6_2_clear_route.odb && \
+	  FLOW_DIR=$(FLOW11) /usr/bin/time -f 'clear_route %e s' -a -o $(FLOW11)/times.txt \
+	    openroad -no_init -threads $(THREADS) -exit flow/clear_route_block.tcl 2>&1 | tee $(FLOW11)/logs/clear_route.log; \
+	  test -f $(FLOW11)/6_2_clear_route.odb; \
+	fi
+
 KLAYOUT_TECH11 := $(FLOW11)/klayout/perlite.lyt
 $(KLAYOUT_TECH11): $(KLAYOUT_TECH)
 	@mkdir -p $(dir $@)

@@ -67,6 +67,12 @@ $(eval $(call gds12_rule,$(FLOW12)/7_eco,eco_gds12))
 base-1.2: $(FLOW12)/6_final.gds $(REV12_FLOW)/1_synth.v
 eco-1.2: $(FLOW12)/7_eco.gds
 
+# both 1.2 revisions from an empty folder, the clear's route by the whole route alone
+.PHONY: build-1.2
+build-1.2:
+	$(MAKE) clear-route-whole
+	$(MAKE) base-1.2 eco-1.2
+
 # release 1.2: the mended base and its timing ECO, each run of the command beside the other,
 # then the project's own checks on both final databases
 SIGNOFF12_OUT := build/signoff/perlite12
@@ -89,6 +95,19 @@ signoff-1.2: $(FINAL12).gds $(ECO_FINAL12).gds $(REV12_FLOW)/1_synth.v
 	$(MAKE) own-checks-1.2 || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff-1.2: failed:$$failed"; exit 1; fi; \
 	echo "signoff-1.2: every check passed"
+
+# the sign-off runs that write runs/signoff.csv, one after the other, since both write that file
+RECORD_JOBS ?= 14
+.PHONY: record-1.2
+record-1.2: $(FINAL12).gds $(ECO_FINAL12).gds $(REV12_FLOW)/1_synth.v
+	@mkdir -p $(FLOW12)/logs
+	$(MAKE) rev1_2-sources
+	signoff run signoff/perlite12.toml -j $(RECORD_JOBS) --record --out $(SIGNOFF12_OUT) > $(FLOW12)/logs/signoff_record.log 2>&1; \
+	  tail -n 3 $(FLOW12)/logs/signoff_record.log
+	signoff run signoff/perlite12_eco.toml -j $(RECORD_JOBS) --record --out $(SIGNOFF12_ECO_OUT) > $(FLOW12)/logs/signoff_eco_record.log 2>&1; \
+	  tail -n 3 $(FLOW12)/logs/signoff_eco_record.log
+	grep -q '^SIGNOFF PASS' $(FLOW12)/logs/signoff_record.log
+	grep -q '^SIGNOFF PASS' $(FLOW12)/logs/signoff_eco_record.log
 
 # the project's own checks on both 1.2 final databases
 .PHONY: own-checks-1.2

@@ -6,7 +6,7 @@ best matching rule (hit, 15-bit rule ID, 16-bit priority) with the key's tag to 
 read over a 32-bit AXI4-Lite port. The block is one flat level in ASAP7 with an L-shaped outline and 15 SRAM macros, to be
 signed off at a 1,040 ps clock and then brought to 1,000 ps by a timing ECO on the routed database. Revision 1.1 adds a clear
 of the statistics counters, made as a functional ECO on release 1.0's routed database. Revision 1.2 mends the AXI readies at a core
-reset in RTL and bench; its layout is being built (run ready_2) and is not signed off. A four-lane part with 20 SRAMs and the mend is built from an empty folder and released as 2.0.
+reset in RTL and bench; its layout has not been built to the end and is not signed off. A four-lane part with 20 SRAMs and the mend is built from an empty folder and released as 2.0.
 
 ![routed layout of run route_9](runs/routed.png)
 
@@ -21,7 +21,7 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 |---|---|---|---|
 | 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
 | 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; signed off in full at commit e654b3b, once the LEF comparison held the frozen parts of the abstract (run release_1_1's hand-off folders) |
-| 1.2 | not made yet | the AXI ready mend on the 1.1 base and its timing ECO | RTL and bench made; layout under way in run ready_2 (whole route not finished at this commit), not signed off |
+| 1.2 | not made yet | the AXI ready mend on the 1.1 base and its timing ECO | RTL and bench made; layout not built to the end (runs ready_2 and ready_3), not signed off |
 | 2.0 | 1b96d01 (built from 530ea41, release runs at 1b96d01, run release_2_0) | four-lane part `perlite4` with the ready mend: base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for the base (with --record) and `--release` PASS for both |
 
 A release is named by its commit, since a tag may not travel with the repository.
@@ -109,29 +109,31 @@ The bench's new run `reset_ready` and its readies check in every run fail on rev
 reset-ready-selftest`, in CI), and `make bench-1.2` passes all twelve runs.
 
 The layout of revision 1.2 is made as the mend's three AND gates, each fed by the nearest buffered `rst_n`, at the ready
-flops' D pins on revision 1.1's routed base (`flow/ready_edit.tcl`), then a route of the opened nets with every other net
-held, in which a held net that a new wire meets at a corner closer than the corner spacing is opened and routed again in
-the next round (at most 8 rounds; the whole block is routed from its guides where that does not end clean), threshold
+flops' D pins on revision 1.1's routed base (`flow/ready_edit.tcl`), then a route of the whole block from its guides
+(`flow/ready_route.tcl`, since a route of the opened nets with the others held did not settle on the 1.1 base), threshold
 repair and finish as revision 1.1's clear used, the timing ECO to 1,000 ps again, and both sign-off runs with the own
-checks (`eco/rev1_2.mk`, `make signoff-1.2`; configurations `signoff/perlite12.toml` and `signoff/perlite12_eco.toml`,
-frozen against the 1.1 base and the 1.2 base).
+checks (`eco/rev1_2.mk`; configurations `signoff/perlite12.toml` and `signoff/perlite12_eco.toml`, frozen against the 1.1
+base and the 1.2 base). From an empty folder, `make build-1.2 THREADS=8` builds release 1.0's base, the 1.1 base and both
+1.2 revisions to GDS, `make record-1.2` runs both sign-off runs with `--record`, and `make signoff-1.2` runs them again
+with the own checks.
 
 What has run: the edit alone on release 1.0's global-route database (run ready_0: 3 gates, 7 nets opened, no start cell
 moved; `equiv` proved the edited netlist equal to the synthesis of release 1.0's RTL with the mend and failed on the
 unedited one); the edit and held route on release 1.0's routed database (run ready_1: clean with 13 held nets opened, in
-five rounds); and the build of run ready_2 ([runs/ready_2.rst](runs/ready_2.rst)), which rebuilt release 1.0's and 1.1's
+five rounds); the build of run ready_2 ([runs/ready_2.rst](runs/ready_2.rst)), which rebuilt release 1.0's and 1.1's
 databases (their final DEF files equal the released ones) and ran the edit on the 1.1 base, where the held route did not
-settle in eight rounds (9, 6, 2, 1, 3, 7, 6 and 18 held nets flagged) and the stage went on to the whole block's route. That
-route, the repair, the ECO, both sign-off runs, the own checks and the hand-off of revision 1.2 had not ended at this commit,
-so none of their figures is known, and revision 1.2 is not released.
+settle in eight rounds; and run ready_3 ([runs/ready_3.rst](runs/ready_3.rst)), on a machine that ran every stage 2.3 to
+2.9 times as long as run release_1_1, where the whole chain would take about 10 hours. Neither build reached revision
+1.2's route, repair, ECO or sign-off, so no figure of revision 1.2 is known, and revision 1.2 is not released. On a machine
+of run release_1_1's speed the chain to the ECO's GDS takes about 3 h 50 min (an estimate from that run's stage times).
 
 Open in revision 1.2 and the four-lane part:
 
 - The AXI port still takes a transfer offered at the first `aclk` edge at or after a core reset's first `clk` edge (it
   ends in SLVERR with no effect), one edge short of the requirement that no port accepts a transfer in reset, because under
   the 50% output budget the ready for that edge is settled at the `clk` edge before it.
-- The layout of revision 1.2, above. On the 1.1 base the held route's rounds cost 22 minutes before the whole route, which
-  it was meant to spare; the spot near the AXI pins is too crowded for it to settle by opening flagged nets alone.
+- The layout, sign-off and hand-off of revision 1.2, above. Its build needs release 1.0's and 1.1's databases rebuilt
+  from synthesis first, and the build folder does not outlast a working session.
 
 ## Revision 1.1
 
@@ -319,6 +321,8 @@ creates a plain folder when it is missing.
 | `make rev1_1-sources`, `make bench-1.1`, `make synth-1.1` | the 1.1 RTL and bench as patched copies in `build/rev1_1/`, the 1.1 bench through signoff, the synthesis of the 1.1 RTL that `equiv` compares with |
 | `make rev1_2-sources`, `make bench-1.2`, `make synth-1.2`, `make reset-ready-selftest` | the 1.2 RTL and bench as patched copies in `build/rev1_2/`, the 1.2 bench through signoff, the synthesis of the 1.2 RTL; `reset_ready` on revision 1.1's RTL, where it must fail on the readies, and on 1.2's, where it must pass (in CI) |
 | `make base-1.2`, `make eco-1.2`, `make signoff-1.2` | revision 1.2's layout (stages `ready_edit`, `ready_route`, `ready_repair`, `ready_finish` in `build/flow12/` on the 1.1 base, then the timing ECO) and its GDS files; both sign-off runs side by side, then `make own-checks-1.2`, the project's own checks on both 1.2 final databases |
+| `make build-1.2`, `make record-1.2` | both 1.2 revisions to GDS from an empty folder (release 1.0's base, the 1.1 base with the clear's route by `make clear-route-whole`, then `base-1.2` and `eco-1.2`); the sign-off runs of both with `--record`, one after the other, since both write `runs/signoff.csv` |
+| `make clear-route-whole` | the 1.1 stage `clear_route` by its whole-block route alone (`flow/clear_route_block.tcl`), into the stage's own database: the held route that the stage tries first ends with held corners too close on release 1.0's base and then falls back to that same route from the same database (runs release_1_1 and ready_2), so the result is the same in less time |
 | `make handoff-1.2`, `make eco-handoff-1.2`, `make handoff-ports-1.2`, `make check-lef-1.2` | the hand-off folders of the 1.2 base and ECO in `build/flow12/` with every view and the LEF check; port timing of each 1.2 view against its netlist and SPEF, the written SDC read back, and each view against revision 1.1's port by port; each 1.2 LEF against revision 1.1's, as `check-lef-1.1` compares |
 | `make crossing-slack` | the worst setup and hold slack between `clk` and `s_axi_aclk` on a hand-off folder's netlist, SPEF and functional SDC at each corner in a session of its own, and the pin skew it allows (`CROSSING_DIR`, `CROSSING_TOP`) |
 | `make base-1.1`, `make eco-1.1` | the 1.1 base (stages `clear_edit`, `clear_route`, `clear_repair`, `clear_finish` in `build/flow11/`) and its GDS; the timing ECO of the 1.1 base and its GDS |
