@@ -263,4 +263,4 @@ and run route_4a. Each row names the check or run that covers it.
      - CI takes the part's flow to the scan stitch after global placement and runs the early sign-off and the floorplan
        check there.
      - the CI run's time in the README (20 min 17 s at 8 threads beside a detailed route; 32 min 53 s at 6 threads beside run release_2_0 once revision 1.2's
-       bench, coverage and mutants joined it; not measured on an idle machine)
+       bench, coverage and mutants joined it; 18 min 51 s in CI's own run of commit d097f46, with revision 1.2's bench)

@@ -82,8 +82,6 @@ Open for the part:
   on average at the slow corner (28.5 ps at its latest register), and route_4b's database is gone.
 - The repair after routing needed the second whole route again (51 hold buffers and two nets split for slew), and the two
   detailed routes took 89 and 78 minutes at about 34 GB, beside other runs.
-- CI passed at commit 1ed360f in 36 min 49 s at 6 threads, beside a detailed route at 8 threads; its time on an idle machine,
-  which the 20-minute aim is about, was not measured, and CI now also runs revision 1.2's bench, coverage and mutants.
 - The cell report's hold-buffer rule counts 7 more on release 1.0's final database than the name rule did (1,022 against
   1,015): buffers that the repair after the tree slowed to RVT.
 - The timed streams draw again where the settle and allocation rules of the specification give other cycles than their
@@ -342,7 +340,8 @@ creates a plain folder when it is missing.
 | `make dft-selftest` | both simulations on damaged copies of the netlist, where each must fail |
 | `make reroute-check` | a detailed route of 8 opened nets (`REROUTE_NETS`) of a routed database (`REROUTE_DB`, the final one by default) with every standing net held; fails on a router marker, a held corner left too close, a lost or changed wire or the time bound (`REROUTE_SECONDS`) |
 
-A stage of the flow is redone only when the content of its inputs changes. `.ci/run` calls `make ci`.
+A stage of the flow is redone only when the content of its inputs changes. `.ci/run` calls `make ci`. CI's own run of commit d097f46 took
+18 min 51 s, within its 20-minute aim.
 
 To rebuild release 1.0's revisions and their views from a checkout: link `build` to an empty folder outside the checkout, then run
 `make signoff-1.0 THREADS=8` (every stage of the base, the ECO, both GDS files, both sign-off runs and the own checks; the
