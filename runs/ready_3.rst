@@ -3,9 +3,10 @@ ready_3: revision 1.2's build on a slower machine
 
 In the checkout's build folder, empty at the start, the build of revision 1.2 was started at commit 783a69d at 8 threads:
 ``make clear_edit``, then the clear's whole route by ``flow/clear_route_block.tcl`` (now ``make clear-route-whole``), then
-``make base-1.2 eco-1.2``. Nothing else ran on the machine for the stages below, which are from ``build/flow/times.txt``.
+``make base-1.2 eco-1.2``. The stage times below are from ``build/flow/times.txt``. Nothing else ran on the machine up to
+the global route. CI (``.ci/run`` at 6 threads, 57 min 8 s) ran beside the first hour of the detailed route.
 
-Each stage took 2.3 to 2.9 times as long as in run release_1_1, at the same thread count::
+Each stage took 2.3 to 3.0 times as long as in run release_1_1, at the same thread count::
 
   stage                 release_1_1 (s)   ready_3 (s)   ratio
   synth                        82            242          2.9
@@ -14,11 +15,14 @@ Each stage took 2.3 to 2.9 times as long as in run release_1_1, at the same thre
   detail_place                 19             47          2.5
   cts, scan_restitch          249            730          2.9
   cts_repair                  144            335          2.3
+  global_route                183            463          2.5
+  detail_route              3,146          9,337          3.0
 
-At that rate release 1.0's stages alone take about 20,700 s (5 h 45 min), and the chain to revision 1.2's final databases,
-with three more whole-block routes of about 6,000 s each (release 1.0's repair, the clear and the ready mend), about
-10 hours. The build folder does not outlast a working session, so the chain cannot end within one here, and the build
-was left running unrecorded after the stages above. No figure of revision 1.2 comes from this run.
+The detailed route ended with no violation after its 6th iteration. At that rate release 1.0's stages alone take about
+23,000 s (6 h 25 min), and the chain to revision 1.2's final databases, with two more whole-block routes of about 7,000 s
+each (the clear and the ready mend), 10 to 11 hours. The build folder does not outlast a working session, so the chain
+cannot end within one here. The build was in release 1.0's repair after routing when this record was written and was left
+running unrecorded. No figure of revision 1.2 comes from this run.
 
 What changed for the next build
 -------------------------------
@@ -31,5 +35,5 @@ What changed for the next build
 - ``make build-1.2`` chains release 1.0's base, the 1.1 base and both 1.2 revisions, and ``make record-1.2`` runs the two
   sign-off runs with ``--record`` one after the other.
 
-On a machine of run release_1_1's speed the chain is then about 3 h 50 min to the 1.2 ECO's GDS (release 1.0's stages
+On a machine of run release_1_1's speed the chain is then about 3 h 50 min (an estimate) to the 1.2 ECO's GDS (release 1.0's stages
 8,273 s, the clear and the ready mend's routes about 2,500 s each, the rest under 10 minutes), before the sign-off runs.

@@ -121,7 +121,7 @@ unedited one); the edit and held route on release 1.0's routed database (run rea
 five rounds); the build of run ready_2 ([runs/ready_2.rst](runs/ready_2.rst)), which rebuilt release 1.0's and 1.1's
 databases (their final DEF files equal the released ones) and ran the edit on the 1.1 base, where the held route did not
 settle in eight rounds; and run ready_3 ([runs/ready_3.rst](runs/ready_3.rst)), on a machine that ran every stage 2.3 to
-2.9 times as long as run release_1_1, where the whole chain would take about 10 hours. Neither build reached revision
+3.0 times as long as run release_1_1, where the whole chain would take 10 to 11 hours. Neither build reached revision
 1.2's route, repair, ECO or sign-off, so no figure of revision 1.2 is known, and revision 1.2 is not released. On a machine
 of run release_1_1's speed the chain to the ECO's GDS takes about 3 h 50 min (an estimate from that run's stage times).
 
