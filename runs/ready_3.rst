@@ -20,9 +20,9 @@ Each stage took 2.3 to 3.0 times as long as in run release_1_1, at the same thre
 
 The detailed route ended with no violation after its 6th iteration. At that rate release 1.0's stages alone take about
 23,000 s (6 h 25 min), and the chain to revision 1.2's final databases, with two more whole-block routes of about 7,000 s
-each (the clear and the ready mend), 10 to 11 hours. The build folder does not outlast a working session, so the chain
-cannot end within one here. The build was in release 1.0's repair after routing when this record was written and was left
-running unrecorded. No figure of revision 1.2 comes from this run.
+each (the clear and the ready mend), 10 to 11 hours. Run ready_2's build folder was gone before this run started, so every stage ran again from synthesis, and the machine
+was not available for that long. The build was in release 1.0's repair after routing when this record was written and was
+left running unrecorded. No figure of revision 1.2 comes from this run.
 
 What changed for the next build
 -------------------------------

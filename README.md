@@ -131,7 +131,7 @@ Open in revision 1.2 and the four-lane part:
   ends in SLVERR with no effect), one edge short of the requirement that no port accepts a transfer in reset, because under
   the 50% output budget the ready for that edge is settled at the `clk` edge before it.
 - The layout, sign-off and hand-off of revision 1.2, above. Its build needs release 1.0's and 1.1's databases rebuilt
-  from synthesis first, and the build folder does not outlast a working session.
+  from synthesis first, in one build folder that lasts the whole chain (run ready_2's folder was gone before run ready_3).
 
 ## Revision 1.1
 
