@@ -504,11 +504,12 @@ eco-1.1: $(FLOW11)/7_eco.gds
 
 # reference model and generated bench inputs
 # Revision 1.1's cases go to tests/cases/rev1_1 and the four-lane part's to tests/cases/perlite4,
-# beside release 1.0's.
+# beside release 1.0's, and the streams of the settle and allocation rules to tests/cases/rules.
 model:
 	python3 model/gen_cases.py
 	python3 model/gen_cases.py --revision 1.1
 	python3 model/gen_cases.py --revision 1.1 --lanes 4
+	python3 model/gen_cases.py --revision 1.1 --lanes 4 --rules
 
 # the committed cases must be what the generator writes now
 model-check:
@@ -516,6 +517,7 @@ model-check:
 	python3 model/gen_cases.py --out build/model-cases
 	python3 model/gen_cases.py --revision 1.1 --out build/model-cases/rev1_1
 	python3 model/gen_cases.py --revision 1.1 --lanes 4 --out build/model-cases/perlite4
+	python3 model/gen_cases.py --revision 1.1 --lanes 4 --rules --out build/model-cases/rules
 	diff -r -x README.rst -x lef -x handoff_names build/model-cases tests/cases
 
 bench:
@@ -559,8 +561,61 @@ reset-ready-selftest: rev1_2-sources
 	  || { echo "reset-ready-selftest: reset_ready did not pass on revision 1.2's RTL"; exit 1; }
 	@echo "reset-ready-selftest: reset_ready fails without the ready mend and passes with it"
 
+# the streams of tests/cases/rules on the four-lane RTL
+# Runs timed by the stated rules must pass with every timed edge seen, and the settle runs timed by
+# the other settle reading must fail first on a timed edge. The other allocation reading gives the
+# stated cycles, so it has no run. The bench reads its cases from tests/cases/perlite4, so each run
+# names its case from there.
+RULES_DIR := build/rules-check
+RULES_OUT := build/signoff-rules
+RULES_STATED := settle0 settle1 settle2 settle3 allocation
+RULES_OTHER := settle0_other settle1_other settle2_other settle3_other
+RULES_FILTER := .bench.data += ["tests/cases/rules"] | .bench.plusargs = ($$runs | split(" ") | map("+test=../rules/" + .))
+RULES_TIMED_ERROR := ^ERROR cycle [0-9]+: timed key [0-9]+: (acceptance|result) [0-9]+ cycles after the stream's first key, expected [0-9]+$$
+
+.PHONY: rules-check
+rules-check: perlite4-sources
+	rm -rf $(RULES_DIR) $(RULES_OUT)
+	mkdir -p $(RULES_DIR)
+	jq --arg runs "$(RULES_STATED)" '$(RULES_FILTER)' perlite4/design.json > $(RULES_DIR)/design_stated.json
+	jq --arg runs "$(RULES_OTHER)" '$(RULES_FILTER)' perlite4/design.json > $(RULES_DIR)/design_other.json
+	for set in stated other; do \
+	  sed 's|^design = .*|design = "$(RULES_DIR)/design_'$$set'.json"|' signoff/perlite4.toml > $(RULES_DIR)/rules_$$set.toml; \
+	done
+	@failed=""; \
+	signoff run $(RULES_DIR)/rules_stated.toml -j 2 --only bench --out $(RULES_OUT)/stated > $(RULES_DIR)/stated.log 2>&1 & \
+	stated_run=$$!; \
+	signoff run $(RULES_DIR)/rules_other.toml -j 2 --only bench --out $(RULES_OUT)/other > $(RULES_DIR)/other.log 2>&1 & \
+	other_run=$$!; \
+	wait $$stated_run || failed="$$failed stated-verdict"; \
+	wait $$other_run && failed="$$failed other-verdict"; \
+	tail -n 3 $(RULES_DIR)/stated.log $(RULES_DIR)/other.log; \
+	grep -q '^PASS  bench' $(RULES_DIR)/stated.log || failed="$$failed stated-bench"; \
+	for run in $(RULES_STATED); do \
+	  log=$(RULES_OUT)/stated/bench/run.test=$$run.log; \
+	  timed=$$(grep -c '^18' tests/cases/rules/$$run.prog.hex || true); \
+	  if [ "$$timed" -gt 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log \
+	    && grep -q "^timed stream keys: $$timed, acceptances and results on their cycles: $$((2 * timed)) of $$((2 * timed))$$" $$log; then \
+	    echo "rules-check: $$run passed with $$((2 * timed)) timed edges"; \
+	  else \
+	    echo "rules-check: $$run did not pass with every timed edge seen ($$log)"; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	for run in $(RULES_OTHER); do \
+	  log=$(RULES_OUT)/other/bench/run.test=$$run.log; \
+	  first=$$(grep -m 1 '^ERROR' $$log || true); \
+	  if grep -q '^BENCH FAIL' $$log && grep -Eq "$(RULES_TIMED_ERROR)" <<< "$$first"; then \
+	    echo "rules-check: $$run failed as it must, $$first"; \
+	  else \
+	    echo "rules-check: $$run did not fail first on a timed edge ($$log)"; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "rules-check: failed:$$failed"; exit 1; fi; \
+	echo "rules-check: every stream keeps the stated rules' cycles and fails with the other settle reading's"
+
 # continuous integration
-ci: model-check lef-compare-selftest release-keys release-keys-selftest perlite4-check-names-selftest reset-ready-selftest
+ci: model-check lef-compare-selftest release-keys release-keys-selftest perlite4-check-names-selftest reset-ready-selftest \
+  rules-check
 	signoff run signoff/perlite.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) rev1_1-sources
 	signoff run signoff/perlite11.toml --only design,bench,coverage,mutants --out build/signoff-ci11

@@ -6,6 +6,7 @@ tests/cases/perlite4/.
 """
 
 import argparse
+import copy
 import itertools
 import os
 import random
@@ -702,7 +703,7 @@ class TimedContext:
         self.settled = False
 
 
-def stream_timing(limits, probes, settle_sees_issue=True, allocations=1):
+def stream_timing(limits, probes, settle_sees_issue=False, allocations=1, crowded=None):
     """Acceptance and result cycles of keys offered back to back to an idle block whose result port is always ready.
 
     limits holds each lane's max_prio by list position and probes each key's results from probe_results. Both
@@ -711,7 +712,9 @@ def stream_timing(limits, probes, settle_sees_issue=True, allocations=1):
     retirement and pipeline stages. The flags registered in a cycle take the completed counts and best match that
     the cycle starts with and the probes still in flight after its stop decisions. The wants flag counts the
     cycle's grant. The settled flag leaves out a probe issued in the same cycle and one waiting key is allocated a
-    context per cycle; settle_sees_issue and allocations give the other readings of those two rules.
+    context per cycle. settle_sees_issue counts that probe and allocations allocates more keys a cycle, the other
+    readings of those two rules. crowded, where given, collects the cycles that start with two free contexts and
+    two waiting keys.
     """
     contexts = [TimedContext() for _ in range(CONTEXTS)]
     lengths = [len(values) for values in limits]
@@ -726,7 +729,10 @@ def stream_timing(limits, probes, settle_sees_issue=True, allocations=1):
 
         # decisions of the cycle, from the state that it starts with
         take = len(accepted) < len(probes) and len(buffer) < INGRESS_ENTRIES
-        free = [c for c in contexts if not c.busy][:min(allocations, len(buffer))]
+        idle = [c for c in contexts if not c.busy]
+        if crowded is not None and len(idle) >= 2 and len(buffer) >= 2:
+            crowded.append(cycle)
+        free = idle[:min(allocations, len(buffer))]
         live = sorted((c for c in contexts if c.live), key=lambda c: c.age)
         granted = {}
         for lane in range(LANES):
@@ -1970,6 +1976,119 @@ def timed_stream(s, lengths, misses, count):
         s.release(definition)
 
 
+# streams whose cycles the settle and allocation rules decide
+
+def rule_tables(s, plan, placed):
+    """Subtables of the given max_prio values in every lane, loaded and committed, and a key for each rule.
+
+    placed maps a lane and list position to a count of rules and the range of their priorities."""
+    layout = []
+    for lane, values in enumerate(plan):
+        definitions = []
+        for position, value in enumerate(sorted(values, reverse=True)):
+            definition = s.definition(lane, 4 if (lane, position) in placed else 2)
+            definition.descriptor.max_prio = value
+            definitions.append(definition)
+        layout.append(definitions)
+    hits = []
+    for (lane, position), (count, low, high) in placed.items():
+        definition = layout[lane][position]
+        for _ in range(count):
+            placed_rule = None
+            while not placed_rule:
+                placed_rule = s.place(definition, s.bits(160), s.rng.randint(low, high), s.bits(15))
+            hits.append(s.key_for(definition, placed_rule[2]))
+    for lane in range(LANES):
+        for definition in layout[lane]:
+            s.load_rules(definition)
+        s.load_copy(lane, s.spread(layout[lane]))
+    s.commit_all()
+    s.wait_cycles(20)
+    return hits
+
+
+def rule_stream(s, hits, chance, count, accept):
+    """Draws streams of keys until accept takes one, and times it by the stated rules.
+
+    accept gets the stated rules' cycles, those of the other settle and allocation readings, and the cycles that
+    start with two free contexts and two waiting keys. Returns the other readings' cycles by timed operation."""
+    limits = [[d.max_prio for _, d in s.model.lists[lane]] for lane in range(LANES)]
+    while True:
+        keys = [s.rng.choice(hits) if s.rng.random() < chance else s.bits(160) for _ in range(count)]
+        probes = [probe_results(s.model, key) for key in keys]
+        crowded = []
+        stated = stream_timing(limits, probes, crowded=crowded)
+        others = {"settle": stream_timing(limits, probes, settle_sees_issue=True),
+                  "allocation": stream_timing(limits, probes, allocations=2)}
+        if accept(stated, others, crowded):
+            break
+    first = len(s.keys)
+    retimed = {rule: {} for rule in others}
+    for index in range(count):
+        operation = s.emit(OP_TIMED, flags=int(index == 0), a=first + index, b=stated[0][index], c=stated[1][index])
+        for rule, timing in others.items():
+            retimed[rule][operation] = (timing[0][index], timing[1][index])
+    source = iter(keys)
+    s.keys_now(count, lambda: next(source))
+    assert [record[1] for record in s.keys[first:]] == keys
+    s.check_counters()
+
+    moved = []
+    for rule, timing in others.items():
+        edges = [(stated[0][k] != timing[0][k]) + (stated[1][k] != timing[1][k]) for k in range(count)]
+        moved.append(f"the other {rule} reading moves {sum(1 for e in edges if e)} keys and {sum(edges)} edges")
+    print(f"{s.name}: {count} keys, {2 * count} edges, {len(crowded)} cycles start with two free contexts and two "
+          f"waiting keys; {', '.join(moved)}")
+    return retimed
+
+
+def retimed_copy(s, name, retimed):
+    """The same run with other cycles for its timed keys, which the bench must fail."""
+    other = copy.copy(s)
+    other.name = name
+    other.ops = list(s.ops)
+    for operation, (accepted, delivered) in retimed.items():
+        other.ops[operation] = other.ops[operation] & ~((1 << 64) - 1) | (accepted << 32) | delivered
+    return other
+
+
+def scenario_settle(late):
+    """A stream that the settle flag's rule decides, with the late probe in the given lane.
+
+    The late lane lists ten subtables below every hit, and a hit key matches in the second subtable of the next
+    lane, whose third subtable lies above the hit. A key whose first probe in the crowded late lane is granted in
+    the cycle after its hit merges may then take its third probe while that probe is in flight."""
+    s = Scenario(f"settle{late}", seed=131 + late)
+    third = (late + 1) % LANES
+    plan = []
+    for lane in range(LANES):
+        if lane == late:
+            plan.append(s.rng.sample(range(0x1000, 0x4000), 10))
+        elif lane == third:
+            plan.append([s.rng.randrange(0xE000, 0xF000), s.rng.randrange(0xD000, 0xE000),
+                         s.rng.randrange(0xC000, 0xD000), s.rng.randrange(0x1000, 0x4000)])
+        else:
+            plan.append(s.rng.sample(range(0x5000, 0x7000), 1 + (lane + LANES - late) % 2))
+    hits = rule_tables(s, plan, {(third, 1): (12, 0x8000, plan[third][2])})
+    retimed = rule_stream(s, hits, 0.6, 100, lambda stated, others, crowded:
+                          stated != others["settle"] and stated == others["allocation"])
+    return [s, retimed_copy(s, f"settle{late}_other", retimed["settle"])]
+
+
+def scenario_allocation():
+    """A stream in which contexts are often freed two at once while two keys wait.
+
+    A quick key matches in the first subtable of lane 0, above every other subtable, so that it retires with
+    probes of the other lanes still in flight. The other keys miss and hold their contexts."""
+    s = Scenario("allocation", seed=137)
+    plan = [s.rng.sample(range(0x1000, 0x8000), 4) for _ in range(LANES)]
+    plan[0][0] = 0xF000
+    hits = rule_tables(s, plan, {(0, 0): (12, 0x9000, 0xF000)})
+    rule_stream(s, hits, 0.6, 300, lambda stated, others, crowded:
+                len(crowded) >= 30 and stated == others["settle"])
+    return [s]
+
+
 def scenario_clear():
     s = Scenario("clear", seed=113)
     s.registers()
@@ -2187,11 +2306,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--revision", default="1.0", choices=sorted(REVISIONS), help="design revision (default 1.0)")
     parser.add_argument("--lanes", type=int, default=3, choices=(3, 4), help="probe lanes (default 3)")
+    parser.add_argument("--rules", action="store_true", help="the streams of the settle and allocation rules, "
+                                                                 "at four lanes (default folder tests/cases/rules)")
     parser.add_argument("--out", help="output folder (default tests/cases, tests/cases/rev1_1 for 1.1, or "
                                       "tests/cases/perlite4 for 1.1 at four lanes)")
     arguments = parser.parse_args()
     if arguments.lanes != 3 and arguments.revision == "1.0":
         parser.error("the four-lane part has revision 1.1's function")
+    if arguments.rules and arguments.lanes != 4:
+        parser.error("only the four-lane bench times a stream")
     LANES = arguments.lanes
     Scenario.revision = arguments.revision
     scenarios = SCENARIOS
@@ -2201,11 +2324,15 @@ def main():
         out = arguments.out or os.path.join(cases, "rev" + arguments.revision.replace(".", "_"))
     if LANES != 3:
         out = arguments.out or os.path.join(cases, "perlite4")
+    if arguments.rules:
+        scenarios = [lambda late=late: scenario_settle(late) for late in range(LANES)] + [scenario_allocation]
+        out = arguments.out or os.path.join(cases, "rules")
     os.makedirs(out, exist_ok=True)
     for scenario in scenarios:
-        s = scenario()
-        ops, keys = s.save(out)
-        print(f"{s.name}: {ops} operations, {keys} keys")
+        made = scenario()
+        for s in made if isinstance(made, list) else [made]:
+            ops, keys = s.save(out)
+            print(f"{s.name}: {ops} operations, {keys} keys")
 
 
 if __name__ == "__main__":
