@@ -312,11 +312,10 @@ zero to four probes. The probe results of each key come from the reference model
 
 The specification states two rules that a timed stream can depend on. The settle flag registered in a cycle leaves out a
 probe issued in that same cycle, which matters when the probe was issued on a wants flag that a result merged in the cycle
-before has just cleared. One waiting key is allocated per cycle. The generator still computes every stream under both
-readings of each rule (such a probe counted or left out, one or two allocations per cycle) and draws a stream again when
-their cycles differ, so the timed streams do not check either rule. On a trial stream that was not kept, the reading in which the settle flag counts such a
-probe put one result a cycle later than the RTL, and with the stated rule the RTL gave the model's cycles on all 3,600 keys
-of the trial.
+before has just cleared. One waiting key is allocated per cycle. ``stream_timing`` also gives a stream's cycles under the
+other reading of each rule, in which such a probe is counted, or two waiting keys are allocated in one cycle. The streams
+of the ``skew`` run are drawn again until every reading gives the same cycles, so they check neither rule. Those of
+``tests/cases/rules/`` are drawn until the readings differ (Settle and allocation rules, below).
 
 The bench's operation ``18`` records a key's expected acceptance and result edges, and its first flag marks the
 stream's first key, which must meet an idle block with the result port always ready. The bench checks each edge as it
@@ -372,3 +371,52 @@ The four-lane RTL steps each counter in two 16-bit halves. Three faults made by 
 ``clear`` run: a high half that never steps, one that steps an event early, and a clear that leaves the carry flag set. Only
 ``PROBESn`` reaches the high half in any run. ``KEYS``, ``HITS``, ``MISSES`` and ``WASTEDn`` stay below 65,536, because a run
 holds at most 8,192 keys, so their high halves are not checked.
+
+Settle and allocation rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/gen_cases.py --revision 1.1 --lanes 4 --rules``, which ``make model`` runs, writes the runs of
+``tests/cases/rules/``, and ``make model-check`` compares them with the committed ones. They are four-lane runs only,
+because the three-lane bench has no timed operation.
+
+Each ``settleN`` run loads its own tables and offers one timed stream of 100 keys from an idle block. Lane ``N`` lists ten
+subtables below every rule. The next lane lists four, of which the third lies above every rule, and 60% of the keys match
+a rule in its second subtable, while the rest miss. The other two lanes list one or two subtables below every rule. A key
+whose first probe in the crowded lane ``N`` is granted in the cycle after its match is merged has that probe left out of
+the settle flag, so it can issue its third probe in the next lane at once. When the probe is counted, the third probe
+waits for the probe's stop decision. The stream is drawn again until the two settle readings give different cycles and the
+two allocation readings the same ones. Each ``settleN_other`` run is the same run timed by the other settle reading.
+
+The ``allocation`` run offers one stream of 300 keys. 60% of them match in the first subtable of lane 0, above every other
+subtable, and retire with probes of the other lanes still in flight, and the rest miss in four subtables in every lane. The
+stream is drawn until at least 30 of its cycles start with two free contexts and two keys waiting, and 45 do.
+
+``make rules-check``, which ``make ci`` runs, builds the four-lane sources and runs the bench on them with a design file
+of its own for each set of runs, ``signoff run ... --only bench`` into ``build/signoff-rules/``. Every run timed by the
+stated rules must end with BENCH PASS and every timed edge seen. Every ``settleN_other`` run must end with BENCH FAIL, and
+its first error must be a timed edge. A missing case, log or verdict fails the target. The generator prints the keys and
+edges that the other readings move, and the results are from ``make rules-check`` on commit ab2e4b3, which took 55 s:
+
+============== ===== ============================== ============= ==============================================
+Run            Keys  Moved by the other reading     Stated rules  Other reading, first error
+============== ===== ============================== ============= ==============================================
+``settle0``    100   68 keys, 103 of 200 edges      pass          key 21's result at 106 cycles, 114 expected
+``settle1``    100   19 keys, 23 edges              pass          key 16's result at 76 cycles, 84 expected
+``settle2``    100   12 keys, 13 edges              pass          key 30's result at 139 cycles, 147 expected
+``settle3``    100   11 keys, 12 edges              pass          key 40's result at 190 cycles, 198 expected
+``allocation`` 300   none                           pass          no run
+============== ===== ============================== ============= ==============================================
+
+Every stated run saw all its timed edges on time, 1,400 in all. In each ``settleN_other`` run the RTL delivered the first
+moved result eight cycles before the other reading expects it, counted from the acceptance of the stream's first key.
+
+The RTL therefore keeps the stated settle rule on these streams. The other allocation reading moves no edge of any of
+these runs, and it cannot move one in any stream. In the cycle after two keys are allocated together, the older is
+eligible in every lane that has a list and wins it, so the younger issues no probe before it would have under the stated
+rule, and its flags are then the same. ``key_ready`` is the same too, because at most one ingress entry is in use at
+the start of that cycle in either reading. The ``allocation`` run exercises the rule in 45 cycles but does not check it,
+and a scheduler that allocated two keys in a cycle would pass every run. There is therefore no ``allocation_other`` run.
+
+The command allows a bench twelve runs, and ``signoff/perlite4.toml`` has twelve, so these runs are not among them, and
+coverage, mutants and the gate-level runs leave them out. The settle rule of the three-lane part is not checked by a timed
+stream.

@@ -84,8 +84,12 @@ Open for the part:
   detailed routes took 89 and 78 minutes at about 34 GB, beside other runs.
 - The cell report's hold-buffer rule counts 7 more on release 1.0's final database than the name rule did (1,022 against
   1,015): buffers that the repair after the tree slowed to RVT.
-- The timed streams draw again where the settle and allocation rules of the specification give other cycles than their
-  other readings, so those two rules are not checked by the bench ([doc/verification.rst](doc/verification.rst)).
+- The allocation rule of the specification, one waiting key allocated a cycle, is not checked. Its other reading, two keys
+  allocated in one cycle, gives the same cycles in every timed stream, so no run of the bench tells them apart
+  ([doc/verification.rst](doc/verification.rst)). The settle rule is checked by `make rules-check` in CI, on four streams
+  of 100 keys in which the other reading moves 11 to 68 keys. The four-lane RTL keeps the stated rule's cycles on all of
+  them, and each stream fails with the other reading's cycles. The three-lane part's settle rule has no timed stream, and
+  these runs are left out of coverage, mutants and the gate-level runs.
 - Mutant survivors are reasoned equivalent, not proved.
 
 To build it: `make signoff THREADS=8` builds both revisions, their hand-off folders and checks, and signs both off, one
@@ -305,7 +309,7 @@ creates a plain folder when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: generated cases up to date, the LEF comparison's self-test, the released stage keys against `runs/release_keys.txt` and that comparison's self-test, the hand-off name check's self-test, the `reset_ready` self-test, signoff `--only lock,design,bench,coverage,mutants` on release 1.0 and `--only design,bench,coverage,mutants` on revisions 1.1 and 1.2 and on the four-lane part, and the flow with its checks and `signoff run --early`, through placement for release 1.0 and to the scan stitch after global placement for the four-lane part |
+| `make ci` | the test command: generated cases up to date, the LEF comparison's self-test, the released stage keys against `runs/release_keys.txt` and that comparison's self-test, the hand-off name check's self-test, the `reset_ready` self-test, the streams of the settle and allocation rules (`make rules-check`), signoff `--only lock,design,bench,coverage,mutants` on release 1.0 and `--only design,bench,coverage,mutants` on revisions 1.1 and 1.2 and on the four-lane part, and the flow with its checks and `signoff run --early`, through placement for release 1.0 and to the scan stitch after global placement for the four-lane part |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through signoff |
 | `make place` | synthesis and the flow through detailed placement |
@@ -334,6 +338,7 @@ creates a plain folder when it is missing.
 | `make perlite4-eco-reach`, `make perlite4-eco-reach-selftest` | the routed base timed with the ECO's constraints at 1,000 ps in both modes, every class of path (register, reset, key, result, AXI, crossings, scan) listed with its worst slack and failing endpoints; the same run without parasitics, where it must fail |
 | `make perlite4-handoff`, `make perlite4-eco-handoff`, `make perlite4-check-names`, `make perlite4-check-lef`, `make perlite4-handoff-ports`, `make perlite4-eco-handoff-ports` | the four-lane hand-off folders (`build/flow4/handoff/`, `handoff_eco/`) with every view named `perlite4`; the name check on both folders; the ECO's LEF against the base's with `scripts/lef_compare.py`; port timing of the Liberty views and the written SDC read back |
 | `make perlite4-check-names-selftest`, `make cell-report-selftest` | the name check on a good set and on 16 cases that each break one view (in CI); the cell report on a copy of the final database with a delay cell of an unknown master, where it must fail |
+| `make rules-check` | the timed streams of `tests/cases/rules/` on the four-lane RTL through signoff `--only bench`, where every run timed by the stated settle and allocation rules must pass and every settle stream timed by the other settle reading must fail first on a timed edge (in CI) |
 | `make perlite4-ci-flow`, `make perlite4-early`, `make bench-4` | the four-lane flow to the scan stitch after global placement (`3_1b_scan_stitch.odb`) with the flow, floorplan and chain checks and `signoff run --early` there; the early run alone (`P4_EARLY_DB` names another database); the four-lane bench through signoff |
 | `make release-keys`, `make release-keys-selftest` | every stage key of releases 1.0 and 1.1 computed without running a stage and compared with `runs/release_keys.txt`; the comparison on a copy with a new SDC in `constraints/`, where it must fail |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
@@ -341,7 +346,7 @@ creates a plain folder when it is missing.
 | `make reroute-check` | a detailed route of 8 opened nets (`REROUTE_NETS`) of a routed database (`REROUTE_DB`, the final one by default) with every standing net held; fails on a router marker, a held corner left too close, a lost or changed wire or the time bound (`REROUTE_SECONDS`) |
 
 A stage of the flow is redone only when the content of its inputs changes. `.ci/run` calls `make ci`. CI's own run of commit d097f46 took
-18 min 51 s, within its 20-minute aim.
+18 min 51 s, within its 20-minute aim. `make rules-check`, added after that run, took 55 s by itself at commit ab2e4b3.
 
 To rebuild release 1.0's revisions and their views from a checkout: link `build` to an empty folder outside the checkout, then run
 `make signoff-1.0 THREADS=8` (every stage of the base, the ECO, both GDS files, both sign-off runs and the own checks; the
