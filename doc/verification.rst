@@ -411,7 +411,7 @@ Every stated run saw all its timed edges on time, 1,400 in all. In each ``settle
 moved result eight cycles before the other reading expects it, counted from the acceptance of the stream's first key.
 
 The RTL therefore keeps the stated settle rule on these streams. The other allocation reading moves no edge of any of
-these runs, and it cannot move one in any stream. In the cycle after two keys are allocated together, the older is
+these runs, and by the following reasoning, not proved, it cannot move one in any stream. In the cycle after two keys are allocated together, the older is
 eligible in every lane that has a list and wins it, so the younger issues no probe before it would have under the stated
 rule, and its flags are then the same. ``key_ready`` is the same too, because at most one ingress entry is in use at
 the start of that cycle in either reading. The ``allocation`` run exercises the rule in 45 cycles but does not check it,
