@@ -85,7 +85,7 @@ Open for the part:
 - The cell report's hold-buffer rule counts 7 more on release 1.0's final database than the name rule did (1,022 against
   1,015): buffers that the repair after the tree slowed to RVT.
 - The allocation rule of the specification, one waiting key allocated a cycle, is not checked. Its other reading, two keys
-  allocated in one cycle, gives the same cycles in every timed stream, so no run of the bench tells them apart
+  allocated in one cycle, gives the same cycles in every timed stream (reasoned, not proved), so no run of the bench tells them apart
   ([doc/verification.rst](doc/verification.rst)). The settle rule is checked by `make rules-check` in CI, on four streams
   of 100 keys in which the other reading moves 11 to 68 keys. The four-lane RTL keeps the stated rule's cycles on all of
   them, and each stream fails with the other reading's cycles. The three-lane part's settle rule has no timed stream, and
