@@ -559,6 +559,23 @@ reset-ready-selftest: rev1_2-sources
 	  || { echo "reset-ready-selftest: reset_ready did not pass on revision 1.2's RTL"; exit 1; }
 	@echo "reset-ready-selftest: reset_ready fails without the ready mend and passes with it"
 
+# proofs that surviving mutants of revision 1.2 change no output, each with a fault of the same kind
+# that changes one and must fail its proof (formal/mutant_miter.tcl names the faults)
+MUTANT_PROOFS := slot25_subtable
+MUTANT_PROOF_FAULTS := slot25_subtable_low
+MUTANT_PROOF_SECONDS := 600
+
+.PHONY: mutant-proofs
+mutant-proofs: rev1_2-sources
+	@failed=""; \
+	for mutant in $(MUTANT_PROOFS); do \
+	  formal/mutant_proof $$mutant proved $(MUTANT_PROOF_SECONDS) || failed="$$failed $$mutant"; \
+	done; \
+	for mutant in $(MUTANT_PROOF_FAULTS); do \
+	  formal/mutant_proof $$mutant fails $(MUTANT_PROOF_SECONDS) || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant-proofs: failed:$$failed"; exit 1; fi
+
 # continuous integration
 ci: model-check lef-compare-selftest release-keys release-keys-selftest perlite4-check-names-selftest reset-ready-selftest
 	signoff run signoff/perlite.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
