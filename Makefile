@@ -560,19 +560,19 @@ reset-ready-selftest: rev1_2-sources
 	@echo "reset-ready-selftest: reset_ready fails without the ready mend and passes with it"
 
 # proofs that surviving mutants of revision 1.2 change no output, each with a fault of the same kind
-# that changes one and must fail its proof (formal/mutant_miter.tcl names the faults)
-MUTANT_PROOFS := slot25_subtable
-MUTANT_PROOF_FAULTS := slot25_subtable_low
-MUTANT_PROOF_SECONDS := 600
+# that changes one and must fail its proof (formal/mutant_miter.tcl names the faults), and the
+# time limit of each in seconds
+MUTANT_PROOFS := slot25_subtable:600 reset_seen:1500
+MUTANT_PROOF_FAULTS := slot25_subtable_low:600 reset_seen_low:600
 
 .PHONY: mutant-proofs
 mutant-proofs: rev1_2-sources
 	@failed=""; \
-	for mutant in $(MUTANT_PROOFS); do \
-	  formal/mutant_proof $$mutant proved $(MUTANT_PROOF_SECONDS) || failed="$$failed $$mutant"; \
+	for proof in $(MUTANT_PROOFS); do \
+	  formal/mutant_proof $${proof%%:*} proved $${proof##*:} || failed="$$failed $${proof%%:*}"; \
 	done; \
-	for mutant in $(MUTANT_PROOF_FAULTS); do \
-	  formal/mutant_proof $$mutant fails $(MUTANT_PROOF_SECONDS) || failed="$$failed $$mutant"; \
+	for proof in $(MUTANT_PROOF_FAULTS); do \
+	  formal/mutant_proof $${proof%%:*} fails $${proof##*:} || failed="$$failed $${proof%%:*}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "mutant-proofs: failed:$$failed"; exit 1; fi
 

@@ -78,7 +78,8 @@ Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
 The surviving mutants of the default draw, and of a second draw with ``--seed 2``, were each worked through by hand. None of
-them can be shown by a test of the ports:
+them can be shown by a test of the ports. The second and the last case are proved for revision 1.2 (Mutant proofs, below),
+and the others stay reasoned:
 
 - A way SRAM's enable stuck at 1 adds reads in cycles when no probe uses the read data, since the hit is qualified by the probe
   stage. The descriptor SRAM's enable stuck at 1 is the same case in the second draw. signoff sets such mutants aside when its
@@ -89,7 +90,7 @@ them can be shown by a test of the ports:
   core takes a command in the cycle after it is launched and uses the bucket five cycles later, while new write data can be
   accepted no earlier than six cycles after an AXI reset, so the reloaded values never differ when they are used.
 - The AXI side's copy of the core reset hold flag stuck at 1 (second draw only). By reasoning it gives the same hold behaviour at
-  every ``aclk`` edge, but this was not proved.
+  every ``aclk`` edge.
 
 Gate-level runs
 ---------------
@@ -252,6 +253,70 @@ of the subtable written into slot 25 of lane 2's list, the command address reloa
 rule write reloaded every cycle. No mutant fell in the ready mend's own logic. In the same run the four-lane part, now with
 the mend and ``reset_ready``, passed all twelve runs with 100% of lines (436) and branches (149), and caught 28 of 30 and 18
 of 20 mutants, with survivors of the same kinds.
+
+The three draws were run again on the same sources with ``signoff run signoff/perlite12.toml --only design,mutants`` and
+``--seed 2`` and ``--seed 3``, each with its own ``--out``. They caught 27 of 30 and 18 of 20 (the default draw, with the five
+survivors above), 28 of 30 and 19 of 20, and 26 of 30 and 17 of 20. The second draw's survivors are lane 0's descriptor SRAM
+enable stuck at 1, the AXI side's copy of the hold flag stuck at 1, and the hold flag stuck at 0 in the term that sets
+``s_axi_wready`` alone. The third draw's are lane 2's way 1 SRAM enable stuck at 1 (its probe term), the AXI copy of the hold
+flag stuck at 1, the top bit of ``KEYS`` stuck at 0 on its increment, bit 0 of lane 2's list length stuck at 0 in context 4's
+``has_after`` test, and three nodes of the scheduler's comparators between lane results and against a context's best match.
+The last five were not worked through. The ``KEYS`` fault changes the count after 2\ :sup:`31` keys, so it is not
+equivalent, and only a run of that length could catch it.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+``make mutant-proofs`` proves that a surviving mutant changes no output, and runs a fault of the same kind that changes one,
+which must fail its proof. Each proof is a miter of one unit of revision 1.2's RTL (``build/rev1_2/rtl``) without and with
+the fault, built by ``formal/mutant_miter.tcl``. Yosys reads the RTL with ``read_slang`` and applies the fault with its own
+``mutate`` pass at the cell, port and bit that the mutation check reports. Every output of the unit is compared at every
+formal step, and the unit's inputs are free and shared. The rest of the block is the same in both designs, so equal unit
+outputs under any inputs give equal block outputs. ABC's signal correspondence (``&scorr``) merges the registers that
+agree, and its ``pdr`` proves the rest or gives a trace within a time limit (600 s for the sorted list, 1,500 s for the
+AXI and CSR unit). An undecided result, or a miter that cannot be built,
+fails the target.
+
+The miter models the clocks of the specification. A formal step is half a ``clk`` period, and ``s_axi_aclk`` rises with every
+other ``clk`` edge (Yosys's ``clk2fflogic``). Clock gates are a latch open while the clock is low and an AND gate
+(``formal/icg_model.v``). ``scan_en`` is held low, since the RTL has no scan chains. Both resets are held low through the
+first ``aclk`` period and are free afterwards. Every register starts at zero, as in the mutation check's own proofs. For the
+whole block, the SRAM models of ``tb/models`` are read with their arrays cut out. The read word is a free input shared by
+both designs, and the write enable, address and data become compared outputs, so the two designs read the same word only
+as long as they have written the same words.
+
+================================================== =============== =============================================
+Fault                                              Unit            Result
+================================================== =============== =============================================
+slot 25's subtable bit 4 stuck at 1 (default)      ``sorted_list`` proved in 198 s
+the same bit stuck at 0 (self-test)                ``sorted_list`` outputs differ at step 69, in 59 s
+AXI copy of the hold flag stuck at 1 (2, 3)        AXI and CSR     proved in 917 s
+the same flag stuck at 0 (self-test)               AXI and CSR     outputs differ at step 9, in 21 s
+hold flag stuck at 0 for ``s_axi_wready`` (2)      AXI and CSR     outputs differ at step 5, not equivalent
+command address reloaded (default)                 AXI and CSR     trace at step 49, not decided for the block
+bucket of a rule write reloaded (default)          whole block     undecided after 600 s
+================================================== =============== =============================================
+
+The draw of each survivor is in parentheses, the default one or ``--seed 2`` and ``--seed 3``. The first four rows are
+from ``make mutant-proofs`` (19 min 56 s in all), and the others from the same miter and ABC steps run one at a time. The
+AXI and CSR unit is ``formal/control_unit.v``, which joins ``axi_front`` and ``csr`` with the core's side free.
+
+The ``s_axi_wready`` fault is a weakness of the bench. After a core reset the hold flag stays set until the AXI side has
+seen it, and the RTL keeps all three readies low at that ``aclk`` edge, while the fault raises ``s_axi_wready`` alone. The
+trace ends both resets together and differs at the first ``aclk`` edge after them. No run checks the readies at that edge.
+
+In the command address trace, ``table_done`` reports a rule write done one ``clk`` cycle after the command starts, and an
+AXI reset and a second command follow. The unit leaves ``table_done`` free, while the block raises it six cycles after the
+command, so the trace does not show a fault of the block. The bucket fault needs the lane pipeline, and the whole-block
+miter (39,510 registers after ``clk2fflogic``) is too large. ``&scorr`` merged 275 of its registers, and ``pdr`` reached
+frame 12 without a result. Its stuck-at-0 fault was not decided either, so the SRAM enables, which need the scheduler as
+well, were not tried on it.
+
+The proofs cover a start from zeros, not every power-up state. ``MUTANT_PROOF_START=any`` starts both designs in the same
+free state. Slot 25's proof then fails at the first reset edge, because a power-up state with an insert under way opens
+the slot's clock gate while the reset is low, and the unit's free ``issue_slot`` reads the slot. In the block the scheduler
+issues only slots below the list's count, and the slot is written again before the count passes it, so the reasoning above
+still covers that start. The hold flag's proof was not run from a free start.
 
 Four-lane part
 --------------

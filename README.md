@@ -86,7 +86,11 @@ Open for the part:
   1,015): buffers that the repair after the tree slowed to RVT.
 - The timed streams draw again where the settle and allocation rules of the specification give other cycles than their
   other readings, so those two rules are not checked by the bench ([doc/verification.rst](doc/verification.rst)).
-- Mutant survivors are reasoned equivalent, not proved.
+- Of revision 1.2's mutant survivors, slot 25's subtable bit and the AXI side's copy of the core reset hold flag are
+  proved to change no output (`make mutant-proofs`, 19 min 56 s, from a start of zeros), the first also for the four-lane
+  part, whose sorted list is the same. The hold flag stuck at 0 for `s_axi_wready` alone (`--seed 2`) is not equivalent,
+  and no run catches it. The SRAM enables and the reloaded command address and bucket stay reasoned, since their proofs
+  were undecided or need the core's timing ([doc/verification.rst](doc/verification.rst), Mutant proofs).
 
 To build it: `make signoff THREADS=8` builds both revisions, their hand-off folders and checks, and signs both off, one
 sign-off run after the other; it took 3 h 50 min to the ECO's GDS in run release_2_0, with the second route. By stages: `make
