@@ -613,6 +613,23 @@ rules-check: perlite4-sources
 	if [ -n "$$failed" ]; then echo "rules-check: failed:$$failed"; exit 1; fi; \
 	echo "rules-check: every stream keeps the stated rules' cycles and fails with the other settle reading's"
 
+# proofs that surviving mutants of revision 1.2 change no output, each with a fault of the same kind
+# that changes one and must fail its proof (formal/mutant_miter.tcl names the faults), and the
+# time limit of each in seconds
+MUTANT_PROOFS := slot25_subtable:600 reset_seen:1500
+MUTANT_PROOF_FAULTS := slot25_subtable_low:600 reset_seen_low:600
+
+.PHONY: mutant-proofs
+mutant-proofs: rev1_2-sources
+	@failed=""; \
+	for proof in $(MUTANT_PROOFS); do \
+	  formal/mutant_proof $${proof%%:*} proved $${proof##*:} || failed="$$failed $${proof%%:*}"; \
+	done; \
+	for proof in $(MUTANT_PROOF_FAULTS); do \
+	  formal/mutant_proof $${proof%%:*} fails $${proof##*:} || failed="$$failed $${proof%%:*}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant-proofs: failed:$$failed"; exit 1; fi
+
 # continuous integration
 ci: model-check lef-compare-selftest release-keys release-keys-selftest perlite4-check-names-selftest reset-ready-selftest \
   rules-check

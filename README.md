@@ -90,7 +90,11 @@ Open for the part:
   of 100 keys in which the other reading moves 11 to 68 keys. The four-lane RTL keeps the stated rule's cycles on all of
   them, and each stream fails with the other reading's cycles. The three-lane part's settle rule has no timed stream, and
   these runs are left out of coverage, mutants and the gate-level runs.
-- Mutant survivors are reasoned equivalent, not proved.
+- Of revision 1.2's mutant survivors, slot 25's subtable bit and the AXI side's copy of the core reset hold flag are
+  proved to change no output (`make mutant-proofs`, 19 min 56 s, from a start of zeros), the first also for the four-lane
+  part, whose sorted list is the same. The hold flag stuck at 0 for `s_axi_wready` alone (`--seed 2`) is not equivalent,
+  and no run catches it. The SRAM enables and the reloaded command address and bucket stay reasoned, since their proofs
+  were undecided or need the core's timing ([doc/verification.rst](doc/verification.rst), Mutant proofs).
 
 To build it: `make signoff THREADS=8` builds both revisions, their hand-off folders and checks, and signs both off, one
 sign-off run after the other; it took 3 h 50 min to the ECO's GDS in run release_2_0, with the second route. By stages: `make
