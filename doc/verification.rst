@@ -234,6 +234,8 @@ patches in ``build/rev1_2/tb/``. It reads ``tests/cases/rev1_1/``, with one more
 generator writes for revision 1.1's model. In every run the bench now checks that the three AXI readies are low at each
 ``aclk`` edge at which ``rst_n`` was also low at the ``aclk`` edge before, and it accepts a handshake during a core reset
 only up to the first ``aclk`` edge at or after the reset's first ``clk`` edge.
+It also checks that the readies are low at each ``aclk`` edge two or three ``clk`` edges after an edge with ``rst_n``
+low, where the hold flag is set at the ``aclk`` edge before (Mutant proofs, below).
 
 The ``reset_ready`` run holds five core resets with a write and a read offered from the reset's first ``aclk`` edge on: three
 ``clk`` cycles from an ``aclk`` edge (the readies low at the second ``aclk`` edge of the reset, both transfers taken after it,
@@ -292,7 +294,7 @@ slot 25's subtable bit 4 stuck at 1 (default)      ``sorted_list`` proved in 198
 the same bit stuck at 0 (self-test)                ``sorted_list`` outputs differ at step 69, in 59 s
 AXI copy of the hold flag stuck at 1 (2, 3)        AXI and CSR     proved in 917 s
 the same flag stuck at 0 (self-test)               AXI and CSR     outputs differ at step 9, in 21 s
-hold flag stuck at 0 for ``s_axi_wready`` (2)      AXI and CSR     outputs differ at step 5, not equivalent
+hold flag stuck at 0 for ``s_axi_wready`` (2)      AXI and CSR     differ at step 5, now caught by the bench
 command address reloaded (default)                 AXI and CSR     trace at step 49, not decided for the block
 bucket of a rule write reloaded (default)          whole block     undecided after 600 s
 ================================================== =============== =============================================
@@ -301,9 +303,14 @@ The draw of each survivor is in parentheses, the default one or ``--seed 2`` and
 from ``make mutant-proofs`` (19 min 56 s in all), and the others from the same miter and ABC steps run one at a time. The
 AXI and CSR unit is ``formal/control_unit.v``, which joins ``axi_front`` and ``csr`` with the core's side free.
 
-The ``s_axi_wready`` fault is a weakness of the bench. After a core reset the hold flag stays set until the AXI side has
-seen it, and the RTL keeps all three readies low at that ``aclk`` edge, while the fault raises ``s_axi_wready`` alone. The
-trace ends both resets together and differs at the first ``aclk`` edge after them. No run checks the readies at that edge.
+The ``s_axi_wready`` fault showed a weakness of the bench. After a core reset the hold flag stays set until the AXI side
+has seen it, and the RTL keeps all three readies low at that ``aclk`` edge, while the fault raises ``s_axi_wready`` alone.
+The trace ends both resets together and differs at the first ``aclk`` edge after them, which no run checked. The 1.2 bench
+now also checks that the three readies are low at every ``aclk`` edge two or three ``clk`` edges after an edge with
+``rst_n`` low, since the hold flag is then set at the ``aclk`` edge before. With that check ``make bench-1.2`` passes all
+twelve runs (1.2 RTL) and ``signoff run signoff/perlite4.toml --only design,bench`` all twelve (four-lane RTL), and
+``--only design,mutants --seed 2`` on ``signoff/perlite12.toml`` catches the fault, 28 of 30 and 20 of 20 caught, with the
+descriptor SRAM enable and the AXI copy of the hold flag stuck at 1 left, as above.
 
 In the command address trace, ``table_done`` reports a rule write done one ``clk`` cycle after the command starts, and an
 AXI reset and a second command follow. The unit leaves ``table_done`` free, while the block raises it six cycles after the

@@ -93,7 +93,7 @@ Open for the part:
 - Of revision 1.2's mutant survivors, slot 25's subtable bit and the AXI side's copy of the core reset hold flag are
   proved to change no output (`make mutant-proofs`, 19 min 56 s, from a start of zeros), the first also for the four-lane
   part, whose sorted list is the same. The hold flag stuck at 0 for `s_axi_wready` alone (`--seed 2`) is not equivalent,
-  and no run catches it. The SRAM enables and the reloaded command address and bucket stay reasoned, since their proofs
+  and the 1.2 bench now catches it by checking the readies at the `aclk` edge after the flag is set. The SRAM enables and the reloaded command address and bucket stay reasoned, since their proofs
   were undecided or need the core's timing ([doc/verification.rst](doc/verification.rst), Mutant proofs).
 
 To build it: `make signoff THREADS=8` builds both revisions, their hand-off folders and checks, and signs both off, one
