@@ -465,7 +465,8 @@ The four-lane part's hand-off folders are recorded in `handoff_4b <handoff_4b.rs
 edits on release 1.0's global-route database is recorded in `ready_0 <ready_0.rst>`_, and a trial of its held route on release 1.0's
 routed database in `ready_1 <ready_1.rst>`_. Revision 1.2's build on revision 1.1's base, with releases 1.0 and 1.1
 built again and release 1.1's crossing figures, is recorded in `ready_2 <ready_2.rst>`_. A second start of that build, on a machine
-that ran every stage about 2.5 times as long, is recorded in `ready_3 <ready_3.rst>`_.
+that ran every stage about 2.5 times as long, is recorded in `ready_3 <ready_3.rst>`_. Its continuation in the same build folder, which
+rebuilt release 1.0's base with its final DEF equal to the released one, is recorded in `ready_4 <ready_4.rst>`_.
 
 The choice of three lanes from the first synthesis is recorded in `lanes <lanes.rst>`_.
 

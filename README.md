@@ -21,7 +21,7 @@ integration notes in [doc/integration.rst](doc/integration.rst), the design revi
 |---|---|---|---|
 | 1.0 | 5610eac (built from bfe620f, runs route_9 and eco_5) | base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for both |
 | 1.1 | 59bcb5f (built from b12e8ba, release runs at 59904bd, runs clear_1, eco_6 and release_1_1) | base at 1,040 ps and timing ECO at 1,000 ps, both on release 1.0's routed base | SIGNOFF PASS and `--release` PASS for both; signed off in full at commit e654b3b, once the LEF comparison held the frozen parts of the abstract (run release_1_1's hand-off folders) |
-| 1.2 | not made yet | the AXI ready mend on the 1.1 base and its timing ECO | RTL and bench made; layout not built to the end (runs ready_2 and ready_3), not signed off |
+| 1.2 | not made yet | the AXI ready mend on the 1.1 base and its timing ECO | RTL and bench made; layout not built to the end (runs ready_2 to ready_4), not signed off |
 | 2.0 | 1b96d01 (built from 530ea41, release runs at 1b96d01, run release_2_0) | four-lane part `perlite4` with the ready mend: base at 1,040 ps, timing ECO at 1,000 ps | SIGNOFF PASS for the base (with --record) and `--release` PASS for both |
 
 A release is named by its commit, since a tag may not travel with the repository.
@@ -129,8 +129,10 @@ unedited one); the edit and held route on release 1.0's routed database (run rea
 five rounds); the build of run ready_2 ([runs/ready_2.rst](runs/ready_2.rst)), which rebuilt release 1.0's and 1.1's
 databases (their final DEF files equal the released ones) and ran the edit on the 1.1 base, where the held route did not
 settle in eight rounds; and run ready_3 ([runs/ready_3.rst](runs/ready_3.rst)), on a machine that ran every stage 2.3 to
-3.0 times as long as run release_1_1, where the whole chain would take 10 to 11 hours. Neither build reached revision
-1.2's route, repair, ECO or sign-off, so no figure of revision 1.2 is known, and revision 1.2 is not released. On a machine
+3.0 times as long as run release_1_1, where the whole chain would take 10 to 11 hours; and run ready_4
+([runs/ready_4.rst](runs/ready_4.rst)), which went on in ready_3's folder on the same machine, rebuilt release 1.0's base
+(its final DEF equal to the released one, the repair after routing 9,023 s) and started the clear's whole route. No build
+reached revision 1.2's route, repair, ECO or sign-off, so no figure of revision 1.2 is known, and revision 1.2 is not released. On a machine
 of run release_1_1's speed the chain to the ECO's GDS takes about 3 h 50 min (an estimate from that run's stage times).
 
 Open in revision 1.2 and the four-lane part:
@@ -139,7 +141,8 @@ Open in revision 1.2 and the four-lane part:
   ends in SLVERR with no effect), one edge short of the requirement that no port accepts a transfer in reset, because under
   the 50% output budget the ready for that edge is settled at the `clk` edge before it.
 - The layout, sign-off and hand-off of revision 1.2, above. Its build needs release 1.0's and 1.1's databases rebuilt
-  from synthesis first, in one build folder that lasts the whole chain (run ready_2's folder was gone before run ready_3).
+  from synthesis first, in one build folder that lasts the whole chain (run ready_2's folder was gone before run ready_3;
+  run ready_3's was still in place for run ready_4, which left release 1.0's base done and the clear's route unfinished).
 
 ## Revision 1.1
 
@@ -343,6 +346,7 @@ creates a plain folder when it is missing.
 | `make perlite4-handoff`, `make perlite4-eco-handoff`, `make perlite4-check-names`, `make perlite4-check-lef`, `make perlite4-handoff-ports`, `make perlite4-eco-handoff-ports` | the four-lane hand-off folders (`build/flow4/handoff/`, `handoff_eco/`) with every view named `perlite4`; the name check on both folders; the ECO's LEF against the base's with `scripts/lef_compare.py`; port timing of the Liberty views and the written SDC read back |
 | `make perlite4-check-names-selftest`, `make cell-report-selftest` | the name check on a good set and on 16 cases that each break one view (in CI); the cell report on a copy of the final database with a delay cell of an unknown master, where it must fail |
 | `make rules-check` | the timed streams of `tests/cases/rules/` on the four-lane RTL through signoff `--only bench`, where every run timed by the stated settle and allocation rules must pass and every settle stream timed by the other settle reading must fail first on a timed edge (in CI) |
+| `make mutant-proofs` | formal proofs that revision 1.2's survivors slot 25's subtable bit 4 stuck at 1 and the AXI copy of the core reset hold flag stuck at 1 change no output of their unit, each with a fault of the same kind that must fail its proof (`formal/`, about 20 minutes, not in CI); an undecided proof fails |
 | `make perlite4-ci-flow`, `make perlite4-early`, `make bench-4` | the four-lane flow to the scan stitch after global placement (`3_1b_scan_stitch.odb`) with the flow, floorplan and chain checks and `signoff run --early` there; the early run alone (`P4_EARLY_DB` names another database); the four-lane bench through signoff |
 | `make release-keys`, `make release-keys-selftest` | every stage key of releases 1.0 and 1.1 computed without running a stage and compared with `runs/release_keys.txt`; the comparison on a copy with a new SDC in `constraints/`, where it must fail |
 | `make scan-sim`, `make reset-sim`, `make slvt` | scan shift simulation, four-state reset simulation, SLVT share |
