@@ -300,7 +300,8 @@ bucket of a rule write reloaded (default)          whole block     undecided aft
 ================================================== =============== =============================================
 
 The draw of each survivor is in parentheses, the default one or ``--seed 2`` and ``--seed 3``. The first four rows are
-from ``make mutant-proofs`` (19 min 56 s in all), and the others from the same miter and ABC steps run one at a time. The
+from ``make mutant-proofs`` on commit 3e4b20a (19 min 56 s in all, and the same four verdicts in 24 min 35 s on commit
+6cd3d77 beside a detailed route and a CI run), and the others from the same miter and ABC steps run one at a time. The
 AXI and CSR unit is ``formal/control_unit.v``, which joins ``axi_front`` and ``csr`` with the core's side free.
 
 The ``s_axi_wready`` fault showed a weakness of the bench. After a core reset the hold flag stays set until the AXI side
